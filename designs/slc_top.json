@@ -1,0 +1,102 @@
+{
+  "top": "slc_top",
+  "files": [
+    "rtl/slc_pkg.sv",
+    "rtl/slc_clock_gate.sv",
+    "rtl/slc_sync.sv",
+    "rtl/slc_reset_sync.sv",
+    "rtl/slc_ecc72_encode.sv",
+    "rtl/slc_ecc72_decode.sv",
+    "rtl/slc_sram_data.sv",
+    "rtl/slc_sram_check.sv",
+    "rtl/slc_data_*.sv",
+    "rtl/slc_data.sv",
+    "rtl/slc_ecc32_encode.sv",
+    "rtl/slc_ecc32_decode.sv",
+    "rtl/slc_sram_tag.sv",
+    "rtl/slc_regfile_decay.sv",
+    "rtl/slc_tag_*.sv",
+    "rtl/slc_tag.sv",
+    "rtl/slc_top_*.sv",
+    "rtl/slc_top.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.689,
+      "target_ns": 0.689
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "slc_tb",
+    "files": [
+      "macros/fakeram_256x128.sv",
+      "macros/fakeram_256x64.sv",
+      "macros/fakeram7_128x64.sv",
+      "macros/fakeregfile_128x64.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "model/slc_model.sv",
+      "tb/slc_tb_*.sv",
+      "tb/slc_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=misses",
+      "+test=ecc",
+      "+test=retention",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=registers",
+      "+test=review"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/slc_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slc_top/config.mk",
+    "sdc": [
+      "constraints/slc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ]
+}
