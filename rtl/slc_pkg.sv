@@ -45,6 +45,7 @@ package slc_pkg;
   localparam logic [2:0] CMD_MERGE = 3'd2;
   localparam logic [2:0] CMD_FILL = 3'd3;
   localparam logic [2:0] CMD_ALLOC = 3'd4;
+  localparam logic [2:0] CMD_ERROR = 3'd5;
 
   // a poisoned or uncorrectable word is stored with its computed check byte xor this value.
   // it has odd weight and is no column of the code, so it decodes as uncorrectable, and so does any single flip on top of it.
