@@ -1,0 +1,37 @@
+module slc_data_merge (
+  input  logic [511:0] line_data,
+  input  logic [7:0]   line_poison,
+  input  logic         inject,
+  input  logic [2:0]   inject_word,
+  input  logic [6:0]   inject_position,
+  input  logic         inject_double,
+  output logic [511:0] row_data,
+  output logic [63:0]  row_check
+);
+
+  logic [63:0] check;
+
+  // encode and poison
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    logic [7:0] computed;
+
+    slc_ecc72_encode u_encode (
+      .data(line_data[64*w +: 64]),
+      .check(computed)
+    );
+
+    assign check[8*w +: 8] = line_poison[w] ? (computed ^ slc_pkg::POISON_SYNDROME) : computed;
+  end
+
+  slc_data_inject u_inject (
+    .enable(inject),
+    .word(inject_word),
+    .position(inject_position),
+    .double(inject_double),
+    .data_in(line_data),
+    .check_in(check),
+    .data_out(row_data),
+    .check_out(row_check)
+  );
+
+endmodule
