@@ -1,0 +1,17 @@
+set def $::env(DEF)
+set image $::env(IMAGE)
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $def
+
+# supply wires are dropped in this session only, so that the cells show through the rails
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+
+save_image -resolution 0.25 $image
