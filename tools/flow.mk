@@ -1,5 +1,6 @@
 # make -f tools/flow.mk slc_data-place   (stages: synth, floorplan, place, cts, def, image, timing, check, views)
 # STANDIN=DIR takes DIR/LEVEL.sv in place of the RTL and builds in DIR/LEVEL.
+# PARTITION_VIEWS=DIR gives the top the views in DIR in place of each partition's own (views-trial writes them).
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -36,10 +37,14 @@ SOURCES = $(ROOT)/rtl/slc_pkg.sv $(abspath $(STANDIN))/$(1).sv
 endif
 RESULTS = $(call WORK,$(1))/results/asap7/$(1)/base
 VIEWS = $(call WORK,$(1))/views
+VIEW_CORNERS := slow fast typical
+CORNER_CELL_LIBS = $(if $(filter fast,$(1)),$(subst _SS_,_FF_,$(SLOW_CELL_LIBS)),$(if $(filter typical,$(1)),$(subst _SS_,_TT_,$(SLOW_CELL_LIBS)),$(SLOW_CELL_LIBS)))
 
 # the top sees each partition through the views of its placed layout
-BLOCK_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call VIEWS,$(part))/$(part)_slow.lib)
-BLOCK_LEFS_slc_top = $(foreach part,$(PARTITIONS),$(call VIEWS,$(part))/$(part).lef)
+PARTITION_VIEWS ?=
+TOP_VIEWS = $(if $(PARTITION_VIEWS),$(abspath $(PARTITION_VIEWS)),$(call VIEWS,$(1)))
+BLOCK_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_slow.lib)
+BLOCK_LEFS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part).lef)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
@@ -47,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' \
-  BLOCK_VIEWS='$(foreach part,$(PARTITIONS),$(call VIEWS,$(part)))' \
+  BLOCK_VIEWS='$(sort $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))))' \
   SYNTH_NETLIST_FILES=$(call WORK,$(1))/synth.v \
   -o $(call RESULTS,$(1))/1_2_yosys.v -o $(call RESULTS,$(1))/1_2_yosys.sdc
 
@@ -73,11 +78,23 @@ $(call RESULTS,$(1))/1_2_yosys.sdc: $(ROOT)/constraints/$(1).sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-def $(1)-image $(1)-timing $(1)-check $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-cts $(1)-def $(1)-image $(1)-timing $(1)-check $(1)-views
 $(1)-synth: $(call WORK,$(1))/synth.v
 
-$(1)-floorplan $(1)-place $(1)-cts: $(1)-%: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
+$(1)-floorplan $(1)-cts: $(1)-%: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
 	$(call ORFS,$(1)) $$*
+
+# the gate figures are written after every placement
+$(1)-place: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
+	$(call ORFS,$(1)) place
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk $(1)-gate
+
+$(1)-gate:
+	cd $(ROOT) && LEVEL=$(1) CONSTRAINTS=constraints/$(1).sdc \
+	  SLOW_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
+	  DATABASE=$(call RESULTS,$(1))/3_place.odb GATE=$(call WORK,$(1))/gate.json FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) -exit -threads $(THREADS) -no_init scripts/gate_metrics.tcl > $(call WORK,$(1))/gate.log 2>&1
+	cat $(call WORK,$(1))/gate.json
 
 $(1)-def: $(1)-place
 	cd $(ROOT) && DATABASE=$(call RESULTS,$(1))/3_place.odb DEF=$(call WORK,$(1))/placed.def \
@@ -95,17 +112,51 @@ $(1)-timing: $(1)-place
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/placed_timing.tcl > $(call WORK,$(1))/placed_timing.txt 2>&1
 	grep -E '^(wns|tns|cells|flops|scan|vt)' $(call WORK,$(1))/placed_timing.txt
 
-$(1)-check: $(1)-def
-	cd $(ROOT) && python3 scripts/check_floorplan.py $(1) $(call WORK,$(1))/placed.def
+$(1)-check:
+	cd $(ROOT) && python3 scripts/check_floorplan.py --level $(1) --def $(call WORK,$(1))/placed.def \
+	  --config flow/$(1)/config.mk --lefs $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1))
 
 $(1)-views: $(1)-place
-	mkdir -p $(call VIEWS,$(1))
-	for corner in slow fast; do \
-	  cd $(ROOT) && LEVEL=$(1) CORNER=$$$$corner CONSTRAINTS=constraints/$(1).sdc \
-	    CORNER_LIBS="$$$$(if [ $$$$corner = slow ]; then echo '$(SLOW_CELL_LIBS)'; else echo '$(subst _SS_,_FF_,$(SLOW_CELL_LIBS))'; fi) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib)" \
-	    DATABASE=$(call RESULTS,$(1))/3_place.odb VIEWS=$(call VIEWS,$(1)) \
-	    $(PNR) -exit -threads $(THREADS) -no_init scripts/write_views.tcl || exit 1; \
-	done
+	$(call WRITE_VIEWS,$(1),$(call RESULTS,$(1))/3_place.odb,$(call VIEWS,$(1)))
+endef
+
+# one session a corner
+VIEW_COMMAND = cd $(ROOT) && LEVEL=$(1) CORNER=$(4) CONSTRAINTS=constraints/$(1).sdc \
+  CORNER_LIBS='$(call CORNER_CELL_LIBS,$(4)) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib)' \
+  DATABASE=$(2) VIEWS=$(3) FLOW_HOME=$(FLOW_HOME) \
+  $(PNR) -exit -threads $(THREADS) -no_init scripts/write_views.tcl > $(3)/logs/$(1)_$(4).log 2>&1
+
+define WRITE_VIEWS
+	mkdir -p $(3)/logs
+	$(call VIEW_COMMAND,$(1),$(2),$(3),slow)
+	$(call VIEW_COMMAND,$(1),$(2),$(3),fast)
+	$(call VIEW_COMMAND,$(1),$(2),$(3),typical)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+
+# trial views from copies of the partitions' placed databases, for the top's first placement
+TRIAL_VIEWS := $(ROOT)/build/views_trial
+
+.PHONY: views-trial
+views-trial: $(foreach part,$(PARTITIONS),views-trial-$(part))
+
+views-trial-%:
+	mkdir -p $(TRIAL_VIEWS)
+	cp $(call RESULTS,$*)/3_place.odb $(TRIAL_VIEWS)/$*_3_place.odb
+	$(call WRITE_VIEWS,$*,$(TRIAL_VIEWS)/$*_3_place.odb,$(TRIAL_VIEWS))
+
+# the floorplan check must reject a broken partition: this target passes only when the check fails on it
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	cd $(ROOT) && ! python3 scripts/check_floorplan.py --level slc_data --def tests/cases/floorplan_bad.def \
+	  --config tests/cases/floorplan_bad.mk --lefs $(CELL_LEFS) $(LEFS)/fakeram_256x128.lef
+
+# the top's trial clock tree, on its placement; it reports the insertion to each partition's clock pin
+.PHONY: slc_top-clock-trial
+slc_top-clock-trial:
+	cd $(ROOT) && CONSTRAINTS=constraints/slc_top.sdc CLOCK_BUFFERS='BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L' \
+	  SLOW_LIBS='$(SLOW_CELL_LIBS) $(BLOCK_LIBS_slc_top)' \
+	  DATABASE=$(call RESULTS,slc_top)/3_place.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) -exit -threads $(THREADS) -no_init flow/slc_top/clock_trial.tcl > $(call WORK,slc_top)/clock_trial.txt 2>&1
+	grep -E '^insertion' $(call WORK,slc_top)/clock_trial.txt
