@@ -85,7 +85,8 @@ budget_out $outside $to_request_pins [get_ports req_ready]
 
 # write buffer slots, credits and acknowledges with the west column
 budget_in $outside $from_west_column [get_ports {req_wbuf* rsp_credit ack_credit}]
-budget_out $outside $to_west_column [get_ports {wbuf_* ack_* err_* inject_done init_done}]
+budget_out $outside $to_west_column [get_ports {wbuf_* ack_valid ack_id* ack_hit ack_dirty ack_err err_* inject_done
+  init_done}]
 
 # fill requests
 budget_out $outside $to_memory_side [get_ports {fill_req_*}]

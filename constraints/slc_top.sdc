@@ -90,7 +90,10 @@ budget_out $fabric $fabric_budget [get_ports {hrdata* hreadyout hresp}]
 
 # resets
 # each reset pin is asynchronous to its clock and enters a two-flop synchronizer, so it is bounded by one
-# period of that clock and has no hold check
+# period and has no hold check. Each pin gets a zero delay against its own clock, since a port without one
+# starts no path and leaves its synchronizer's first stage unconstrained.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $fabric_period
 set_false_path -hold -from [get_ports {rst_n hresetn}]
@@ -101,7 +104,8 @@ budget_in $core $scan_share [get_ports [lmap chain $core_chains {string cat scan
 budget_out $core $scan_share [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
 budget_in $fabric $fabric_scan_share [get_ports {scan_in[3]}]
 budget_out $fabric $fabric_scan_share [get_ports {scan_out[3]}]
+# scan_en is timed against the core clock alone. A second delay against hclk would start a fabric path into
+# every core flop and partition, which the crossing bound of one core period cannot meet, and the fabric flops
+# are reached by that bound from the core delay.
 set_input_delay {*}$core -max $scan_share [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric -max $fabric_scan_share -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]

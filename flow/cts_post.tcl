@@ -1,4 +1,4 @@
-# memory clock pins onto the nearest clock buffer of the register tree
+# memory clock pins onto the nearest leaf buffer of the register tree
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -32,9 +32,14 @@ foreach pin $::memory_clock_pins {
   }
 }
 
-# port budgets against the built tree, then repair
+# the tree's buffers and every cell added since the grid need their supply pins
+global_connect
+
+# port budgets against the built tree, then repair. The SDC makes its clocks anew, so they are propagated
+# again here.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

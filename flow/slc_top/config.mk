@@ -1,0 +1,69 @@
+export PLATFORM = asap7
+export DESIGN_NAME = slc_top
+export DESIGN_NICKNAME = slc_top
+
+LEVEL_DIR := $(dir $(DESIGN_CONFIG))
+PROJECT := $(abspath $(LEVEL_DIR)/../..)
+
+# partitions, through the views of their placed layouts
+PARTITION_LEFS := $(foreach part,slc_data slc_tag,$(firstword $(wildcard $(addsuffix /$(part).lef,$(BLOCK_VIEWS)))))
+PARTITION_SLOW_LIBS := $(foreach part,slc_data slc_tag,$(firstword $(wildcard $(addsuffix /$(part)_slow.lib,$(BLOCK_VIEWS)))))
+PARTITION_FAST_LIBS := $(foreach part,slc_data slc_tag,$(firstword $(wildcard $(addsuffix /$(part)_fast.lib,$(BLOCK_VIEWS)))))
+
+# libraries: the first threshold gives flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PARTITION_LEFS)
+export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+
+# constraints, read again after the clock tree under a name of our own
+export SDC_FILE = $(PROJECT)/constraints/slc_top.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# floorplan: the data partitions two by two around the spine, and the west column beside them. The die follows
+# the partitions' outlines, read from their views.
+DATA_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(firstword $(PARTITION_LEFS)))
+export WEST_COLUMN = 130
+export SPINE = 36
+export TAG_GAP = 8
+EDGE := 1.08
+# the core height is rounded up to whole rows of 0.27 um, so that the north row fits below its top row
+export DIE_AREA := $(shell echo $(DATA_SIZE) | awk '{rows = int((2 * $$2 + $(SPINE)) / 0.27 + 0.999); \
+  printf "0 0 %.3f %.3f", 2 * $(EDGE) + $(WEST_COLUMN) + 2 * $$1, 2 * $(EDGE) + rows * 0.27}')
+export CORE_AREA := $(shell echo $(DIE_AREA) | awk '{printf "%.3f %.3f %.3f %.3f", $(EDGE), $(EDGE), $$3 - $(EDGE), $$4 - $(EDGE)}')
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# scan: chains 0 to 2 in the core domain, chain 3 in the fabric domain
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/../scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/../scan_stitch.tcl
+export SCAN_EXCLUDE = *meta*
+export SCAN_CHAINS = 0 1 2 3
+export SCAN_FABRIC_CHAIN = 3
+
+# placement
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+
+# clock tree, with the port budgets read again once the tree is built
+export PRE_CTS_TCL = $(LEVEL_DIR)/../cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/../cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing on M2 to M7, M7 only north to south over the partitions; supply on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LEVEL_DIR)/../global_route.tcl
