@@ -99,6 +99,9 @@ module slc_data
   logic                  inject_double;
   logic [6:0]            inject_position;
   logic [2:0]            inject_word;
+  logic [71:0]           fill_flip;
+  logic [7:0]            fill_word_hit;
+  logic [1:0]            fill_bank;
   logic                  write_clock;
   logic [BEAT_W-1:0]     write_data;
   logic [STRB_W-1:0]     write_strobe;
@@ -115,7 +118,7 @@ module slc_data
   logic                  fetch_e4;
   logic [7:0]            row_e4;
   logic [SET_W-1:0]      fill_set;
-  logic [1:0]            fill_way;
+  logic                  fill_way_low;
   logic [7:0]            fill_row;
   logic [511:0]          fill_line_data;
   logic [63:0]           fill_line_check;
@@ -185,9 +188,12 @@ module slc_data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
+      fill_bank <= '0;
     end
     else begin
       command_valid <= cmd_valid;
+      fill_bank[0] <= cmd_valid & (cmd_kind == CMD_FILL) & ~lookup_way[1];
+      fill_bank[1] <= cmd_valid & (cmd_kind == CMD_FILL) & lookup_way[1];
     end
   end
 
@@ -201,7 +207,7 @@ module slc_data
     command_line <= cmd_line;
     command_line_select <= 3'b001 << cmd_line;
     fill_set <= lookup_set;
-    fill_way <= lookup_way;
+    fill_way_low <= lookup_way[0];
     command_evict <= cmd_evict;
     command_evict_line <= cmd_evict_line;
     command_inject <= cmd_inject;
@@ -231,17 +237,27 @@ module slc_data
   assign evict_e4 = alloc_e4 & command_evict;
   assign fetch_e4 = read_e4 | merge_e4 | evict_e4;
   assign row_e4 = {command_set, command_way[0]};
-  assign fill_row = {fill_set, fill_way[0]};
+  assign fill_row = {fill_set, fill_way_low};
 
   assign access_row = fill_e4 ? fill_row : row_e4;
-  assign access_valid[0] = (fetch_e4 & ~command_way[1]) | (fill_e4 & ~fill_way[1]);
-  assign access_valid[1] = (fetch_e4 & command_way[1]) | (fill_e4 & fill_way[1]);
+  assign access_valid[0] = (fetch_e4 & ~command_way[1]) | fill_bank[0];
+  assign access_valid[1] = (fetch_e4 & command_way[1]) | fill_bank[1];
 
-  slc_data_inject u_fill_inject (
-    .enable(command_inject),
-    .word(inject_word),
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      fill_word_hit[w] = command_inject & (inject_word == 3'(w));
+    end
+  end
+
+  slc_data_flip u_fill_flip (
     .position(inject_position),
     .double(inject_double),
+    .flip(fill_flip)
+  );
+
+  slc_data_inject u_fill_inject (
+    .word_hit(fill_word_hit),
+    .flip(fill_flip),
     .data_in(fill_line_data),
     .check_in(fill_line_check),
     .data_out(fill_row_data),
@@ -349,7 +365,7 @@ module slc_data
       .scan_en(scan_en),
       .retention(ret_req),
       .access_valid(access_valid[b]),
-      .access_write(fill_e4),
+      .access_write(fill_bank[b]),
       .access_row(access_row),
       .access_data(fill_row_data),
       .access_check(fill_row_check),
@@ -370,8 +386,8 @@ module slc_data
     .rst_n(rst_n),
     .scan_en(scan_en),
     .capture(fetch_e5),
-    .row_data(bank_read_data[bank_e5]),
-    .row_check(bank_read_check[bank_e5]),
+    .row_data(bank_read_data[0] | bank_read_data[1]),
+    .row_check(bank_read_check[0] | bank_read_check[1]),
     .access(fetch_e6),
     .read(read_e6),
     .merge(merge_e6),

@@ -4,14 +4,14 @@ module slc_data_bank (
   input  logic         scan_en,
   input  logic [3:0]   retention,
 
-  // access at the next edge
+  // access at the next edge; a write is a fill row and always comes with access_valid
   input  logic         access_valid,
   input  logic         access_write,
   input  logic [7:0]   access_row,
   input  logic [511:0] access_data,
   input  logic [63:0]  access_check,
 
-  // row read at the last edge
+  // row read at the last edge, zero when this bank was not read
   output logic [511:0] read_data,
   output logic [63:0]  read_check,
 
@@ -32,7 +32,9 @@ module slc_data_bank (
   logic [63:0]  entry_check [3];
   logic [2:0]   head;
   logic [2:0]   tail;
-  logic [2:0]   select;
+  logic         read_access;
+  logic [8:0]   macro_pick;
+  logic [2:0]   entry_pick [9];
 
   logic [2:0]   newest;
   logic [2:0]   middle;
@@ -53,10 +55,9 @@ module slc_data_bank (
   logic [7:0]   macro_row;
   logic [511:0] macro_write_data;
   logic [63:0]  macro_write_check;
-  logic [511:0] macro_read_data;
-  logic [63:0]  macro_read_check;
-  logic [511:0] entry_read_data;
-  logic [63:0]  entry_read_check;
+  logic [575:0] macro_read;
+  logic [575:0] entry_read [3];
+  logic [575:0] picked;
 
   // one-hot pointers; entries by age
   assign newest = {tail[0], tail[2:1]};
@@ -98,7 +99,6 @@ module slc_data_bank (
       live <= '0;
       head <= 3'b001;
       tail <= 3'b001;
-      select <= '0;
       drain <= 1'b0;
     end
     else begin
@@ -122,8 +122,23 @@ module slc_data_bank (
       if (land_valid) begin
         tail <= {tail[1:0], tail[2]};
       end
-      select <= (access_valid & ~access_write) ? bypass : 3'b000;
       drain <= pop;
+    end
+  end
+
+  // read source per 64-bit group of the row, one copy per group so that each sits beside its gates
+  assign read_access = access_valid & ~access_write;
+
+  for (genvar g = 0; g < 9; g++) begin : g_pick
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        macro_pick[g] <= 1'b0;
+        entry_pick[g] <= '0;
+      end
+      else begin
+        macro_pick[g] <= read_access & ~|bypass;
+        entry_pick[g] <= read_access ? bypass : 3'b000;
+      end
     end
   end
 
@@ -178,8 +193,8 @@ module slc_data_bank (
   assign macro_enable = rst_n & (access_valid | drain_write);
   assign macro_write = access_write | ~access_valid;
   assign macro_row = access_valid ? access_row : head_row;
-  assign macro_write_data = access_valid ? access_data : head_data;
-  assign macro_write_check = access_valid ? access_check : head_check;
+  assign macro_write_data = access_write ? access_data : head_data;
+  assign macro_write_check = access_write ? access_check : head_check;
 
   for (genvar m = 0; m < 4; m++) begin : g_data
     slc_sram_data u_sram (
@@ -188,7 +203,7 @@ module slc_data_bank (
       .write(macro_write),
       .row(macro_row),
       .write_data(macro_write_data[128*m +: 128]),
-      .read_data(macro_read_data[128*m +: 128]),
+      .read_data(macro_read[128*m +: 128]),
       .retention(retention)
     );
   end
@@ -199,23 +214,23 @@ module slc_data_bank (
     .write(macro_write),
     .row(macro_row),
     .write_data(macro_write_check),
-    .read_data(macro_read_check),
+    .read_data(macro_read[575:512]),
     .retention(retention)
   );
 
   // read data with the bypass
-  always_comb begin
-    entry_read_data = '0;
-    entry_read_check = '0;
-    for (int i = 0; i < 3; i++) begin
-      if (select[i]) begin
-        entry_read_data = entry_read_data | entry_data[i];
-        entry_read_check = entry_read_check | entry_check[i];
-      end
-    end
+  for (genvar i = 0; i < 3; i++) begin : g_entry_read
+    assign entry_read[i] = {entry_check[i], entry_data[i]};
   end
 
-  assign read_data = (|select) ? entry_read_data : macro_read_data;
-  assign read_check = (|select) ? entry_read_check : macro_read_check;
+  for (genvar g = 0; g < 9; g++) begin : g_read
+    assign picked[64*g +: 64] = ({64{macro_pick[g]}} & macro_read[64*g +: 64])
+                              | ({64{entry_pick[g][0]}} & entry_read[0][64*g +: 64])
+                              | ({64{entry_pick[g][1]}} & entry_read[1][64*g +: 64])
+                              | ({64{entry_pick[g][2]}} & entry_read[2][64*g +: 64]);
+  end
+
+  assign read_data = picked[511:0];
+  assign read_check = picked[575:512];
 
 endmodule

@@ -76,6 +76,7 @@ module slc_data_buffer
   logic                  start;
   logic                  active;
   logic [BUF_LINES-1:0]  selected;
+  logic [BUF_LINES-1:0]  releasing;
   logic [511:0]          victim_data;
   logic [7:0]            victim_poison;
   logic [TAG_W-1:0]      victim_tag;
@@ -205,11 +206,11 @@ module slc_data_buffer
           stored[l] <= 1'b1;
         end
 
-        line_free[l] <= (write_valid & write_select[l]) | (wb_done & active & selected[l]);
+        line_free[l] <= (write_valid & write_select[l]) | (wb_done & releasing[l]);
         if (write_valid && write_select[l]) begin
           busy[l] <= 1'b0;
         end
-        if (wb_done && active && selected[l]) begin
+        if (wb_done && releasing[l]) begin
           busy[l] <= 1'b0;
         end
       end
@@ -239,9 +240,11 @@ module slc_data_buffer
   assign first = candidate[0] ? 3'b001 : (candidate[1] ? 3'b010 : 3'b100);
   assign start = ~active & |candidate;
 
+  // releasing is active & selected, held in a flop of its own to keep wb_done a short path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+      releasing <= '0;
       wb_req <= 1'b0;
       send_first <= 1'b0;
       send_second <= 1'b0;
@@ -249,9 +252,11 @@ module slc_data_buffer
     else begin
       if (start) begin
         active <= 1'b1;
+        releasing <= first;
       end
       else if (wb_done) begin
         active <= 1'b0;
+        releasing <= '0;
       end
       wb_req <= start | (wb_req & ~wb_grant);
       send_first <= wb_req & wb_grant;

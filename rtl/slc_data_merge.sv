@@ -10,6 +10,8 @@ module slc_data_merge (
 );
 
   logic [63:0] check;
+  logic [7:0]  word_hit;
+  logic [71:0] flip;
 
   // encode and poison
   for (genvar w = 0; w < 8; w++) begin : g_word
@@ -23,11 +25,22 @@ module slc_data_merge (
     assign check[8*w +: 8] = line_poison[w] ? (computed ^ slc_pkg::POISON_SYNDROME) : computed;
   end
 
-  slc_data_inject u_inject (
-    .enable(inject),
-    .word(inject_word),
+  // injection
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      word_hit[w] = inject & (inject_word == 3'(w));
+    end
+  end
+
+  slc_data_flip u_flip (
     .position(inject_position),
     .double(inject_double),
+    .flip(flip)
+  );
+
+  slc_data_inject u_inject (
+    .word_hit(word_hit),
+    .flip(flip),
     .data_in(line_data),
     .check_in(check),
     .data_out(row_data),

@@ -5,7 +5,7 @@ module slc_data_read
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // row from the banks, registered here
+  // row from the banks, zero from a bank that was not read, registered here
   input  logic                 capture,
   input  logic [511:0]         row_data,
   input  logic [63:0]          row_check,
@@ -46,16 +46,18 @@ module slc_data_read
 
   logic         raw_clock;
   logic         line_clock;
+  logic [63:0]  row_computed;
   logic [511:0] raw_data;
   logic [63:0]  raw_check;
+  logic [63:0]  raw_computed;
+  logic [63:0]  syndrome;
   logic [511:0] corrected_data;
   logic [7:0]   corrected;
   logic [7:0]   uncorrectable;
   logic [511:0] merged_data;
   logic [7:0]   covered;
-  logic         event_valid;
-  logic [7:0]   event_corrected;
-  logic [7:0]   event_uncorrectable;
+  logic         event_error;
+  logic         event_fatal;
   logic [LINE_W-1:0] event_line;
 
   // row register
@@ -66,15 +68,27 @@ module slc_data_read
     .gated_clk(raw_clock)
   );
 
+  // check bits of the data are computed before the row register, which splits the syndrome over two cycles
+  for (genvar w = 0; w < 8; w++) begin : g_row_word
+    slc_ecc72_encode u_encode (
+      .data(row_data[64*w +: 64]),
+      .check(row_computed[8*w +: 8])
+    );
+  end
+
   always_ff @(posedge raw_clock) begin
     raw_data <= row_data;
     raw_check <= row_check;
+    raw_computed <= row_computed;
   end
 
   // correction
+  assign syndrome = raw_computed ^ raw_check;
+
   for (genvar w = 0; w < 8; w++) begin : g_word
     slc_ecc72_decode u_decode (
-      .code({raw_check[8*w +: 8], raw_data[64*w +: 64]}),
+      .data_in(raw_data[64*w +: 64]),
+      .syndrome(syndrome[8*w +: 8]),
       .data(corrected_data[64*w +: 64]),
       .corrected(corrected[w]),
       .uncorrectable(uncorrectable[w])
@@ -150,20 +164,20 @@ module slc_data_read
   // one report per row, uncorrectable first, a cycle after the correction
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_valid <= 1'b0;
+      event_error <= 1'b0;
+      event_fatal <= 1'b0;
       err_valid <= 1'b0;
       err_fatal <= 1'b0;
     end
     else begin
-      event_valid <= access;
-      err_valid <= event_valid & (|event_corrected | |event_uncorrectable);
-      err_fatal <= event_valid & |event_uncorrectable;
+      event_error <= access & |(corrected | uncorrectable);
+      event_fatal <= access & |uncorrectable;
+      err_valid <= event_error;
+      err_fatal <= event_fatal;
     end
   end
 
   always_ff @(posedge clk) begin
-    event_corrected <= corrected;
-    event_uncorrectable <= uncorrectable;
     event_line <= {tag, set ^ tag[6:0]};
     err_line <= event_line;
   end

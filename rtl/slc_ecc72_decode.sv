@@ -1,5 +1,6 @@
 module slc_ecc72_decode (
-  input  logic [71:0] code,
+  input  logic [63:0] data_in,
+  input  logic [7:0]  syndrome,
   output logic [63:0] data,
   output logic        corrected,
   output logic        uncorrectable
@@ -32,18 +33,9 @@ module slc_ecc72_decode (
 
   localparam logic [255:0] SINGLE = single_syndromes();
 
-  logic [7:0]  computed;
-  logic [7:0]  syndrome;
   logic [63:0] data_flip;
   logic        error;
   logic        single;
-
-  slc_ecc72_encode u_encode (
-    .data(code[63:0]),
-    .check(computed)
-  );
-
-  assign syndrome = computed ^ code[71:64];
 
   // syndrome match per codeword bit
   always_comb begin
@@ -55,7 +47,7 @@ module slc_ecc72_decode (
   assign error = |syndrome;
   assign single = SINGLE[syndrome];
 
-  assign data = code[63:0] ^ data_flip;
+  assign data = data_in ^ data_flip;
   assign corrected = single;
   assign uncorrectable = error & ~single;
 
