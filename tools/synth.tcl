@@ -29,7 +29,12 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $design -include $::env(SYNTH_INCLUDE) $sources
 read_sdc -read_dir /opt/signoff $constraints
 
-synthesize -effort medium
+# the inner stages guide the equivalence check and leave the netlist as it is
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort medium {*}$stages
 write_netlist $netlist
 
 # figures
