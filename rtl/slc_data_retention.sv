@@ -8,7 +8,7 @@ module slc_data_retention (
   output logic [3:0] ret_req
 );
 
-  // a wake wins over a sleep in the same cycle
+  // a wake wins over a sleep in the same cycle, and a group leaves retention as soon as its sleep request falls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_req <= '0;
@@ -18,7 +18,10 @@ module slc_data_retention (
         if (wake_valid && wake_group == 2'(g)) begin
           ret_req[g] <= 1'b0;
         end
-        else if (sleep_group[g] && !awake_groups[g]) begin
+        else if (!sleep_group[g]) begin
+          ret_req[g] <= 1'b0;
+        end
+        else if (!awake_groups[g]) begin
           ret_req[g] <= 1'b1;
         end
       end

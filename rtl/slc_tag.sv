@@ -150,6 +150,27 @@ module slc_tag
     end
   end
 
+  // configuration, registered at the partition edge
+  logic        decay_enable;
+  logic        retention_enable;
+  logic [15:0] decay_tick;
+  logic        inject_arm;
+  logic        inject_target_data;
+  logic        inject_double;
+  logic        inject_persist;
+  logic [4:0]  inject_bit;
+
+  always_ff @(posedge clk) begin
+    decay_enable <= cfg_decay_en;
+    retention_enable <= cfg_ret_en;
+    decay_tick <= cfg_decay_tick;
+    inject_arm <= cfg_inject_arm;
+    inject_target_data <= cfg_inject_data;
+    inject_double <= cfg_inject_double;
+    inject_persist <= cfg_inject_persist;
+    inject_bit <= cfg_inject_bit[4:0];
+  end
+
   // clearing after reset
   logic             clearing;
   logic [SET_W-1:0] clear_row;
@@ -186,7 +207,8 @@ module slc_tag
   logic [7:0]       p2_fix;
   logic [WAYS-1:0]  p2_stale;
   logic [3:0]       p2_first_error;
-  logic [TAG_W-1:0] p2_first_error_tag;
+  logic [3:0]       p2_fatal_way;
+  logic [WAYS-1:0]  p2_match;
   logic             p3_valid;
   logic [1:0]       p3_src;
   logic [3:0]       p3_index;
@@ -497,8 +519,10 @@ module slc_tag
     .way(l2_plru_way)
   );
 
-  // syndromes of the words read, registered with them because the tag-read cycle has room after the macro
-  logic [5:0] l2_syndrome [WAYS];
+  // syndromes and compares of the words read, registered with them because the tag-read cycle has room after
+  // the macro. An entry in error is compared as read, and the request replays before that compare is used.
+  logic [5:0]      l2_syndrome [WAYS];
+  logic [WAYS-1:0] l2_match;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_syndrome
     logic [31:0] entry;
@@ -512,6 +536,7 @@ module slc_tag
     );
 
     assign l2_syndrome[w] = check ^ entry[31:26];
+    assign l2_match[w] = entry[25] && entry[24:0] == p1.tag;
   end
 
   // correction cycle of a corrected-mode replay
@@ -520,8 +545,10 @@ module slc_tag
   logic [63:0]     fixed_words [8];
   logic [WAYS-1:0] entry_error;
   logic [WAYS-1:0] entry_fatal;
+  logic [WAYS-1:0] fixed_match;
   logic [7:0]      fixed_pairs;
   logic [3:0]      first_error;
+  logic [3:0]      first_fatal;
 
   assign correcting = p2_valid && !p2_ready;
 
@@ -540,13 +567,18 @@ module slc_tag
 
     // an uncorrectable entry is replaced by an invalid one
     assign fixed_entry[w] = entry_fatal[w] ? 32'd0 : corrected;
+    assign fixed_match[w] = fixed_entry[w][25] && fixed_entry[w][24:0] == p2.tag;
   end
 
   always_comb begin
     first_error = '0;
+    first_fatal = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (entry_error[w]) begin
         first_error = 4'(w);
+      end
+      if (entry_fatal[w]) begin
+        first_fatal = 4'(w);
       end
     end
     for (int m = 0; m < 8; m++) begin
@@ -597,11 +629,13 @@ module slc_tag
       p2_fix <= fixed_pairs;
       p2_stale <= entry_fatal;
       p2_first_error <= first_error;
-      p2_first_error_tag <= fixed_entry[first_error][24:0];
+      p2_fatal_way <= first_fatal;
+      p2_match <= fixed_match;
     end
     else begin
       p2_words <= tag_rdata;
       p2_syndrome <= l2_syndrome;
+      p2_match <= l2_match;
       p2_dirty <= l2_dirty;
       p2_plru <= l2_plru;
       p2_held <= l2_held;
@@ -621,6 +655,7 @@ module slc_tag
   logic [7:0]      hit_bank;
   logic            is_probe;
   logic            true_hit;
+  logic            first_hit;
   logic            merge;
   logic [7:0]      bank_full;
   logic            wreg_full;
@@ -628,13 +663,15 @@ module slc_tag
   logic            set_wait;
   logic            read_hit;
   logic            l3_fatal;
+  logic            read_error;
+  logic [TAG_W-1:0] error_tag;
   logic [3:0]      l3_way;
 
   assign l3_valid = p2_valid && p2_ready;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_compare
     assign l3_error[w] = |p2_syndrome[w];
-    assign l3_hit[w] = p2_entry[w][25] && p2_entry[w][24:0] == p2.tag;
+    assign l3_hit[w] = p2_match[w];
     assign l3_valid_bits[w] = p2_entry[w][25];
   end
 
@@ -674,13 +711,18 @@ module slc_tag
   assign is_probe = p2.op == OP_PROBE;
   assign victim_part = victim_way[3:2];
   assign victim_tag = p2_entry[victim_way][24:0];
+  assign error_tag = p2_entry[p2_first_error][24:0];
   assign l3_fatal = p2.corrected && |p2_stale;
 
   assign ecc_squash = !is_fill && !p2.corrected && |l3_error;
   assign parked = !is_fill && park_any;
   assign true_hit = hit && !park_any;
+  assign first_hit = (p2.src == SRC_REISSUE) ? p2.first_hit : true_hit;
   assign read_hit = is_read && true_hit;
-  assign allocate = (is_read || is_write) && !hit;
+
+  // a read that finds only an uncorrectable entry is answered with err beats, because that line may have been dirty
+  assign read_error = is_read && l3_fatal && !hit;
+  assign allocate = (is_read || is_write) && !hit && !read_error;
 
   // the buffer lines an allocation needs, for each way it could take
   logic [WAYS-1:0] lines_for_way;
@@ -700,7 +742,7 @@ module slc_tag
   assign pass = l3_valid && !squash;
   assign set_wait = l3_valid && !ecc_squash && wait_cond;
 
-  assign l3_way = allocate ? victim_way : is_fill ? p2.fill_way : hit_way;
+  assign l3_way = allocate ? victim_way : is_fill ? p2.fill_way : read_error ? p2_fatal_way : hit_way;
 
   // request record kept in the miss table: op, beat, id, slot, first hit, error
   assign l3_request = {p2.op, p2.beat, p2.id, p2.wbuf, p2.src == SRC_REISSUE && p2.first_hit, p2.first_err || l3_fatal};
@@ -725,17 +767,18 @@ module slc_tag
   logic [31:0] inject_mask;
   logic        tag_write_any;
 
-  assign inject_ready = cfg_inject_arm && ((!inject_used && !inject_done) || cfg_inject_persist);
+  assign inject_ready = inject_arm && ((!inject_used && !inject_done) || inject_persist);
   assign inject_onehot = allocate ? victim_onehot : WAYS'(1) << p2_first_error;
-  assign inject_mask = (32'd1 << cfg_inject_bit[4:0]) | (cfg_inject_double ? 32'd1 << (cfg_inject_bit[4:0] + 5'd1) : 32'd0);
+  assign inject_mask = (32'd1 << inject_bit) | (inject_double ? 32'd1 << (inject_bit + 5'd1) : 32'd0);
   assign tag_write_any = allocate || (p2.corrected && |p2_fix);
-  assign inject_tag = inject_ready && !cfg_inject_data && tag_write_any;
-  assign inject_data = inject_ready && cfg_inject_data && (merge || is_fill);
+  assign inject_tag = inject_ready && !inject_target_data && tag_write_any;
+  assign inject_data = inject_ready && inject_target_data && (merge || is_fill);
 
   // l4 tag write data: the pair as read, the new entry in the victim way, the injected flips
   logic            tag_data_clk;
   logic [WAYS-1:0] p3_replace;
   logic [WAYS-1:0] p3_inject;
+  logic [31:0]     p3_inject_mask;
   logic [TAG_W-1:0] p3_tag;
   logic [31:0]     new_entry;
   logic [5:0]      new_check;
@@ -751,7 +794,8 @@ module slc_tag
     p3_tag_wdata <= p2_words;
     p3_tag <= p2.tag;
     p3_replace <= allocate ? victim_onehot : '0;
-    p3_inject <= (inject_ready && !cfg_inject_data) ? inject_onehot : '0;
+    p3_inject <= (inject_ready && !inject_target_data) ? inject_onehot : '0;
+    p3_inject_mask <= inject_mask;
   end
 
   slc_ecc32_encode u_new_check (
@@ -767,7 +811,7 @@ module slc_tag
         logic [31:0] entry;
         entry = p3_replace[2*m+h] ? new_entry : p3_tag_wdata[m][32*h +: 32];
         if (p3_inject[2*m+h]) begin
-          entry = entry ^ inject_mask;
+          entry = entry ^ p3_inject_mask;
         end
         l4_words[m][32*h +: 32] = entry;
       end
@@ -838,9 +882,9 @@ module slc_tag
     .clearing(clearing),
     .clear_row(clear_row),
     .init_done(init_done),
-    .cfg_decay_en(cfg_decay_en),
-    .cfg_decay_tick(cfg_decay_tick),
-    .cfg_ret_en(cfg_ret_en),
+    .cfg_decay_en(decay_enable),
+    .cfg_decay_tick(decay_tick),
+    .cfg_ret_en(retention_enable),
     .l4_valid(p3_valid && |(p3_decay_clear | p3_decay_stale)),
     .l4_set(p3_set),
     .l4_clear(p3_decay_clear),
@@ -867,7 +911,7 @@ module slc_tag
 
   assign rsp_take = p1_valid && p1.op == OP_READ;
   assign ack_take = p1_valid && (p1.op == OP_WRITE || p1.op == OP_PROBE);
-  assign rsp_pass_return = (l3_valid && is_read && !true_hit) ? 3'd2 : 3'd0;
+  assign rsp_pass_return = (l3_valid && is_read && !true_hit && !read_error) ? 3'd2 : 3'd0;
   assign ack_pass_return = 2'(l3_valid && ((is_write && !merge) || (is_probe && parked)));
   assign rsp_squash_return = (l3_valid && is_read ? 3'd2 : 3'd0) + (rsp_take ? 3'd2 : 3'd0);
   assign rsp_credits_next = rsp_credits - (rsp_take ? 5'd2 : 5'd0) + 5'(rsp_return) + 5'(rsp_credit_q);
@@ -910,7 +954,7 @@ module slc_tag
       wait_event_q <= wait_event;
       head_wait <= (head_wait || (set_wait && p2.src == SRC_HEAD)) && !wait_event && !wait_event_q;
       reissue_wait <= (reissue_wait || (set_wait && p2.src == SRC_REISSUE)) && !wait_event && !wait_event_q;
-      if (!cfg_inject_arm) begin
+      if (!inject_arm) begin
         inject_used <= 1'b0;
       end
       else if (inject_done) begin
@@ -950,9 +994,9 @@ module slc_tag
       inject_done <= 1'b0;
     end
     else begin
-      cmd_valid <= (pass && (read_hit || merge || is_fill || allocate)) ? PARTS'(1) << l3_way[3:2] : '0;
+      cmd_valid <= (pass && (read_hit || read_error || merge || is_fill || allocate)) ? PARTS'(1) << l3_way[3:2] : '0;
       if (l3_valid) begin
-        cmd_kind <= read_hit ? CMD_READ : merge ? CMD_MERGE : allocate ? CMD_ALLOC : CMD_FILL;
+        cmd_kind <= read_hit ? CMD_READ : read_error ? CMD_ERROR : merge ? CMD_MERGE : allocate ? CMD_ALLOC : CMD_FILL;
       end
       ack_valid <= pass && (merge || (is_probe && !parked));
       fill_req_valid <= pass && allocate;
@@ -971,13 +1015,13 @@ module slc_tag
     cmd_evict_line <= free_second[victim_part];
     cmd_inject <= inject_data;
     ack_id <= p2.id;
-    ack_hit <= (p2.src == SRC_REISSUE) ? p2.first_hit : true_hit;
-    ack_dirty <= true_hit && p2_dirty[hit_way];
+    ack_hit <= first_hit;
+    ack_dirty <= first_hit && p2_dirty[hit_way];
     ack_err <= p2.first_err || l3_fatal;
     fill_req_addr <= {p2.tag, p2.set ^ p2.tag[6:0]};
     fill_req_id <= {victim_part, free_first[victim_part]};
     wbuf_free_idx <= p2.wbuf;
-    err_line <= l3_fatal ? {p2.tag, p2.set ^ p2.tag[6:0]} : {p2_first_error_tag, p2.set ^ p2_first_error_tag[6:0]};
+    err_line <= l3_fatal ? {p2.tag, p2.set ^ p2.tag[6:0]} : {error_tag, p2.set ^ error_tag[6:0]};
   end
 
 endmodule

@@ -49,8 +49,14 @@ module slc_tag_decay
   logic [PARTS*GROUPS-1:0] decayed;
   logic [1:0]              visit_group;
 
-  // sweep timing
-  assign step = init_done && cfg_decay_en && (17'(tick_count) + 17'd1 >= 17'(cfg_decay_tick));
+  // sweep timing, against a limit registered from the tick so that the compare starts at flops
+  logic [15:0] tick_limit;
+
+  always_ff @(posedge clk) begin
+    tick_limit <= (cfg_decay_tick == 16'd0) ? 16'd0 : cfg_decay_tick - 16'd1;
+  end
+
+  assign step = init_done && cfg_decay_en && tick_count >= tick_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !init_done) begin

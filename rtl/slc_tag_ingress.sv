@@ -47,7 +47,10 @@ module slc_tag_ingress
   logic [3:0]               tail_ptr;
   logic [3:0]               head_ptr;
   logic [3:0]               issue_ptr;
-  logic [3:0]               count_next;
+  logic [3:0]               count;
+  logic [3:0]               count_kept;
+  logic                     room_kept;
+  logic                     room_taken;
   logic [INGRESS_DEPTH-1:0] corrected;
   entry_t                   incoming;
   entry_t                   entries [INGRESS_DEPTH];
@@ -80,8 +83,11 @@ module slc_tag_ingress
     assign entries[i] = entry_q;
   end
 
-  // pointers
-  assign count_next = tail_ptr + 4'(accept) - head_ptr - 4'(pop);
+  // pointers; the room for the next request is worked out for both outcomes of the handshake, which comes late
+  assign count = tail_ptr - head_ptr;
+  assign count_kept = count - 4'(pop);
+  assign room_kept = enable && count_kept < 4'(INGRESS_DEPTH);
+  assign room_taken = enable && count_kept < 4'(INGRESS_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,7 +109,7 @@ module slc_tag_ingress
       else if (issue_take) begin
         issue_ptr <= issue_ptr + 4'd1;
       end
-      req_ready <= enable && count_next < 4'(INGRESS_DEPTH);
+      req_ready <= accept ? room_taken : room_kept;
     end
   end
 
