@@ -391,8 +391,10 @@ counts as uncorrectable at each read, because the slice cannot tell it from a fa
 Each lookup counts one tag event when any of the sixteen entries of its set is in error. A correctable tag error
 costs the request one replay, in which the entry is corrected before comparing and written back corrected, so a
 stuck bit slows every lookup of its set but never stops it. An uncorrectable tag error invalidates the entry
-without write-back and answers the request with ``err``: a READ with two beats whose ``rsp_err`` is set and whose
-data must not be checked, a WRITE or PROBE with ``ack_err`` set. Such a WRITE writes nothing. A lookup that finds
+without write-back, so any dirty data it held is lost, and the request reports it. A READ that hits another way of
+the set is answered from that way as usual. A READ that hits no other way gets two beats whose ``rsp_err`` is set
+and whose data must not be checked, and it does not allocate. A WRITE or PROBE is acknowledged with ``ack_err`` set.
+The WRITE itself still takes effect: it merges on a hit elsewhere, or allocates and merges after the fill. A lookup that finds
 both kinds counts one uncorrectable event. A request that is squashed and issued again for another reason can
 count the same error again, so tests that check exact counts keep such requests apart.
 
