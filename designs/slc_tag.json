@@ -42,19 +42,17 @@
       "macros/fakeram_256x64.sv",
       "macros/fakeram7_128x64.sv",
       "macros/fakeregfile_128x64.sv",
-      "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "model/slc_model.sv",
-      "tb/slc_tb_*.sv",
       "tb/slc_tb.sv"
     ],
     "inc": [
-      "rtl",
-      "tb"
+      "rtl"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=misses",
+      "+test=misses +seed=1",
+      "+test=misses +seed=2",
       "+test=ecc",
       "+test=retention",
       "+test=reset_core",

@@ -1,0 +1,45 @@
+# top-level testbench: build and run every run in Verilator
+# include from the project root; RTL_FILES may be set to another design of the same ports
+
+BENCH_BUILD ?= build/bench
+BENCH_THREADS ?= 2
+BENCH_PERIOD_NS ?= 0.689
+
+RTL_FILES ?= rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard macros/*.sv))
+BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_R.sv model/slc_model.sv $(sort $(wildcard tb/slc_tb_*.sv)) tb/slc_tb.sv
+
+# one entry per run, words joined by commas
+BENCH_RUNS = test=workload test=misses,seed=1 test=misses,seed=2 test=ecc test=retention test=reset_core \
+             test=reset_fabric test=registers test=review
+
+# shell text that turns $$run into its plusargs
+bench_plusargs = +$$(echo $(1) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)
+
+.PHONY: bench bench-build bench-list
+
+$(BENCH_BUILD)/files.f: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@
+
+$(BENCH_BUILD)/verilator/Vslc_tb: $(BENCH_BUILD)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module slc_tb -j $(BENCH_THREADS) \
+	  --Mdir $(BENCH_BUILD)/verilator -f $(BENCH_BUILD)/files.f > $(BENCH_BUILD)/verilator.log 2>&1 \
+	  || { tail -40 $(BENCH_BUILD)/verilator.log; exit 1; }
+
+bench-build: $(BENCH_BUILD)/verilator/Vslc_tb
+
+# every run, then a summary; a run passes when its last line is BENCH PASS
+bench: bench-build
+	mkdir -p $(BENCH_BUILD)/logs
+	@status=0; for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BUILD)/verilator/Vslc_tb $(call bench_plusargs,$$run) +verilator+quiet > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -1); \
+	  if echo "$$last" | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/logs/$$run.log; then \
+	    verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-22s %-5s %6.2f s  %s\n' $$run $$verdict $$(echo "$$end - $$start" | bc) "$$(grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | grep -v cycles | tr '\n' ' ')"; \
+	done; exit $$status
+
+bench-list:
+	@for run in $(BENCH_RUNS); do echo "$(call bench_plusargs,$$run)"; done

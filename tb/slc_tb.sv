@@ -1,0 +1,1985 @@
+`timescale 1ns/1ps
+
+module slc_tb;
+  import slc_pkg::*;
+  import slc_model::*;
+
+  // clocks and resets
+  real period_ns = 0.689;
+  real clk_high_ns;
+  real clk_low_ns;
+  localparam real HCLK_PERIOD_NS = 2.5;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // design ports
+  logic req_valid;
+  logic req_ready;
+  logic [1:0] req_op;
+  logic [37:5] req_addr;
+  logic [ID_W-1:0] req_id;
+  logic [BEAT_W-1:0] req_wdata;
+  logic [STRB_W-1:0] req_wstrb;
+  logic rsp_valid;
+  logic rsp_ready;
+  logic [ID_W-1:0] rsp_id;
+  logic [BEAT_W-1:0] rsp_data;
+  logic rsp_last;
+  logic rsp_err;
+  logic ack_valid;
+  logic ack_ready;
+  logic [ID_W-1:0] ack_id;
+  logic ack_hit;
+  logic ack_dirty;
+  logic ack_err;
+  logic mem_rd_valid;
+  logic mem_rd_ready;
+  logic [37:6] mem_rd_addr;
+  logic [FILL_ID_W-1:0] mem_rd_id;
+  logic mem_fill_valid;
+  logic mem_fill_ready;
+  logic [FILL_ID_W-1:0] mem_fill_id;
+  logic [BEAT_W-1:0] mem_fill_data;
+  logic mem_fill_err;
+  logic mem_fill_last;
+  logic mem_wb_valid;
+  logic mem_wb_ready;
+  logic [37:6] mem_wb_addr;
+  logic [BEAT_W-1:0] mem_wb_data;
+  logic mem_wb_err;
+  logic mem_wb_last;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic [PARTS*GROUPS-1:0] ret_req;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  slc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_op(req_op),
+    .req_addr(req_addr),
+    .req_id(req_id),
+    .req_wdata(req_wdata),
+    .req_wstrb(req_wstrb),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_id(rsp_id),
+    .rsp_data(rsp_data),
+    .rsp_last(rsp_last),
+    .rsp_err(rsp_err),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_id(ack_id),
+    .ack_hit(ack_hit),
+    .ack_dirty(ack_dirty),
+    .ack_err(ack_err),
+    .mem_rd_valid(mem_rd_valid),
+    .mem_rd_ready(mem_rd_ready),
+    .mem_rd_addr(mem_rd_addr),
+    .mem_rd_id(mem_rd_id),
+    .mem_fill_valid(mem_fill_valid),
+    .mem_fill_ready(mem_fill_ready),
+    .mem_fill_id(mem_fill_id),
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_err(mem_fill_err),
+    .mem_fill_last(mem_fill_last),
+    .mem_wb_valid(mem_wb_valid),
+    .mem_wb_ready(mem_wb_ready),
+    .mem_wb_addr(mem_wb_addr),
+    .mem_wb_data(mem_wb_data),
+    .mem_wb_err(mem_wb_err),
+    .mem_wb_last(mem_wb_last),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .ret_req(ret_req),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // single subordinate on the bus, so its own ready closes the data phase
+  assign hready = hreadyout;
+
+  slc_ref model = new();
+
+  string test_name = "workload";
+  int seed = 1;
+  bit trace = 0;
+  int errors = 0;
+  longint cycle = 0;
+  longint hcycle = 0;
+
+  // a fault seen many times is printed only a few times, so that others still show
+  int errors_of_kind[string];
+  string first_of_kind[string];
+
+  function automatic string kind_of(string message);
+    string kind;
+    kind = "";
+    for (int i = 0; i < message.len() && kind.len() < 48; i++) begin
+      if (message[i] inside {[8'h67:8'h7A], [8'h41:8'h5A], 8'h20, 8'h3A}) begin
+        kind = {kind, string'(message[i])};
+      end
+    end
+    return kind;
+  endfunction
+
+  function automatic void fail(string message);
+    string kind;
+    kind = kind_of(message);
+    errors++;
+    if (!errors_of_kind.exists(kind)) begin
+      errors_of_kind[kind] = 0;
+      first_of_kind[kind] = message;
+    end
+    errors_of_kind[kind]++;
+    if (errors_of_kind[kind] <= 8) begin
+      $display("BENCH FAIL %t cycle %0d: %s", $realtime, cycle, message);
+    end
+    if (errors >= 1000) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    $timeformat(-9, 3, " ns", 0);
+    clk_high_ns = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+  end
+
+  initial begin
+    #0.1;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // fabric clock starts at an unrelated phase
+  initial begin
+    #1.13;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0) hclk = 1'b1;
+      #(HCLK_PERIOD_NS / 2.0) hclk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+    if (hcycle > 12 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      fail($sformatf("hreadyout %b hresp %b; the registers have no wait states and no error response", hreadyout, hresp));
+    end
+  end
+
+  // port knobs
+  int rsp_ready_pct = 100;
+  int ack_ready_pct = 100;
+  int mem_rd_ready_pct = 100;
+  int mem_wb_ready_pct = 100;
+  int fill_delay_min = 6;
+  int fill_delay_max = 20;
+  int req_gap_pct = 0;
+  bit fill_hold = 0;
+
+  // requester
+  typedef struct {
+    logic [1:0] op;
+    logic [37:5] addr;
+    logic [255:0] wdata;
+    logic [31:0] wstrb;
+    int err;
+    int max_latency;
+    int hit;
+    int dirty;
+    bit check_wake;
+  } request_t;
+
+  typedef struct {
+    logic [1:0] op;
+    line_addr_t line;
+    int beat;
+    longint seq;
+    longint accepted;
+    longint first_seen;
+    line_data_t data;
+    logic [7:0] poison;
+    int hit;
+    int dirty;
+    int err;
+    int max_latency;
+    int beats;
+    bit fetch;
+  } expect_t;
+
+  request_t pending[$];
+  request_t current;
+  bit current_valid = 0;
+  expect_t outstanding[int];
+  longint next_seq = 0;
+  longint accepted_count = 0;
+  longint beat_count = 0;
+  longint last_progress = 0;
+  longint rsp_seq_of_line[line_addr_t];
+  longint ack_seq_of_line[line_addr_t];
+  int rsp_open_id = -1;
+  int line_partition[line_addr_t];
+  longint fetch_owner[line_addr_t];
+  longint wake_check_at = -1;
+  int wake_check_group = 0;
+  int wb_of_line[line_addr_t];
+  longint read_latency_sum = 0;
+  longint read_latency_count = 0;
+  int read_latency_min = 1000;
+  int read_latency_max = 0;
+  bit record_latency = 0;
+  int quiet_latency_max = 0;
+
+  // expected err: the model decides, or a value a test forces; hit and dirty likewise
+  localparam int ERR_MODEL = -2;
+  localparam int FROM_MODEL = -2;
+
+  // a latency of -1 asks for the bound without contention: 8, 9 from a retained group, 4 for an acknowledge
+  localparam int LATENCY_BOUND = -1;
+
+  task automatic issue(logic [1:0] op, logic [37:5] addr, logic [255:0] wdata = '0, logic [31:0] wstrb = '1,
+                       int err = ERR_MODEL, int max_latency = 0, int hit = FROM_MODEL,
+                       int dirty = FROM_MODEL, bit check_wake = 0);
+    request_t r;
+    r.op = op;
+    r.addr = addr;
+    r.wdata = wdata;
+    r.wstrb = wstrb;
+    r.err = err;
+    r.max_latency = max_latency;
+    r.hit = hit;
+    r.dirty = dirty;
+    r.check_wake = check_wake;
+    pending.push_back(r);
+  endtask
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value[i*32 +: 32] = $urandom();
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] random_strobes();
+    logic [31:0] value;
+    case ($urandom_range(3))
+      0: value = '1;
+      1: value = 32'h0000_00FF << (8 * $urandom_range(3));
+      default: value = $urandom();
+    endcase
+    if (value == '0) begin
+      value = 32'h1;
+    end
+    return value;
+  endfunction
+
+  task automatic read_line(line_addr_t line, int beat = 0, int max_latency = 0, bit check_wake = 0);
+    issue(OP_READ, {line, 1'(beat)}, '0, '0, ERR_MODEL, max_latency, FROM_MODEL, FROM_MODEL, check_wake);
+  endtask
+
+  task automatic write_line(line_addr_t line, int beat = -1);
+    int b;
+    b = (beat < 0) ? $urandom_range(1) : beat;
+    issue(OP_WRITE, {line, 1'(b)}, random_beat(), random_strobes());
+  endtask
+
+  task automatic probe_line(line_addr_t line, int max_latency = 0);
+    issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, max_latency);
+  endtask
+
+  function automatic int free_id();
+    int id;
+    do begin
+      id = $urandom_range(255);
+    end while (outstanding.exists(id));
+    return id;
+  endfunction
+
+  function automatic int partition_of(line_addr_t line);
+    if (!line_partition.exists(line)) begin
+      return -1;
+    end
+    return line_partition[line];
+  endfunction
+
+  function automatic bit asleep(line_addr_t line);
+    int p;
+    p = partition_of(line);
+    return p >= 0 && ret_req[4*p + group_of(line)] === 1'b1;
+  endfunction
+
+  function automatic void accept_request(request_t r, int id);
+    expect_t e;
+    int hit;
+    int dirty;
+    e.op = r.op;
+    e.line = r.addr[37:6];
+    e.beat = int'(r.addr[5]);
+    e.seq = next_seq++;
+    e.accepted = cycle;
+    e.first_seen = -1;
+    e.err = r.err;
+    e.max_latency = r.max_latency;
+    e.beats = 0;
+    e.poison = '0;
+    e.data = '0;
+    model.lookup(e.line, hit, dirty);
+    e.fetch = 0;
+
+    // a line still being fetched is found either waiting for its fill (hit 0) or filled (hit 1)
+    if (fetch_owner.exists(e.line)) begin
+      hit = UNKNOWN;
+    end else if (r.op != OP_PROBE && hit != 1) begin
+      fetch_owner[e.line] = e.seq;
+      e.fetch = 1;
+    end
+    e.hit = (r.hit != FROM_MODEL) ? r.hit : hit;
+    e.dirty = (r.dirty != FROM_MODEL) ? r.dirty : dirty;
+    if (r.check_wake) begin
+      wake_check_at = cycle;
+      wake_check_group = group_of(e.line);
+    end
+    case (r.op)
+      OP_READ: model.read(e.line, e.data, e.poison);
+
+      // a WRITE answered with a tag error writes nothing
+      OP_WRITE: if (r.err == 1) model.probe(e.line); else model.write(e.line, e.beat, r.wdata, r.wstrb);
+      default: model.probe(e.line);
+    endcase
+    if (r.max_latency < 0) begin
+      e.max_latency = (r.op != OP_READ) ? 4 : asleep(e.line) ? 9 : 8;
+    end
+    outstanding[id] = e;
+    accepted_count++;
+    if (trace) begin
+      $display("TRACE %0d accept id %0d op %0d line %h beat %0d expect hit %0d dirty %0d", cycle, id, r.op, e.line,
+               e.beat, e.hit, e.dirty);
+    end
+  endfunction
+
+  // retention monitor
+  logic [15:0] ret_prev;
+  longint ret_high_cycles[16];
+  longint ret_window_cycles = 0;
+  bit probe_phase = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (probe_phase && (ret_prev & ~ret_req) != 0) begin
+        fail($sformatf("ret_req fell from %h to %h while only PROBEs were sent", ret_prev, ret_req));
+      end
+      ret_window_cycles <= ret_window_cycles + 1;
+      for (int i = 0; i < 16; i++) begin
+        if (ret_req[i] === 1'b1) begin
+          ret_high_cycles[i] <= ret_high_cycles[i] + 1;
+        end
+      end
+    end
+    ret_prev <= ret_req;
+  end
+
+  task automatic ret_window_start();
+    @(posedge clk);
+    ret_window_cycles = 0;
+    for (int i = 0; i < 16; i++) begin
+      ret_high_cycles[i] = 0;
+    end
+  endtask
+
+  function automatic int ret_percent(int bit_index);
+    return (ret_window_cycles == 0) ? 0 : int'(ret_high_cycles[bit_index] * 100 / ret_window_cycles);
+  endfunction
+
+  // memory side
+  typedef struct {
+    int id;
+    line_addr_t line;
+    longint due;
+    line_data_t data;
+    logic [1:0] err;
+  } fill_t;
+
+  fill_t fills[$];
+  fill_t fill_now;
+  bit fill_active = 0;
+  int fill_beat = 0;
+  longint fill_request_count = 0;
+  int wb_beat = 0;
+  line_addr_t wb_line;
+  logic [255:0] wb_data0;
+  logic wb_err0;
+  longint wb_count = 0;
+
+  function automatic int written_back(line_addr_t line);
+    if (!wb_of_line.exists(line)) begin
+      return 0;
+    end
+    return wb_of_line[line];
+  endfunction
+
+  function automatic bit fill_outstanding(line_addr_t line);
+    foreach (fills[i]) begin
+      if (fills[i].line == line) begin
+        return 1;
+      end
+    end
+    return fill_active && fill_now.line == line;
+  endfunction
+
+  // handshake monitor
+  logic hold_rsp_valid = 0;
+  logic [ID_W+BEAT_W+1:0] hold_rsp;
+  logic hold_ack_valid = 0;
+  logic [ID_W+2:0] hold_ack;
+  logic hold_rd_valid = 0;
+  logic [35:0] hold_rd;
+  logic hold_wb_valid = 0;
+  logic [32+BEAT_W+1:0] hold_wb;
+  longint reset_release_cycle = -1;
+
+  // a reset acts at the second edge after the first edge that samples the pin low
+  int reset_edges = 0;
+  bit expect_second_beat = 0;
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+    if (!rst_n) begin
+      if (reset_edges >= 3 && {req_ready, rsp_valid, ack_valid, mem_rd_valid, mem_wb_valid, mem_fill_ready} !== '0) begin
+        fail($sformatf("during a core reset: req_ready %b rsp_valid %b ack_valid %b mem_rd_valid %b mem_wb_valid %b mem_fill_ready %b",
+                       req_ready, rsp_valid, ack_valid, mem_rd_valid, mem_wb_valid, mem_fill_ready));
+      end
+      if (reset_edges >= 3 && ret_req !== '0) begin
+        fail($sformatf("ret_req %h during a core reset", ret_req));
+      end
+      expect_second_beat = 0;
+      hold_rsp_valid <= 0;
+      hold_ack_valid <= 0;
+      hold_rd_valid <= 0;
+      hold_wb_valid <= 0;
+    end else begin
+      check_requests();
+      check_responses();
+      check_acks();
+      check_fill_requests();
+      check_fills();
+      check_write_backs();
+      check_known();
+      if (wake_check_at >= 0 && (cycle == wake_check_at + 5 || cycle == wake_check_at + 6)) begin
+        for (int p = 0; p < 4; p++) begin
+          if (ret_req[4 * p + wake_check_group] !== 1'b0) begin
+            fail($sformatf("ret_req[%0d] high at E%0d of a READ or WRITE to group %0d", 4 * p + wake_check_group,
+                           cycle - wake_check_at, wake_check_group));
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void check_known();
+    if ($isunknown({req_ready, rsp_valid, ack_valid, mem_rd_valid, mem_fill_ready, mem_wb_valid})
+        && cycle > 4 && reset_release_cycle >= 0) begin
+      fail($sformatf("control output unknown: req_ready %b rsp_valid %b ack_valid %b mem_rd_valid %b mem_fill_ready %b mem_wb_valid %b",
+                     req_ready, rsp_valid, ack_valid, mem_rd_valid, mem_fill_ready, mem_wb_valid));
+    end
+    if (cycle - reset_release_cycle > 4 && mem_fill_ready !== 1'b1) begin
+      fail("mem_fill_ready low out of reset");
+    end
+    if (reset_release_cycle >= 0 && cycle - reset_release_cycle < 128 && req_ready === 1'b1) begin
+      fail($sformatf("req_ready high %0d cycles after a core reset, before the tags can be cleared",
+                     cycle - reset_release_cycle));
+    end
+  endfunction
+
+  function automatic void check_requests();
+    if (req_valid && req_ready === 1'b1) begin
+      accept_request(current, int'(req_id));
+      current_valid = 0;
+      last_progress = cycle;
+    end
+  endfunction
+
+  // reading a missing key of an associative array creates it in one simulator, so test first
+  function automatic bit is_waiting(int id, bit read);
+    if (!outstanding.exists(id)) begin
+      return 0;
+    end
+    return (outstanding[id].op == OP_READ) == read;
+  endfunction
+
+  function automatic bit owns_fetch(expect_t e);
+    if (!e.fetch || !fetch_owner.exists(e.line)) begin
+      return 0;
+    end
+    return fetch_owner[e.line] == e.seq;
+  endfunction
+
+  function automatic bit answered_after(ref longint seq_of_line[line_addr_t], input line_addr_t line, input longint seq);
+    if (!seq_of_line.exists(line)) begin
+      return 0;
+    end
+    return seq_of_line[line] > seq;
+  endfunction
+
+  function automatic void check_responses();
+    expect_t e;
+    int id;
+    logic expected_err;
+    logic [3:0] word_poison;
+    if (hold_rsp_valid && (rsp_valid !== 1'b1 || hold_rsp !== {rsp_id, rsp_data, rsp_last, rsp_err})) begin
+      fail("rsp_ valid or payload changed before rsp_ready");
+    end
+    hold_rsp_valid <= rsp_valid === 1'b1 && rsp_ready !== 1'b1;
+    hold_rsp <= {rsp_id, rsp_data, rsp_last, rsp_err};
+    if (expect_second_beat && rsp_ready === 1'b1 && (rsp_valid !== 1'b1 || rsp_id !== 8'(rsp_open_id))) begin
+      fail($sformatf("second beat of READ id %0d not on the cycle after its first with rsp_ready high", rsp_open_id));
+    end
+    expect_second_beat = 0;
+    if (rsp_valid !== 1'b1) begin
+      return;
+    end
+    id = int'(rsp_id);
+    if (!is_waiting(id, 1)) begin
+      if (rsp_ready) begin
+        fail($sformatf("response with id %0d that no READ is waiting for", id));
+      end
+      return;
+    end
+    if (outstanding[id].first_seen < 0) begin
+      outstanding[id].first_seen = cycle;
+    end
+    if (rsp_ready !== 1'b1) begin
+      return;
+    end
+    e = outstanding[id];
+    last_progress = cycle;
+    beat_count++;
+    if (rsp_open_id >= 0 && rsp_open_id != id) begin
+      fail($sformatf("response beat of id %0d between the two beats of id %0d", id, rsp_open_id));
+    end
+    if (e.beats == 0) begin
+      int latency;
+      if (answered_after(rsp_seq_of_line, e.line, e.seq)) begin
+        fail($sformatf("READ id %0d of line %h answered after a younger READ of the same line", id, e.line));
+      end
+      rsp_seq_of_line[e.line] = e.seq;
+      latency = int'(e.first_seen - e.accepted - 1);
+      if (e.max_latency > 0 && latency > e.max_latency) begin
+        fail($sformatf("READ id %0d of line %h: first beat after %0d cycles, expected at most %0d",
+                       id, e.line, latency, e.max_latency));
+      end
+      if (e.max_latency > 0 && latency > quiet_latency_max) begin
+        quiet_latency_max = latency;
+      end
+      if (record_latency && e.hit == 1) begin
+        read_latency_sum += latency;
+        read_latency_count++;
+        if (latency < read_latency_min) read_latency_min = latency;
+        if (latency > read_latency_max) read_latency_max = latency;
+      end
+      rsp_open_id = id;
+      expect_second_beat = 1;
+    end
+    if (rsp_last !== 1'(e.beats == 1)) begin
+      fail($sformatf("READ id %0d beat %0d: rsp_last %b", id, e.beats, rsp_last));
+    end
+    word_poison = e.poison[e.beats*4 +: 4];
+    expected_err = |word_poison;
+    if (e.err >= 0) begin
+      expected_err = e.err[0];
+    end
+    if (rsp_err !== expected_err) begin
+      fail($sformatf("READ id %0d of line %h beat %0d: rsp_err %b, expected %b", id, e.line, e.beats, rsp_err,
+                     expected_err));
+    end else if (e.err == ERR_MODEL) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!word_poison[k] && rsp_data[k*64 +: 64] !== e.data[e.beats*256 + k*64 +: 64]) begin
+          fail($sformatf("READ id %0d of line %h beat %0d word %0d: data %h, expected %h", id, e.line, e.beats, k,
+                         rsp_data[k*64 +: 64], e.data[e.beats*256 + k*64 +: 64]));
+        end
+      end
+    end
+    outstanding[id].beats++;
+    if (e.beats == 1) begin
+      if (owns_fetch(e)) begin
+        fetch_owner.delete(e.line);
+      end
+      outstanding.delete(id);
+      rsp_open_id = -1;
+    end
+  endfunction
+
+  function automatic void check_acks();
+    expect_t e;
+    int id;
+    if (hold_ack_valid && (ack_valid !== 1'b1 || hold_ack !== {ack_id, ack_hit, ack_dirty, ack_err})) begin
+      fail("ack_ valid or payload changed before ack_ready");
+    end
+    hold_ack_valid <= ack_valid === 1'b1 && ack_ready !== 1'b1;
+    hold_ack <= {ack_id, ack_hit, ack_dirty, ack_err};
+    if (ack_valid === 1'b1 && outstanding.exists(int'(ack_id))) begin
+      if (outstanding[int'(ack_id)].first_seen < 0) begin
+        outstanding[int'(ack_id)].first_seen = cycle;
+      end
+    end
+    if (ack_valid !== 1'b1 || ack_ready !== 1'b1) begin
+      return;
+    end
+    id = int'(ack_id);
+    last_progress = cycle;
+    if (!is_waiting(id, 0)) begin
+      fail($sformatf("ack with id %0d that no WRITE or PROBE is waiting for", id));
+      return;
+    end
+    e = outstanding[id];
+    if (trace) begin
+      $display("TRACE %0d ack id %0d line %h hit %b dirty %b err %b", cycle, id, e.line, ack_hit, ack_dirty, ack_err);
+    end
+    if (answered_after(ack_seq_of_line, e.line, e.seq)) begin
+      fail($sformatf("%s id %0d of line %h acknowledged after a younger request to the same line",
+                     e.op == OP_WRITE ? "WRITE" : "PROBE", id, e.line));
+    end
+    ack_seq_of_line[e.line] = e.seq;
+    if (owns_fetch(e)) begin
+      fetch_owner.delete(e.line);
+    end
+    if (ack_hit !== 1'b1 && ack_dirty !== 1'b0) begin
+      fail($sformatf("ack id %0d of line %h: dirty %b with hit %b", id, e.line, ack_dirty, ack_hit));
+    end
+    if (ack_err === 1'b1 && ack_hit !== 1'b0) begin
+      fail($sformatf("ack id %0d of line %h: hit %b with err", id, e.line, ack_hit));
+    end
+    if (e.max_latency > 0 && e.first_seen - e.accepted - 1 > e.max_latency) begin
+      fail($sformatf("ack id %0d of line %h after %0d cycles, expected at most %0d", id, e.line,
+                     e.first_seen - e.accepted - 1, e.max_latency));
+    end
+    if (ack_err !== ((e.err >= 0) ? e.err[0] : 1'b0)) begin
+      fail($sformatf("ack id %0d of line %h: err %b", id, e.line, ack_err));
+    end
+    if (e.err == ERR_MODEL && e.hit != UNKNOWN && ack_hit !== e.hit[0]) begin
+      fail($sformatf("%s id %0d of line %h: hit %b, expected %0d", e.op == OP_WRITE ? "WRITE" : "PROBE", id, e.line,
+                     ack_hit, e.hit));
+    end
+    if (e.err == ERR_MODEL && e.dirty != UNKNOWN && ack_hit === 1'b1 && ack_dirty !== e.dirty[0]) begin
+      fail($sformatf("%s id %0d of line %h: dirty %b, expected %0d", e.op == OP_WRITE ? "WRITE" : "PROBE", id,
+                     e.line, ack_dirty, e.dirty));
+    end
+    outstanding.delete(id);
+  endfunction
+
+  function automatic void check_fill_requests();
+    fill_t f;
+    line_addr_t line;
+    if (hold_rd_valid && (mem_rd_valid !== 1'b1 || hold_rd !== {mem_rd_addr, mem_rd_id})) begin
+      fail("mem_rd_ valid or payload changed before mem_rd_ready");
+    end
+    hold_rd_valid <= mem_rd_valid === 1'b1 && mem_rd_ready !== 1'b1;
+    hold_rd <= {mem_rd_addr, mem_rd_id};
+    if (mem_rd_valid !== 1'b1 || mem_rd_ready !== 1'b1) begin
+      return;
+    end
+    line = mem_rd_addr;
+    foreach (fills[i]) begin
+      if (fills[i].id == int'(mem_rd_id)) begin
+        fail($sformatf("fill request id %0d reused while its fill is outstanding", mem_rd_id));
+      end
+    end
+    if (fill_active && fill_now.id == int'(mem_rd_id)) begin
+      fail($sformatf("fill request id %0d reused while its fill is being returned", mem_rd_id));
+    end
+    if (fill_outstanding(line)) begin
+      fail($sformatf("second fill request for line %h", line));
+    end
+    if (mem_rd_id[1:0] == 2'd3) begin
+      fail($sformatf("fill request id %0d names buffer line 3", mem_rd_id));
+    end
+    if (fills.size() + fill_active >= 12) begin
+      fail($sformatf("fill request for line %h with 12 fills outstanding", line));
+    end
+    if (wb_beat == 1 && wb_line == line) begin
+      fail($sformatf("fill request for line %h before its write-back was accepted", line));
+    end
+    f.id = int'(mem_rd_id);
+    f.line = line;
+    if (trace) begin
+      $display("TRACE %0d fill request id %0d line %h", cycle, mem_rd_id, line);
+    end
+    f.due = cycle + $urandom_range(fill_delay_max, fill_delay_min);
+    model.memory_read(line, f.data, f.err);
+    fills.push_back(f);
+    line_partition[line] = int'(mem_rd_id[3:2]);
+    fill_request_count++;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void check_fills();
+    if (mem_fill_valid && mem_fill_ready === 1'b1) begin
+      fill_beat++;
+      last_progress = cycle;
+      if (fill_beat == 2) begin
+        fill_active = 0;
+        fill_beat = 0;
+      end
+    end
+  endfunction
+
+  function automatic void check_write_backs();
+    string message;
+    if (hold_wb_valid && (mem_wb_valid !== 1'b1 || hold_wb !== {mem_wb_addr, mem_wb_data, mem_wb_err, mem_wb_last})) begin
+      fail("mem_wb_ valid or payload changed before mem_wb_ready");
+    end
+    hold_wb_valid <= mem_wb_valid === 1'b1 && mem_wb_ready !== 1'b1;
+    hold_wb <= {mem_wb_addr, mem_wb_data, mem_wb_err, mem_wb_last};
+    if (mem_wb_valid !== 1'b1 || mem_wb_ready !== 1'b1) begin
+      return;
+    end
+    last_progress = cycle;
+    if (wb_beat == 0) begin
+      if (mem_wb_last !== 1'b0) begin
+        fail($sformatf("write-back of line %h starts with mem_wb_last high", mem_wb_addr));
+      end
+      if (fill_outstanding(mem_wb_addr)) begin
+        fail($sformatf("write-back of line %h while its fill is outstanding", mem_wb_addr));
+      end
+      wb_line = mem_wb_addr;
+      wb_data0 = mem_wb_data;
+      wb_err0 = mem_wb_err;
+      wb_beat = 1;
+    end else begin
+      if (mem_wb_last !== 1'b1 || mem_wb_addr !== wb_line) begin
+        fail($sformatf("second write-back beat of line %h: line %h last %b", wb_line, mem_wb_addr, mem_wb_last));
+      end
+      message = model.write_back(wb_line, {mem_wb_data, wb_data0}, {mem_wb_err, wb_err0});
+      if (message != "") begin
+        fail(message);
+      end
+      wb_beat = 0;
+      wb_count++;
+      wb_of_line[wb_line] = written_back(wb_line) + 1;
+    end
+  endfunction
+
+  // drive everything at the falling edge, so that the design samples settled values
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      mem_fill_valid <= 1'b0;
+      rsp_ready <= 1'b0;
+      ack_ready <= 1'b0;
+      mem_rd_ready <= 1'b0;
+      mem_wb_ready <= 1'b0;
+    end else begin
+      rsp_ready <= $urandom_range(99) < rsp_ready_pct;
+      ack_ready <= $urandom_range(99) < ack_ready_pct;
+      mem_rd_ready <= $urandom_range(99) < mem_rd_ready_pct;
+      mem_wb_ready <= $urandom_range(99) < mem_wb_ready_pct;
+      drive_fill();
+    end
+    drive_request();
+  end
+
+  task automatic drive_request();
+    if (!current_valid && pending.size() > 0 && ($urandom_range(99) >= req_gap_pct || req_gap_pct == 0)) begin
+      current = pending.pop_front();
+      current_valid = 1;
+      req_id <= 8'(free_id());
+    end
+    req_valid <= current_valid;
+    req_op <= current.op;
+    req_addr <= current.addr;
+    req_wdata <= current.wdata;
+    req_wstrb <= current.wstrb;
+  endtask
+
+  task automatic drive_fill();
+    if (!fill_active && !fill_hold) begin
+      for (int i = 0; i < fills.size(); i++) begin
+        if (fills[i].due <= cycle) begin
+          fill_now = fills[i];
+          fills.delete(i);
+          fill_active = 1;
+          fill_beat = 0;
+          break;
+        end
+      end
+    end
+    mem_fill_valid <= fill_active;
+    mem_fill_id <= 4'(fill_now.id);
+    mem_fill_data <= fill_now.data[fill_beat*256 +: 256];
+    mem_fill_err <= fill_now.err[fill_beat];
+    mem_fill_last <= 1'(fill_beat == 1);
+  endtask
+
+  // the requester and memory side share the core reset, so whatever was in flight is dropped
+  task automatic core_reset(int cycles, bit request_at_release = 1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    pending.delete();
+    current_valid = 0;
+    repeat (cycles) @(negedge clk);
+    outstanding.delete();
+    fills.delete();
+    fill_active = 0;
+    fill_beat = 0;
+    wb_beat = 0;
+    rsp_open_id = -1;
+    rsp_seq_of_line.delete();
+    ack_seq_of_line.delete();
+    line_partition.delete();
+    model.core_reset();
+    if (request_at_release) begin
+      read_line(line_of(5, 25'h1A5A5), 0);
+      current = pending.pop_front();
+      current_valid = 1;
+      req_id = 8'(free_id());
+      req_valid = 1'b1;
+      req_op = current.op;
+      req_addr = current.addr;
+      req_wdata = current.wdata;
+      req_wstrb = current.wstrb;
+    end
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
+  task automatic fabric_reset(int cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    repeat (cycles) begin
+      @(posedge hclk);
+      if (hreadyout !== 1'b1) begin
+        fail("hreadyout is not high during a fabric reset");
+      end
+    end
+    @(negedge hclk);
+    hresetn = 1'b1;
+
+    // the first transfer served has its address phase at the second edge after the one that samples the pin high
+    @(posedge hclk);
+    @(posedge hclk);
+  endtask
+
+  task automatic wait_ready();
+    int count;
+    count = 0;
+    while (req_ready !== 1'b1) begin
+      @(posedge clk);
+      count++;
+      if (count > 142) begin
+        fail($sformatf("req_ready not high %0d cycles after the end of a core reset", count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic drain(int limit = 20000);
+    longint start;
+    start = cycle;
+    last_progress = cycle;
+    while (pending.size() > 0 || current_valid || outstanding.size() > 0 || fills.size() > 0 || fill_active
+           || wb_beat != 0) begin
+      @(posedge clk);
+      if (cycle - last_progress > 3000 || cycle - start > limit) begin
+        report_stuck();
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void report_stuck();
+    fail($sformatf("no progress: %0d queued, %0d outstanding, %0d fills held, fill_hold %0d",
+                   pending.size() + current_valid, outstanding.size(), fills.size(), fill_hold));
+    foreach (outstanding[id]) begin
+      $display("  waiting: id %0d op %0d line %h accepted at cycle %0d", id, outstanding[id].op, outstanding[id].line,
+               outstanding[id].accepted);
+    end
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // read back every line the model knows
+  task automatic final_sweep();
+    line_addr_t all[$];
+    foreach (model.lines[line]) begin
+      all.push_back(line);
+    end
+    all.shuffle();
+    foreach (all[i]) begin
+      read_line(all[i], 0);
+    end
+    drain(40000 + 20 * all.size());
+  endtask
+
+  // AHB-Lite master, one transfer at a time or pipelined
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0] size;
+  } transfer_t;
+
+  logic [31:0] ahb_read_data[$];
+
+  task automatic ahb_run(transfer_t transfers[$]);
+    transfer_t data_phase;
+    bit data_phase_valid;
+    int index;
+    logic ready;
+    logic response;
+    logic [31:0] read_value;
+    bit in_reset;
+    ahb_read_data.delete();
+    data_phase_valid = 0;
+    index = 0;
+    @(negedge hclk);
+    while (index < transfers.size() || data_phase_valid) begin
+      if (index < transfers.size()) begin
+        hsel <= 1'b1;
+        htrans <= 2'b10;
+        haddr <= transfers[index].address;
+        hwrite <= transfers[index].write;
+        hsize <= transfers[index].size;
+      end else begin
+        hsel <= 1'b0;
+        htrans <= 2'b00;
+      end
+      if (data_phase_valid && data_phase.write) begin
+        hwdata <= data_phase.data;
+      end
+      // outputs are read just before the rising edge, where the subordinate's registers are settled
+      do begin
+        #(HCLK_PERIOD_NS / 2.0 - 0.05);
+        ready = hreadyout;
+        response = hresp;
+        read_value = hrdata;
+        in_reset = !hresetn;
+        @(posedge hclk);
+        if (in_reset) begin
+          hsel <= 1'b0;
+          htrans <= 2'b00;
+          return;
+        end
+        if (ready !== 1'b1) begin
+          @(negedge hclk);
+        end
+      end while (ready !== 1'b1);
+      if (response !== 1'b0) begin
+        fail($sformatf("hresp %b for register %h", response, data_phase.address));
+      end
+      if (data_phase_valid && !data_phase.write) begin
+        ahb_read_data.push_back(read_value);
+      end
+      data_phase_valid = index < transfers.size();
+      if (data_phase_valid) begin
+        data_phase = transfers[index];
+        index++;
+      end
+      @(negedge hclk);
+    end
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'b010);
+    transfer_t t[$];
+    t.push_back('{1, address, data, size});
+    ahb_run(t);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    transfer_t t[$];
+    t.push_back('{0, address, '0, 3'b010});
+    ahb_run(t);
+    data = ahb_read_data[0];
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what, logic [31:0] mask = '1);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+    end
+  endtask
+
+  // registers cross clock domains, so poll for a value to arrive
+  task automatic reg_wait(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, int limit, string what);
+    logic [31:0] value;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(address, value);
+      if ((value & mask) === (expected & mask)) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic wait_ret(logic [15:0] mask, logic [15:0] expected, int limit, string what);
+    for (int i = 0; i < limit; i++) begin
+      if ((ret_req & mask) === (expected & mask)) begin
+        return;
+      end
+      @(posedge clk);
+    end
+    fail($sformatf("%s: ret_req %h, expected %h under mask %h after %0d cycles", what, ret_req, expected, mask, limit));
+  endtask
+
+  // bring-up
+  task automatic start_up();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = '0;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    hwdata = '0;
+    req_valid = 1'b0;
+    mem_fill_valid = 1'b0;
+    repeat (20) @(negedge clk);
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    wait_ready();
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS %s (%0d requests, %0d fills, %0d write-backs)", test_name, accepted_count,
+               fill_request_count, wb_count);
+    end else begin
+      foreach (errors_of_kind[kind]) begin
+        if (errors_of_kind[kind] > 8) begin
+          $display("BENCH FAIL %0d times in all, the first: %s", errors_of_kind[kind], first_of_kind[kind]);
+        end
+      end
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #60000;
+    fail("watchdog: run did not finish in 60 us");
+    finish_run();
+  end
+
+  // lines: a distinct tag for each region and index, placed in the given set
+  function automatic line_addr_t line_at(int set, int index, int region = 0);
+    return line_of(set, 25'((region << 12) + index + 1));
+  endfunction
+
+  task automatic fill_set(int set, int count, int region = 0);
+    for (int k = 0; k < count; k++) begin
+      read_line(line_at(set, k, region), 0);
+    end
+  endtask
+
+  // first invalid way after reset: line k of a set goes to way k, partition k/4
+  task automatic check_partitions(int set, int count, int region, string label);
+    for (int k = 0; k < count; k++) begin
+      if (partition_of(line_at(set, k, region)) != k / 4) begin
+        fail($sformatf("%s: line %0d of set %0d filled in partition %0d, expected %0d (first invalid way)", label, k, set,
+                       partition_of(line_at(set, k, region)), k / 4));
+      end
+    end
+  endtask
+
+  task automatic clear_ecc_count();
+    reg_write(REG_ECC_COUNT, 32'h0001_0001);
+    reg_wait(REG_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, 40, "ECC_COUNT after clearing both counts");
+  endtask
+
+  task automatic ecc_inject(bit data, bit double, bit persistent, int word, int bit_index);
+    logic [31:0] value;
+    value = 32'(1) | (32'(data) << 1) | (32'(double) << 2) | (32'(persistent) << 3) | (32'(word) << 4)
+            | (32'(bit_index) << 8);
+    reg_write(REG_ECC_INJECT, value);
+    reg_wait(REG_ECC_INJECT, value, 32'h7FFF, 40, "ECC_INJECT armed in the core");
+  endtask
+
+  task automatic ecc_wait_used(string what);
+    reg_wait(REG_ECC_INJECT, 32'h0, 32'h1, 200, $sformatf("%s: ECC_INJECT arm cleared once used", what));
+  endtask
+
+  task automatic ecc_count_at_least(int corrected, int uncorrectable, string what);
+    logic [31:0] value;
+    for (int i = 0; i < 60; i++) begin
+      reg_read(REG_ECC_COUNT, value);
+      if (value[15:0] >= corrected && value[31:16] >= uncorrectable) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: ECC_COUNT %h, expected at least %0d corrected and %0d uncorrectable", what, value, corrected,
+                   uncorrectable));
+  endtask
+
+  // counts cross to the fabric within 20 of its cycles
+  task automatic ecc_count_expect(int corrected, int uncorrectable, string what);
+    wait_cycles(20);
+    reg_wait(REG_ECC_COUNT, {16'(uncorrectable), 16'(corrected)}, 32'hFFFF_FFFF, 30, what);
+  endtask
+
+  // evict a line by filling its set with new lines until it is written back
+  task automatic evict(line_addr_t line, int region);
+    int count_before;
+    count_before = written_back(line);
+    for (int k = 0; k < 40; k++) begin
+      read_line(line_at(set_of(line), 500 + k, region), 0);
+      drain();
+      if (written_back(line) > count_before) begin
+        return;
+      end
+    end
+    fail($sformatf("dirty line %h never written back", line));
+  endtask
+
+  // workload: half READs, never two in a row, no set twice within four requests, all hits after warm-up
+  task automatic test_workload();
+    int sets[8] = '{3, 20, 40, 61, 70, 93, 104, 127};
+    int recent[$];
+    int set;
+    int total;
+    longint window_start_cycle;
+    longint window_end_cycle;
+    longint window_start_beats;
+    longint window_start_accepted;
+    longint lookups;
+    longint beats;
+    longint base;
+
+    foreach (sets[s]) begin
+      fill_set(sets[s], 16);
+    end
+    drain();
+    foreach (sets[s]) begin
+      check_partitions(sets[s], 16, 0, "workload warm-up");
+    end
+
+    total = 6000;
+    for (int i = 0; i < total; i++) begin
+      do begin
+        set = sets[$urandom_range(7)];
+      end while (set inside {recent});
+      recent.push_back(set);
+      if (recent.size() > 3) begin
+        void'(recent.pop_front());
+      end
+      if (i % 2 == 0) begin
+        read_line(line_at(set, $urandom_range(15)), $urandom_range(1));
+      end else if ($urandom_range(1) == 0) begin
+        write_line(line_at(set, $urandom_range(15)));
+      end else begin
+        probe_line(line_at(set, $urandom_range(15)));
+      end
+    end
+
+    base = accepted_count;
+    while (accepted_count < base + 1000) @(posedge clk);
+    record_latency = 1;
+    window_start_cycle = cycle;
+    window_start_beats = beat_count;
+    window_start_accepted = accepted_count;
+    while (accepted_count < base + 5000) @(posedge clk);
+    window_end_cycle = cycle;
+    lookups = accepted_count - window_start_accepted;
+    beats = beat_count - window_start_beats;
+    record_latency = 0;
+    drain();
+    $display("FIGURE lookups_per_kcycle %0d", lookups * 1000 / (window_end_cycle - window_start_cycle));
+    $display("FIGURE beats_per_kcycle %0d", beats * 1000 / (window_end_cycle - window_start_cycle));
+    $display("FIGURE read_hit_latency_min %0d", read_latency_min);
+    $display("FIGURE read_hit_latency_mean_x10 %0d",
+             read_latency_count == 0 ? 0 : read_latency_sum * 10 / read_latency_count);
+    $display("FIGURE read_hit_latency_max %0d", read_latency_max);
+    $display("FIGURE workload_window_cycles %0d", window_end_cycle - window_start_cycle);
+
+    // quiet hits, one at a time: first beat at E8, acknowledge at E4
+    quiet_latency_max = 0;
+    for (int i = 0; i < 8; i++) begin
+      read_line(line_at(sets[i], i * 2), 0, LATENCY_BOUND);
+      drain();
+      wait_cycles(4);
+      issue(OP_WRITE, {line_at(sets[i], i), 1'b1}, random_beat(), random_strobes(), ERR_MODEL, LATENCY_BOUND);
+      drain();
+      wait_cycles(4);
+      probe_line(line_at(sets[i], 15 - i), LATENCY_BOUND);
+      drain();
+      wait_cycles(4);
+    end
+    $display("FIGURE read_hit_latency_quiet %0d", quiet_latency_max);
+    final_sweep();
+  endtask
+
+  // random traffic over a few sets with evictions and back-pressure on every ready
+  task automatic random_traffic(int count, int sets[$], int lines_per_set, int region);
+    line_addr_t line;
+    int op;
+    for (int i = 0; i < count; i++) begin
+      line = line_at(sets[$urandom_range(sets.size() - 1)], $urandom_range(lines_per_set - 1), region);
+      op = $urandom_range(9);
+      if (op < 4) begin
+        read_line(line, $urandom_range(1));
+      end else if (op < 8) begin
+        write_line(line);
+      end else begin
+        probe_line(line);
+      end
+
+      // a few close requests to one line, which park on its miss
+      if ($urandom_range(9) == 0) begin
+        write_line(line);
+        read_line(line, 1);
+        probe_line(line);
+      end
+    end
+  endtask
+
+  task automatic test_misses();
+    int sets[$];
+    sets = '{9, 9 + 32, 9 + 64, 100};
+
+    // misses, dirty victims and parking with back-pressure everywhere
+    rsp_ready_pct = 70;
+    ack_ready_pct = 70;
+    mem_rd_ready_pct = 60;
+    mem_wb_ready_pct = 60;
+    req_gap_pct = 20;
+    fill_delay_min = 4;
+    fill_delay_max = 40;
+    random_traffic(3000, sets, 22, 1);
+    drain(60000);
+    $display("misses: random phase done at cycle %0d, %0d fills, %0d write-backs", cycle, fill_request_count, wb_count);
+
+    // two requests park on a line being fetched (hit 0), a third waits for the fill and hits (O3)
+    fill_hold = 1;
+    rsp_ready_pct = 100;
+    ack_ready_pct = 100;
+    req_gap_pct = 0;
+    for (int i = 0; i < 4; i++) begin
+      line_addr_t line;
+      line = line_at(sets[i], 700 + i, 1);
+      issue(OP_WRITE, {line, 1'b0}, random_beat(), random_strobes(), ERR_MODEL, 0, 0, 0);
+      issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 0, 0);
+      issue(OP_WRITE, {line, 1'b1}, random_beat(), random_strobes(), ERR_MODEL, 0, 0, 0);
+      issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 1, 1);
+      wait_cycles(150);
+      fill_hold = 0;
+      drain();
+      fill_hold = 1;
+    end
+    fill_hold = 0;
+    rsp_ready_pct = 70;
+    ack_ready_pct = 70;
+
+    // memory held off until every buffer line is taken (E4)
+    fill_hold = 1;
+    req_gap_pct = 0;
+    for (int i = 0; i < 24; i++) begin
+      write_line(line_at(sets[i % 4], 100 + i, 1));
+      read_line(line_at(sets[(i + 1) % 4], 200 + i, 1), 1);
+    end
+    wait_cycles(600);
+    if (outstanding.size() == 0) begin
+      fail("memory held off: every request was answered without a fill");
+    end
+    fill_hold = 0;
+    drain(60000);
+
+    // acks held off under WRITE and PROBE traffic (O2), then responses under READs
+    ack_ready_pct = 0;
+    for (int i = 0; i < 60; i++) begin
+      if (i % 2 == 0) write_line(line_at(sets[i % 4], i % 8, 1));
+      else probe_line(line_at(sets[i % 4], (i + 3) % 8, 1));
+    end
+    wait_cycles(400);
+    ack_ready_pct = 50;
+    drain(60000);
+    rsp_ready_pct = 0;
+    for (int i = 0; i < 40; i++) begin
+      read_line(line_at(sets[i % 4], i % 8, 1), i % 2);
+      if (i % 3 == 0) write_line(line_at(sets[(i + 1) % 4], i % 8, 1));
+    end
+    wait_cycles(400);
+    rsp_ready_pct = 40;
+    drain(60000);
+
+    // write-backs held off while fills of other lines go on
+    mem_wb_ready_pct = 0;
+    rsp_ready_pct = 100;
+    ack_ready_pct = 100;
+    for (int i = 0; i < 30; i++) begin
+      write_line(line_at(sets[i % 4], 300 + i, 1));
+    end
+    wait_cycles(500);
+    mem_wb_ready_pct = 50;
+    drain(60000);
+
+    mem_rd_ready_pct = 100;
+    mem_wb_ready_pct = 100;
+    req_gap_pct = 0;
+    final_sweep();
+  endtask
+
+  task automatic test_ecc();
+    line_addr_t line;
+    logic [31:0] value;
+    int corrected;
+    int uncorrectable;
+
+    reg_expect(REG_ECC_COUNT, 32'h0, "ECC_COUNT after reset");
+    fill_set(11, 4, 2);
+    drain();
+    reg_expect(REG_ECC_COUNT, 32'h0, "ECC_COUNT after clean fills and reads");
+
+    // data, correctable, in a merge: counted at every read of the row
+    line = line_at(11, 0, 2);
+    ecc_inject(1, 0, 0, 2, 5);
+    issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFFFF_FFFF);
+    drain();
+    ecc_wait_used("data single in a merge");
+    read_line(line, 0);
+    drain();
+    read_line(line, 1);
+    drain();
+    ecc_count_expect(2, 0, "data single in a merge, read twice");
+    reg_wait(REG_ECC_ADDR, line, 32'hFFFF_FFFF, 20, "ECC_ADDR after a corrected data word");
+    issue(OP_WRITE, {line, 1'b1}, random_beat(), 32'h0000_000F);
+    drain();
+    read_line(line, 0);
+    drain();
+    ecc_count_expect(3, 0, "corrected word kept until the line is written, then clean");
+    clear_ecc_count();
+
+    // data, correctable, in a fill, on a check bit
+    line = line_at(12, 0, 2);
+    ecc_inject(1, 0, 0, 6, 68);
+    read_line(line, 0);
+    drain();
+    ecc_wait_used("data single in a fill");
+    read_line(line, 1);
+    drain();
+    ecc_count_expect(2, 0, "check bit flipped in a fill, read twice");
+    reg_wait(REG_ECC_ADDR, line, 32'hFFFF_FFFF, 20, "ECC_ADDR after a corrected check bit");
+    clear_ecc_count();
+
+    // data, uncorrectable, then merges over the bad word (E1)
+    line = line_at(11, 1, 2);
+    ecc_inject(1, 1, 0, 5, 10);
+    issue(OP_WRITE, {line, 1'b1}, random_beat(), 32'h0000_00F0);
+    drain();
+    ecc_wait_used("data double in a merge");
+    model.spoil_word(line, 5);
+    read_line(line, 0);
+    drain();
+    ecc_count_expect(0, 1, "data double in a merge");
+    reg_wait(REG_ECC_ADDR, line, 32'hFFFF_FFFF, 20, "ECC_ADDR after an uncorrectable data word");
+    issue(OP_WRITE, {line, 1'b1}, random_beat(), 32'h0000_0F00);
+    drain();
+    read_line(line, 1);
+    drain();
+    issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFFFF_FFFF);
+    drain();
+    read_line(line, 0);
+    drain();
+    ecc_count_expect(0, 5, "partial writes keep the word poisoned");
+    issue(OP_WRITE, {line, 1'b1}, random_beat(), 32'h0000_FF00);
+    drain();
+    read_line(line, 0);
+    drain();
+    ecc_count_expect(0, 6, "a word written whole is clean again");
+
+    // double-bit error in a dirty victim: written back with err, refilled with err (E1)
+    line = line_at(13, 0, 2);
+    write_line(line, 0);
+    drain();
+    ecc_inject(1, 1, 0, 1, 33);
+    issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFF00_0000);
+    drain();
+    ecc_wait_used("data double in a dirty line");
+    model.spoil_word(line, 1);
+    evict(line, 2);
+    if (model.memory_poison[line][3:0] != 4'hF) begin
+      fail($sformatf("dirty victim %h with an uncorrectable word written back without err on beat 0", line));
+    end
+    read_line(line, 0);
+    drain();
+
+    // poisoned fill, partly written over
+    line = line_at(14, 0, 2);
+    model.memory_poison_beat(line, 1, random_beat());
+    read_line(line, 0);
+    drain();
+    write_line(line, 0);
+    drain();
+    read_line(line, 1);
+    drain();
+    clear_ecc_count();
+
+    // tag, correctable: the allocation is written with a flipped bit, its own reissue corrects it
+    line = line_at(15, 0, 2);
+    ecc_inject(0, 0, 0, 0, 3);
+    read_line(line, 0);
+    drain();
+    ecc_wait_used("tag single");
+    ecc_count_expect(1, 0, "tag single corrected once");
+    reg_wait(REG_ECC_ADDR, line, 32'hFFFF_FFFF, 20, "ECC_ADDR after a corrected tag");
+    read_line(line, 1, LATENCY_BOUND);
+    drain();
+    write_line(line);
+    drain();
+    issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, LATENCY_BOUND);
+    drain();
+    ecc_count_expect(1, 0, "tag single written back corrected");
+    clear_ecc_count();
+
+    // tag, persistent: every lookup of the set replays and none hangs (E3)
+    line = line_at(16, 0, 2);
+    ecc_inject(0, 0, 1, 0, 9);
+    read_line(line, 0);
+    drain();
+    for (int i = 0; i < 12; i++) begin
+      read_line(line, i % 2);
+      if (i % 3 == 0) write_line(line);
+      read_line(line_at(16 + 64, i % 2, 2), 0);
+      probe_line(line);
+    end
+    drain();
+    ecc_count_at_least(40, 0, "persistent tag error");
+    reg_expect(REG_ECC_INJECT, 32'h0000_0909, "persistent injection stays armed", 32'h7FFF);
+    reg_write(REG_ECC_INJECT, 32'h0);
+    reg_wait(REG_ECC_INJECT, 32'h0, 32'h7FFF, 40, "ECC_INJECT disarmed");
+    for (int i = 0; i < 2; i++) begin
+      read_line(line, 0);
+      drain();
+      read_line(line_at(16 + 64, 0, 2), 0);
+      drain();
+      read_line(line_at(16 + 64, 1, 2), 0);
+      drain();
+    end
+    wait_cycles(20);
+    reg_read(REG_ECC_COUNT, value);
+    corrected = value[15:0];
+    uncorrectable = value[31:16];
+    for (int i = 0; i < 4; i++) begin
+      read_line(line, i % 2);
+      drain();
+    end
+    ecc_count_expect(corrected, uncorrectable, "persistent tag error corrected in place once disarmed");
+    clear_ecc_count();
+
+    // tag, uncorrectable: the allocation's own reissue finds it, answers with err and drops the entry
+    line = line_at(17, 0, 2);
+    ecc_inject(0, 1, 0, 0, 4);
+    issue(OP_READ, {line, 1'b0}, '0, '0, 1);
+    drain();
+    ecc_wait_used("tag double");
+    model.forget(line);
+    ecc_count_expect(0, 1, "tag double counted once");
+    reg_wait(REG_ECC_ADDR, line, 32'hFFFF_FFFF, 20, "ECC_ADDR after an uncorrectable tag");
+    issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 0, 0);
+    drain();
+    read_line(line, 1);
+    drain();
+    read_line(line, 0);
+    drain();
+    ecc_count_expect(0, 1, "tag double: the refilled line is clean");
+
+    // a WRITE that meets an uncorrectable tag error writes nothing
+    line = line_at(19, 0, 2);
+    ecc_inject(0, 1, 0, 0, 20);
+    issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFFFF_FFFF, 1);
+    drain();
+    ecc_wait_used("tag double under a WRITE");
+    model.forget(line);
+    read_line(line, 0);
+    drain();
+    ecc_count_expect(0, 2, "tag double under a WRITE counted once");
+
+    // ECC_COUNT is write-one-to-clear per half
+    line = line_at(11, 0, 2);
+    ecc_inject(1, 0, 0, 0, 0);
+    write_line(line, 0);
+    drain();
+    read_line(line, 0);
+    drain();
+    wait_cycles(20);
+    reg_read(REG_ECC_COUNT, value);
+    if (value[15:0] == 0 || value[31:16] == 0) begin
+      fail($sformatf("ECC_COUNT %h before the clear test, expected both counts above 0", value));
+    end
+    reg_write(REG_ECC_COUNT, 32'h0000_0001);
+    reg_wait(REG_ECC_COUNT, {value[31:16], 16'h0}, 32'hFFFF_FFFF, 40, "ECC_COUNT after clearing the corrected count");
+    reg_write(REG_ECC_COUNT, 32'h0001_0000);
+    reg_wait(REG_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, 40, "ECC_COUNT after clearing the uncorrectable count");
+
+    final_sweep();
+  endtask
+
+  // retention with a short DECAY_TICK
+  task automatic test_retention();
+    line_addr_t line;
+    int set0;
+    int set1;
+    set0 = 5;
+    set1 = 40;
+
+    fill_set(set0, 16, 3);
+    fill_set(set1, 4, 3);
+    drain();
+    for (int k = 0; k < 16; k++) begin
+      write_line(line_at(set0, k, 3));
+    end
+    drain();
+
+    reg_write(REG_DECAY_TICK, 32'd1);
+    reg_write(REG_CTRL, 32'h3);
+    wait_ret(16'hFFFF, 16'hFFFF, 8000, "every group asleep once its lines decayed");
+    reg_wait(REG_RET_STATUS, 32'hFFFF, 32'hFFFF_FFFF, 20, "RET_STATUS shows ret_req");
+
+    // PROBE never wakes
+    probe_phase = 1;
+    for (int k = 0; k < 16; k++) begin
+      probe_line(line_at(set0, k, 3));
+    end
+    drain();
+    wait_cycles(10);
+    probe_phase = 0;
+
+    // a READ hit from each retained partition: first beat within 9 cycles, and its group wakes
+    for (int p = 0; p < 4; p++) begin
+      line = line_at(set0, 4 * p + 1, 3);
+      wait_ret(16'(1) << (4 * p), 16'hFFFF, 8000, $sformatf("partition %0d group 0 asleep before its READ", p));
+      read_line(line, p % 2, LATENCY_BOUND, 1);
+      wait_cycles(5);
+      if (ret_req[4 * p] !== 1'b0) begin
+        fail($sformatf("partition %0d group 0 still in retention 5 cycles after a READ to it", p));
+      end
+      drain();
+      wait_cycles(3);
+    end
+
+    // light traffic to partition 0 of group 0 keeps the other partitions asleep (decay per partition)
+    wait_ret(16'hFFFE, 16'hFFFE, 8000, "other groups asleep before light traffic");
+    ret_window_start();
+    for (int i = 0; i < 12; i++) begin
+      read_line(line_at(set0, 0, 3), 0);
+      wait_cycles(300);
+    end
+    drain();
+    for (int p = 1; p < 4; p++) begin
+      if (ret_percent(4 * p) < 80) begin
+        fail($sformatf("light traffic to partition 0: partition %0d group 0 asleep only %0d%% of the time", p,
+                       ret_percent(4 * p)));
+      end
+    end
+    $display("FIGURE retention_light_asleep_pct %0d", ret_percent(12));
+
+    // sustained hits to one group, untouched groups still sleep (B3)
+    ret_window_start();
+    for (int i = 0; i < 1200; i++) begin
+      if (i % 2 == 0) read_line(line_at(set0, i % 4, 3), 0);
+      else write_line(line_at(set0, i % 4, 3));
+    end
+    drain();
+    for (int g = 2; g < 4; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (ret_percent(4 * p + g) < 90) begin
+          fail($sformatf("sustained hits to group 0: partition %0d group %0d asleep only %0d%% of the time", p, g,
+                         ret_percent(4 * p + g)));
+        end
+      end
+    end
+
+    // retention disabled drops every request; enabled again, groups sleep again
+    reg_write(REG_CTRL, 32'h1);
+    wait_ret(16'hFFFF, 16'h0, 400, "retention disabled");
+    read_line(line_at(set1, 2, 3), 0, 8);
+    drain();
+    reg_write(REG_CTRL, 32'h3);
+    wait_ret(16'hF000, 16'hF000, 8000, "retention enabled again");
+    final_sweep();
+  endtask
+
+  task automatic test_reset_core();
+    int sets[$];
+    sets = '{21, 21 + 32, 21 + 64, 21 + 96};
+    reg_write(REG_DECAY_TICK, 32'd3);
+    reg_write(REG_CTRL, 32'h3);
+    rsp_ready_pct = 80;
+    ack_ready_pct = 80;
+    mem_rd_ready_pct = 80;
+    mem_wb_ready_pct = 80;
+    random_traffic(300, sets, 20, 4);
+    wait_cycles(400 + $urandom_range(200));
+    if (outstanding.size() == 0) begin
+      fail("reset_core: no traffic in flight at the reset");
+    end
+    fork
+      core_reset(12);
+      begin
+        repeat (2) @(posedge hclk);
+        reg_write(REG_DECAY_TICK, 32'd1);
+        reg_expect(REG_CTRL, 32'h3, "CTRL during a core reset");
+        reg_expect(REG_DECAY_TICK, 32'h1, "DECAY_TICK during a core reset");
+        reg_expect(REG_ID, ID_VALUE, "ID during a core reset");
+      end
+    join
+    wait_ready();
+    drain();
+    reg_expect(REG_CTRL, 32'h3, "CTRL after a core reset");
+    reg_expect(REG_DECAY_TICK, 32'h1, "DECAY_TICK after a core reset");
+
+    // the core's copies were sent again: empty groups sleep with the short tick (E6)
+    wait_ret(16'hFFFF, 16'hFFFF, 6000, "groups asleep after a core reset with the registers kept");
+
+    random_traffic(300, sets, 20, 4);
+    drain(60000);
+
+    // a second reset while memory holds fills and write-backs
+    fill_hold = 1;
+    for (int i = 0; i < 10; i++) write_line(line_at(sets[i % 4], 40 + i, 4));
+    wait_cycles(100);
+    core_reset(4);
+    fill_hold = 0;
+    wait_ready();
+    drain();
+    final_sweep();
+  endtask
+
+  task automatic test_reset_fabric();
+    int sets[$];
+    sets = '{22, 22 + 32, 22 + 64, 22 + 96};
+    reg_write(REG_DECAY_TICK, 32'd1);
+    reg_write(REG_CTRL, 32'h3);
+    wait_ret(16'hFFFF, 16'hFFFF, 6000, "groups asleep before the fabric reset");
+    rsp_ready_pct = 80;
+    ack_ready_pct = 80;
+    random_traffic(400, sets, 20, 5);
+    wait_cycles(200);
+    fabric_reset(6);
+
+    // an access in the first fabric cycle after the reset
+    reg_expect(REG_CTRL, 32'h0, "CTRL in the first cycle after a fabric reset");
+    reg_expect(REG_DECAY_TICK, 32'd1024, "DECAY_TICK after a fabric reset");
+    reg_expect(REG_ID, ID_VALUE, "ID after a fabric reset");
+
+    // the core got the reset values: retention disabled
+    wait_ret(16'hFFFF, 16'h0, 400, "retention disabled by a fabric reset");
+    drain(60000);
+    reg_write(REG_DECAY_TICK, 32'd1);
+    reg_write(REG_CTRL, 32'h3);
+    wait_ret(16'h8888, 16'h8888, 8000, "retention works after a fabric reset");
+
+    // a fabric reset in the middle of a register write, then a write in the first cycle after it
+    fork
+      reg_write(REG_DECAY_TICK, 32'd77);
+      begin
+        @(posedge hclk);
+        fabric_reset(3);
+      end
+    join
+    reg_write(REG_DECAY_TICK, 32'd5);
+    reg_expect(REG_DECAY_TICK, 32'd5, "DECAY_TICK written in the first cycle after a fabric reset");
+    random_traffic(200, sets, 20, 5);
+    drain(60000);
+    final_sweep();
+  endtask
+
+  task automatic test_registers();
+    transfer_t burst[$];
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, 32'h0, "CTRL reset value");
+    reg_expect(REG_DECAY_TICK, 32'd1024, "DECAY_TICK reset value");
+    reg_expect(REG_RET_STATUS, 32'h0, "RET_STATUS with retention disabled");
+    reg_expect(REG_ECC_COUNT, 32'h0, "ECC_COUNT reset value");
+    reg_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT reset value");
+    reg_expect(12'h01C, 32'h0, "unmapped offset");
+    reg_expect(12'hFFC, 32'h0, "unmapped offset at the top");
+
+    // read-only registers ignore writes, unmapped writes do nothing
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_RET_STATUS, 32'hFFFF_FFFF);
+    reg_write(12'h020, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after unmapped writes");
+
+    // read-write fields, other sizes act as a word
+    reg_write(REG_DECAY_TICK, 32'hABCD_1234);
+    reg_expect(REG_DECAY_TICK, 32'h1234, "DECAY_TICK keeps 16 bits");
+    reg_write(REG_DECAY_TICK, 32'h0);
+    reg_expect(REG_DECAY_TICK, 32'h1, "DECAY_TICK written with 0 stores 1");
+    reg_write(REG_CTRL, 32'hFFFF_FFFF, 3'b000);
+    reg_expect(REG_CTRL, 32'h3, "CTRL written with a byte transfer");
+    reg_write(REG_CTRL, 32'h0, 3'b001);
+    reg_expect(REG_CTRL, 32'h0, "CTRL written with a halfword transfer");
+
+    // ECC_INJECT fields read back, arm from the core's copy
+    reg_write(REG_ECC_INJECT, 32'h0000_4776);
+    reg_wait(REG_ECC_INJECT, 32'h0000_4776, 32'h7FFF, 40, "ECC_INJECT fields without arm");
+    reg_write(REG_ECC_INJECT, 32'h0);
+
+    // back-to-back pipelined transfers: write data belongs to the previous address phase
+    burst.push_back('{1, REG_DECAY_TICK, 32'd17, 3'b010});
+    burst.push_back('{1, REG_CTRL, 32'h2, 3'b010});
+    burst.push_back('{0, REG_DECAY_TICK, 32'h0, 3'b010});
+    burst.push_back('{1, REG_DECAY_TICK, 32'd23, 3'b010});
+    burst.push_back('{0, REG_CTRL, 32'h0, 3'b010});
+    burst.push_back('{0, REG_DECAY_TICK, 32'h0, 3'b010});
+    burst.push_back('{0, REG_ID, 32'h0, 3'b010});
+    ahb_run(burst);
+    if (ahb_read_data.size() != 4 || ahb_read_data[0] !== 32'd17 || ahb_read_data[1] !== 32'h2
+        || ahb_read_data[2] !== 32'd23 || ahb_read_data[3] !== ID_VALUE) begin
+      fail($sformatf("pipelined register transfers read %p", ahb_read_data));
+    end
+
+    // a transfer with hsel low or an IDLE or BUSY htrans changes nothing
+    @(negedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    haddr <= REG_DECAY_TICK;
+    @(negedge hclk);
+    hwdata <= 32'd99;
+    hsel <= 1'b1;
+    htrans <= 2'b01;
+    @(negedge hclk);
+    htrans <= 2'b00;
+    hsel <= 1'b0;
+    @(negedge hclk);
+    reg_expect(REG_DECAY_TICK, 32'd23, "DECAY_TICK after unselected and BUSY transfers");
+
+    // CTRL fields: no marks without the sweep, no requests without retention, then every empty group at once
+    reg_write(REG_DECAY_TICK, 32'd1);
+    reg_write(REG_CTRL, 32'h2);
+    ret_window_start();
+    wait_cycles(1000);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(1000);
+    for (int i = 0; i < 16; i++) begin
+      if (ret_high_cycles[i] != 0) begin
+        fail($sformatf("ret_req[%0d] high with CTRL 2 or 1 (retention needs both the sweep's marks and enable)", i));
+      end
+    end
+    reg_write(REG_CTRL, 32'h3);
+    wait_ret(16'hFFFF, 16'hFFFF, 200, "marked groups request retention as soon as it is enabled");
+    reg_write(REG_CTRL, 32'h0);
+    wait_ret(16'hFFFF, 16'h0, 200, "CTRL 0 drops every retention request");
+
+    // register access during a core reset, and the values taking effect after it
+    fork
+      core_reset(300, 0);
+      begin
+        repeat (4) @(posedge hclk);
+        reg_write(REG_CTRL, 32'h3);
+        reg_expect(REG_CTRL, 32'h3, "CTRL written during a core reset");
+        reg_expect(REG_ID, ID_VALUE, "ID during a core reset");
+      end
+    join
+    wait_ready();
+    wait_ret(16'hFFFF, 16'hFFFF, 6000, "CTRL written during a core reset takes effect");
+    reg_wait(REG_RET_STATUS, 32'hFFFF, 32'hFFFF_FFFF, 40, "RET_STATUS after sleeping");
+    fill_set(7, 3, 6);
+    drain();
+  endtask
+
+  // review cases at the ports
+  task automatic test_review();
+    line_addr_t line;
+    line_addr_t lines[$];
+    longint fills_before;
+
+    // write registers: four close WRITE hits to one bank of one partition (way 0 of four sets), and a READ among them
+    for (int s = 0; s < 8; s++) begin
+      fill_set(30 + s, 2, 7);
+    end
+    drain();
+    for (int round = 0; round < 6; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        write_line(line_at(30 + s + 4 * (round % 2), 0, 7), $urandom_range(1));
+      end
+      if (round % 3 == 2) begin
+        write_line(line_at(30, 0, 7), 0);
+        write_line(line_at(31, 0, 7), 1);
+        write_line(line_at(32, 0, 7), 0);
+        read_line(line_at(33, 0, 7), 0);
+        write_line(line_at(34, 0, 7), 1);
+      end
+      for (int s = 0; s < 8; s++) begin
+        read_line(line_at(30 + s, 0, 7), s % 2);
+      end
+      drain();
+    end
+
+    // one line written beat after beat, then read
+    for (int i = 0; i < 6; i++) begin
+      write_line(line_at(30, 1, 7), i % 2);
+    end
+    read_line(line_at(30, 1, 7), 0);
+    drain();
+
+    // replay spacing: a READ replayed for a tag correction next to another READ of another set and partition
+    fill_set(50, 6, 7);
+    drain();
+    ecc_inject(0, 0, 1, 0, 12);
+    read_line(line_at(51, 0, 7), 0);
+    drain();
+    for (int gap = 0; gap < 4; gap++) begin
+      read_line(line_at(51, 0, 7), 0);
+      for (int i = 0; i < gap; i++) probe_line(line_at(50 + 32, i, 7));
+      read_line(line_at(50, 5, 7), 1);
+      read_line(line_at(51, 0, 7), 1);
+      write_line(line_at(50, 4, 7));
+      read_line(line_at(50, 4, 7), 0);
+      drain();
+    end
+    reg_write(REG_ECC_INJECT, 32'h0);
+    reg_wait(REG_ECC_INJECT, 32'h0, 32'h1, 40, "ECC_INJECT disarmed");
+    read_line(line_at(51, 0, 7), 0);
+    drain();
+
+    // same-line order: a younger WRITE behind an older READ miss of one line, for every offset to the fill
+    fill_set(60, 1, 7);
+    drain();
+    for (int offset = 0; offset < 12; offset++) begin
+      line = line_at(62, offset, 7);
+      fill_hold = 1;
+      read_line(line, 0);
+      wait_cycles(40);
+      fill_hold = 0;
+      wait_cycles(offset);
+      read_line(line_at(60, 0, 7), 0);
+      write_line(line, 0);
+      read_line(line, 0);
+      drain();
+    end
+
+    // a reissue racing a same-set miss: both lines stay present (O1)
+    for (int offset = 0; offset < 12; offset++) begin
+      line = line_at(96 + offset, 0, 8);
+      fill_hold = 1;
+      read_line(line, 0);
+      wait_cycles(40);
+      fill_hold = 0;
+      wait_cycles(offset);
+      read_line(line_at(96 + offset, 1, 8), 1);
+      write_line(line_at(96 + offset, 2, 8));
+      drain();
+      issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 1, 0);
+      issue(OP_PROBE, {line_at(96 + offset, 1, 8), 1'b0}, '0, '0, ERR_MODEL, 0, 1, 0);
+      issue(OP_PROBE, {line_at(96 + offset, 2, 8), 1'b0}, '0, '0, ERR_MODEL, 0, 1, 1);
+      drain();
+    end
+
+    // random poison: fills with random data and err are never taken as good data
+    for (int i = 0; i < 24; i++) begin
+      line = line_at(70 + i % 8, 10 + i, 7);
+      model.memory_poison_beat(line, i % 2, random_beat());
+      read_line(line, 0);
+      if (i % 3 == 0) begin
+        issue(OP_WRITE, {line, 1'(i % 2)}, random_beat(), 32'h0000_0F0F);
+        read_line(line, 1);
+      end
+    end
+    drain();
+
+    // poisoned words in dirty victims are written back with err
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 16; k++) begin
+        read_line(line_at(70 + i, 100 + k, 7), 0);
+      end
+    end
+    drain();
+    for (int i = 0; i < 24; i += 3) begin
+      line = line_at(70 + i % 8, 10 + i, 7);
+      read_line(line, 0);
+    end
+    drain();
+
+    // set hash: with addr[11:6] fixed, as one slice of many sees it, 256 lines still fit
+    lines.delete();
+    for (int t = 0; t < 128; t++) begin
+      for (int high = 0; high < 2; high++) begin
+        line = 32'h0;
+        line[5:0] = 6'h2B;
+        line[6] = 1'(high);
+        line[13:7] = 7'(t);
+        line[31:14] = 18'h2C00 + 18'(t % 3);
+        lines.push_back(line);
+      end
+    end
+    core_reset(4, 0);
+    wait_ready();
+    foreach (lines[i]) read_line(lines[i], 0);
+    drain(60000);
+    fills_before = fill_request_count;
+    lines.shuffle();
+    foreach (lines[i]) read_line(lines[i], 1);
+    drain(60000);
+    if (fill_request_count != fills_before) begin
+      fail($sformatf("set hash: %0d of 256 lines with constant addr[11:6] missed on the second pass",
+                     fill_request_count - fills_before));
+    end
+    final_sweep();
+  endtask
+
+  initial begin
+    #0.2;
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "misses": test_misses();
+      "ecc": test_ecc();
+      "retention": test_retention();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "registers": test_registers();
+      "review": test_review();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_run();
+  end
+
+endmodule
