@@ -1,4 +1,5 @@
-# make -f tools/flow.mk slc_data-place   (stages: synth, floorplan, place, cts, def, image, timing, check, views)
+# make -f tools/flow.mk slc_data-place   (stages: synth, floorplan, place, cts, grt, route, final, def, image, timing,
+# check, views)
 # STANDIN=DIR takes DIR/LEVEL.sv in place of the RTL and builds in DIR/LEVEL.
 # PARTITION_VIEWS=DIR gives the top the views in DIR in place of each partition's own (views-trial writes them).
 
@@ -45,6 +46,7 @@ PARTITION_VIEWS ?=
 TOP_VIEWS = $(if $(PARTITION_VIEWS),$(abspath $(PARTITION_VIEWS)),$(call VIEWS,$(1)))
 BLOCK_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_slow.lib)
 BLOCK_LEFS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part).lef)
+BLOCK_FAST_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_fast.lib)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
@@ -59,7 +61,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define LEVEL_RULES
 $(call WORK,$(1))/synth.v: $(call SOURCES,$(1)) $(ROOT)/constraints/$(1).sdc $(ROOT)/tools/synth.tcl
 	mkdir -p $(call WORK,$(1))
-	cd $(ROOT) && SYNTH_THREADS=$(THREADS) \
+	rm -rf $(call WORK,$(1))/stages
+	cd $(ROOT) && SYNTH_THREADS=$(THREADS) SYNTH_STAGES=$(call WORK,$(1))/stages \
 	  SYNTH_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
 	  TECH_LEF=$(LEFS)/asap7_tech_1x_201209.lef \
 	  SYNTH_LEFS='$(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1))' \
@@ -78,21 +81,49 @@ $(call RESULTS,$(1))/1_2_yosys.sdc: $(ROOT)/constraints/$(1).sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-cts $(1)-def $(1)-image $(1)-timing $(1)-check $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-def $(1)-image
+.PHONY: $(1)-timing $(1)-check $(1)-views $(1)-clean-layout $(1)-stage-image $(1)-stage-timing
 $(1)-synth: $(call WORK,$(1))/synth.v
 
-$(1)-floorplan $(1)-cts: $(1)-%: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
+$(1)-floorplan $(1)-cts $(1)-grt $(1)-route: $(1)-%: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
 	$(call ORFS,$(1)) $$*
+
+# the stock flow does not follow its settings, so a changed floorplan starts from the netlist again
+$(1)-clean-layout:
+	rm -f $(call RESULTS,$(1))/[2-6]_* $(call WORK,$(1))/logs/asap7/$(1)/base/[2-6]_*
+
+# the routed layout as DEF and GDS, for sign-off and for the level above
+$(1)-final: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
+	$(call ORFS,$(1)) finish
+	cd $(ROOT) && DATABASE=$(call RESULTS,$(1))/6_final.odb DEF=$(call WORK,$(1))/final.def \
+	  $(PNR) -exit -threads $(THREADS) -no_init scripts/write_def.tcl
+	cp $(call RESULTS,$(1))/6_final.gds $(call WORK,$(1))/final.gds
+
+# a picture of the last stage that exists (STAGE: 4_cts, 5_1_grt, 5_route or 6_final)
+$(1)-stage-image:
+	cd $(ROOT) && DATABASE=$(call RESULTS,$(1))/$(STAGE).odb DEF=$(call WORK,$(1))/$(STAGE).def \
+	  $(PNR) -exit -threads $(THREADS) -no_init scripts/write_def.tcl
+	cd $(ROOT) && DEF=$(call WORK,$(1))/$(STAGE).def IMAGE=$(call WORK,$(1))/$(STAGE).png \
+	  LEFS='$(LEFS)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1))' \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -threads $(THREADS) scripts/layout_image.tcl
 
 # the gate figures are written after every placement
 $(1)-place: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
 	$(call ORFS,$(1)) place
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk $(1)-gate
 
+# the gate figures of the last stage that exists, with global routing's overflow and the router's violations
 $(1)-gate:
-	cd $(ROOT) && LEVEL=$(1) CONSTRAINTS=constraints/$(1).sdc \
+	cd $(ROOT) && overflow= && drc= && \
+	  if [ -f $(call LOGS,$(1))/5_1_grt.log ]; then \
+	    overflow=$$$$(grep -h 'GRT-9010' $(call LOGS,$(1))/5_1_grt.log | tail -n 1 | sed -E 's/.* by ([0-9]+) tracks.*/\1/'); \
+	    overflow=$$$${overflow:-0}; fi && \
+	  if [ -f $(call REPORTS,$(1))/5_route_drc.rpt ]; then \
+	    drc=$$$$(grep -c 'violation type' $(call REPORTS,$(1))/5_route_drc.rpt || true); fi && \
+	  LEVEL=$(1) CONSTRAINTS=constraints/$(1).sdc OVERFLOW=$$$$overflow DRC_VIOLATIONS=$$$$drc \
 	  SLOW_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
-	  DATABASE=$(call RESULTS,$(1))/3_place.odb GATE=$(call WORK,$(1))/gate.json FLOW_HOME=$(FLOW_HOME) \
+	  STAGE=$$(call STAGE_NAME,$$(call GATE_STAGE,$(1))) \
+	  DATABASE=$$(call RESULTS,$(1))/$$(call GATE_STAGE,$(1)).odb GATE=$(call WORK,$(1))/gate.json FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/gate_metrics.tcl > $(call WORK,$(1))/gate.log 2>&1
 	cat $(call WORK,$(1))/gate.json
 
@@ -112,16 +143,36 @@ $(1)-timing: $(1)-place
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/placed_timing.tcl > $(call WORK,$(1))/placed_timing.txt 2>&1
 	grep -E '^(wns|tns|cells|flops|scan|vt)' $(call WORK,$(1))/placed_timing.txt
 
+# timing and clock figures of a stage after the tree (STAGE: 4_cts, 5_route or 6_final), one session a corner
+$(1)-stage-timing:
+	cd $(ROOT) && CORNER_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
+	  CONSTRAINTS=constraints/$(1).sdc DATABASE=$(call RESULTS,$(1))/$(STAGE).odb FLOW_HOME=$(FLOW_HOME) \
+	  EXTRACT=$(if $(filter 4_cts,$(STAGE)),0,1) \
+	  $(PNR) -exit -threads $(THREADS) -no_init scripts/stage_timing.tcl > $(call WORK,$(1))/$(STAGE)_slow.txt 2>&1
+	cd $(ROOT) && CORNER_LIBS='$(call CORNER_CELL_LIBS,fast) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_FAST_LIBS_$(1))' \
+	  CONSTRAINTS=constraints/$(1).sdc DATABASE=$(call RESULTS,$(1))/$(STAGE).odb FLOW_HOME=$(FLOW_HOME) \
+	  EXTRACT=$(if $(filter 4_cts,$(STAGE)),0,1) \
+	  $(PNR) -exit -threads $(THREADS) -no_init scripts/stage_timing.tcl > $(call WORK,$(1))/$(STAGE)_fast.txt 2>&1
+	grep -H -E '^(setup|hold|clock|registers|port registers)' $(call WORK,$(1))/$(STAGE)_slow.txt $(call WORK,$(1))/$(STAGE)_fast.txt
+
 $(1)-check:
 	cd $(ROOT) && python3 scripts/check_floorplan.py --level $(1) --def $(call WORK,$(1))/placed.def \
 	  --config flow/$(1)/config.mk --lefs $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1))
 
-$(1)-views: $(1)-place
-	$(call WRITE_VIEWS,$(1),$(call RESULTS,$(1))/3_place.odb,$(call VIEWS,$(1)))
+# views of the last stage that exists, from placement on
+$(1)-views:
+	$(call WRITE_VIEWS,$(1),$(call LAST_STAGE,$(1)),$(call VIEWS,$(1)))
 endef
 
-# one session a corner
+LOGS = $(call WORK,$(1))/logs/asap7/$(1)/base
+REPORTS = $(call WORK,$(1))/reports/asap7/$(1)/base
+GATE_STAGE = $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(call RESULTS,$(1))/$(stage).odb)))))
+STAGE_NAME = $(subst 3_place,place,$(subst 4_cts,cts,$(subst 5_1_grt,grt,$(subst 5_route,route,$(subst 6_final,final,$(1))))))
+LAST_STAGE = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(call RESULTS,$(1))/$(stage).odb)))
+
+# one session a corner; a database past placement has its clock tree
 VIEW_COMMAND = cd $(ROOT) && LEVEL=$(1) CORNER=$(4) CONSTRAINTS=constraints/$(1).sdc \
+  CLOCK_TREE=$(if $(findstring 3_place,$(2)),0,1) \
   CORNER_LIBS='$(call CORNER_CELL_LIBS,$(4)) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib)' \
   DATABASE=$(2) VIEWS=$(3) FLOW_HOME=$(FLOW_HOME) \
   $(PNR) -exit -threads $(THREADS) -no_init scripts/write_views.tcl > $(3)/logs/$(1)_$(4).log 2>&1
