@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
       lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
       $iterm disconnect
     }

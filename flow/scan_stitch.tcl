@@ -1,9 +1,7 @@
-# scan chains by location
-# flops are taken in rows of about 10 um, west to east and back again, and the row order is cut into chains
-# of equal length. At the top the fabric clock's flops form a chain of their own.
+# scan chains by location; at the top the fabric clock's flops form a chain of their own
 set block [ord::get_db_block]
 set db [ord::get_db]
-set row_height [ord::microns_to_dbu 10.0]
+set ring [ord::microns_to_dbu 10.0]
 
 proc clock_port {net} {
   while {$net ne "NULL"} {
@@ -32,15 +30,56 @@ proc clock_port {net} {
   return ""
 }
 
-proc serpentine {insts row_height} {
+# chains leave the scan pins and come back to them: the flops are cut by bearing from the pins into two wedges a
+# chain, walked outwards in rings through the first wedge and back inwards through the second
+proc bearing_order {insts center ring} {
+  lassign $center cx cy
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $row_height}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    set dx [expr {$x - $cx}]
+    set dy [expr {$y - $cy}]
+    lappend keyed [list [expr {atan2($dy, $dx)}] [expr {int(hypot($dx, $dy) / $ring)}] $inst]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  return [lsort -real -index 0 $keyed]
+}
+
+proc ring_walk {keyed outwards} {
+  set order [lsort -integer -index 1 -increasing [lsort -real -index 0 $keyed]]
+  set rings {}
+  foreach item $order {
+    dict lappend rings [lindex $item 1] [lindex $item 2]
+  }
+  set walked {}
+  set keys [lsort -integer [dict keys $rings]]
+  if {!$outwards} {
+    set keys [lreverse $keys]
+  }
+  set index 0
+  foreach key $keys {
+    set members [dict get $rings $key]
+    if {$index % 2} {
+      set members [lreverse $members]
+    }
+    lappend walked {*}$members
+    incr index
+  }
+  return $walked
+}
+
+proc pin_center {block names} {
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set count [llength $xs]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}]]
 }
 
 proc port_net {block name} {
@@ -119,12 +158,15 @@ if {$::env(SCAN_FABRIC_CHAIN) ne ""} {
 
 foreach group $groups {
   lassign $group insts chains
-  set ordered [serpentine $insts $row_height]
+  set center [pin_center $block [concat {*}[lmap chain $chains {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]]]
+  set ordered [bearing_order $insts $center $ring]
   set count [llength $chains]
-  set length [expr {([llength $ordered] + $count - 1) / $count}]
+  set wedge [expr {([llength $ordered] + 2 * $count - 1) / (2 * $count)}]
   foreach chain $chains {
-    set members [lrange $ordered 0 [expr {$length - 1}]]
-    set ordered [lrange $ordered $length end]
+    set outwards [lrange $ordered 0 [expr {$wedge - 1}]]
+    set inwards [lrange $ordered $wedge [expr {2 * $wedge - 1}]]
+    set ordered [lrange $ordered [expr {2 * $wedge}] end]
+    set members [concat [ring_walk $outwards 1] [ring_walk $inwards 0]]
     if {[llength $members] == 0} {
       utl::warn FLW 903 "scan: chain $chain has no flops"
       continue
@@ -135,6 +177,13 @@ foreach group $groups {
       set previous [output_net $block $inst]
     }
     drive_port $block $db "scan_out\[$chain\]" [lindex $members end]
-    utl::info FLW 902 "scan: chain $chain has [llength $members] flops"
+    lassign [[lindex $members 0] getLocation] first_x first_y
+    lassign [[lindex $members end] getLocation] last_x last_y
+    utl::info FLW 902 [format "scan: chain %s has %d flops, first %.1f um and last %.1f um from the scan pins" $chain \
+      [llength $members] [ord::dbu_to_microns [expr {int(hypot($first_x - [lindex $center 0], $first_y - [lindex $center 1]))}]] \
+      [ord::dbu_to_microns [expr {int(hypot($last_x - [lindex $center 0], $last_y - [lindex $center 1]))}]]]
   }
 }
+
+# the scan output drivers are new since the grid was connected
+global_connect

@@ -18,10 +18,10 @@ PIN_SIDES = {
 }
 CLOCK_CORNER = {"slc_top": "SW"}
 
-# macro orientations, as DEF writes them (FS is MX, FN is MY)
+# macro orientations, as DEF writes them (FS is MX, FN is MY, S is R180)
 ORIENTATIONS = {
     "slc_top": [(r"^u_data[01]$", {"N"}), (r"^u_data[23]$", {"FS"}), (r"^u_tag$", {"N"})],
-    "slc_data": [(r".", {"N", "FN"})],
+    "slc_data": [(r".", {"FS", "S"})],
     "slc_tag": [(r".", {"N", "FN"})],
 }
 

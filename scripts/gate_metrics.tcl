@@ -3,6 +3,13 @@ foreach lib $::env(SLOW_LIBS) {
 }
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
+set stage place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 
 # constraints, with the reader's warnings kept to count what matched nothing
 sta::redirect_string_begin
@@ -19,9 +26,16 @@ foreach line [split $messages \n] {
   regexp {There are (\d+) unconstrained endpoints} $line -> unconstrained
 }
 
-# slow corner at placement
+# slow corner, estimated before routing and extracted after it
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 
@@ -86,6 +100,7 @@ proc strings {items} {
 
 set fields [list \
   level [quoted $::env(LEVEL)] \
+  stage [quoted $stage] \
   corner [quoted slow] \
   wns_ps [format %.1f $wns] \
   tns_ps [format %.1f $tns] \
@@ -93,10 +108,17 @@ set fields [list \
   unmatched_constraints [llength $unmatched] \
   unmatched_messages [strings $unmatched] \
   macros [llength $macros] \
-  bad_macros [llength $bad_macros] \
-  bad_macro_list [strings $bad_macros] \
-  unconnected_supply [llength $floating] \
+  illegal_macros [llength $bad_macros] \
+  illegal_macro_list [strings $bad_macros] \
+  unconnected_supplies [llength $floating] \
   unconnected_supply_instances [strings $floating]]
+
+# global routing overflow and the router's violations, from the stage logs, once the stage has run
+foreach {key variable} {overflow OVERFLOW drc_violations DRC_VIOLATIONS} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend fields $key $::env($variable)
+  }
+}
 set lines {}
 foreach {key value} $fields {
   lappend lines "  [quoted $key]: $value"

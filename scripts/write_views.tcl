@@ -8,9 +8,18 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(DATABASE)
 
-# the constraints without their port drivers, which name the slow library and would enter every arc
+# the constraints without their port drivers, which name the slow library and would enter every arc. Behind a
+# built tree the port budgets count from the registers' mean arrival and the clock is propagated, so that the
+# model carries the insertion to the registers.
 set port_drivers 0
+set tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
+if {$tree} {
+  set ::clock_tree_built 1
+}
 source $::env(CONSTRAINTS)
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement

@@ -19,9 +19,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SDC_FILE = $(PROJECT)/constraints/slc_data.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
-# floorplan: 184 x 160 um, the memory band on the south side and the bus pins on the north (spine) edge
-export DIE_AREA = 0 0 184 160
-export CORE_AREA = 1.08 1.08 182.92 158.92
+# floorplan: the memory band on the south side and the bus pins on the north (spine) edge. The width is the
+# memories' nine columns and five channels. The height leaves the cells of the last placement (with taps) at
+# the starting utilization of the core outside the memories and their channels, in whole rows.
+WIDTH := 184
+EDGE := 1.08
+MEMORY_AREA := 12641
+CELL_AREA := 5842
+START_UTILIZATION := 0.62
+# channels and edge strips of the memory band, kept for pin escape (four channels of 6.4 um, 5.3 and 0.4 um
+# at the edges, all 84 um tall)
+CHANNEL_AREA := 2635
+CORE_HEIGHT := $(shell awk 'BEGIN {rows = ($(MEMORY_AREA) + $(CHANNEL_AREA) + $(CELL_AREA) / $(START_UTILIZATION)) / ($(WIDTH) - 2 * $(EDGE)) / 0.27; \
+  printf "%.2f", int(rows + 0.999) * 0.27}')
+export DIE_AREA := $(shell awk 'BEGIN {printf "0 0 %s %.2f", $(WIDTH), $(CORE_HEIGHT) + 2 * $(EDGE)}')
+export CORE_AREA := $(shell awk 'BEGIN {printf "%.2f %.2f %.2f %.2f", $(EDGE), $(EDGE), $(WIDTH) - $(EDGE), $(CORE_HEIGHT) + $(EDGE)}')
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -31,20 +43,30 @@ export PDN_TCL = $(LEVEL_DIR)/../partition_pdn.tcl
 
 # scan: four chains, the flops swapped after the floorplan and stitched after global placement
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/../scan_swap.tcl
+export LEVEL_PINS = $(LEVEL_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/../pins_by_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/../scan_stitch.tcl
 export SCAN_EXCLUDE = *meta*
 export SCAN_CHAINS = 0 1 2 3
 export SCAN_FABRIC_CHAIN =
 
-# placement
-export PLACE_DENSITY = 0.68
+# placement; the density target stays two points over the starting utilization, so that the logic band fills
+# evenly, since at 0.68 the cells crowded under the bus pins and global routing overflowed there
+export PLACE_DENSITY = 0.64
 export TNS_END_PERCENT = 100
 
 # clock tree, with the port budgets read again once the tree is built
 export PRE_CTS_TCL = $(LEVEL_DIR)/../cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/../cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# the tree takes SLVT buffers, about a tenth faster than LVT, to stay within the partition's share of the
+# insertion limit
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 40
+export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+# hold is repaired to 8 ps over the SDC's uncertainty, for the 4 to 6 ps by which flat timing reads hold inside a
+# partition worse than the partition alone; at 15 ps nearly every scan input took a buffer
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # routing on M2 to M6; signals leave the memory pins on M5 over the memories
@@ -52,3 +74,6 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(LEVEL_DIR)/../global_route.tcl
+
+# the memories have abstracts and no layout, so the GDS keeps their cells empty
+export GDS_ALLOW_EMPTY = fake.*

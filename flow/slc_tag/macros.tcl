@@ -4,8 +4,10 @@ proc snap {value} {
   expr {ceil($value / 0.108 - 1e-6) * 0.108}
 }
 
+# rows are rounded down to the 0.048 um track grid, on which place_macro puts them; rounded to 0.108 um, it
+# moved the north row up by 12 nm, past the core edge
 proc snap_down {value} {
-  expr {floor($value / 0.108 + 1e-6) * 0.108}
+  expr {floor($value / 0.048 + 1e-6) * 0.048}
 }
 
 proc memories {master} {
@@ -18,9 +20,13 @@ proc memories {master} {
   return [lsort -dictionary $found]
 }
 
+# the pairs' channels take 11.88 um, which the rounding to the grid keeps under the 12 um limit, since at 6.4
+# um global routing overflowed at their mouths, where both rows' pins come down; the register file's channel
+# serves one memory and stays at 6.4 um
 set width 16.72
 set height 21.6
-set channel 6.4
+set channel 11.88
+set register_channel 6.4
 set west 1.5
 set band_top [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]]
 
@@ -43,7 +49,9 @@ foreach name $tags {
   incr index
 }
 
-set x [expr {$x + $channel}]
+set x [expr {$x + $register_channel}]
 foreach name [memories fakeregfile_128x64] {
   place_macro -macro_name $name -location [list [snap $x] [snap_down [expr {$band_top - 33.6}]]] -orientation R0
 }
+
+source [file join [file dirname [info script]] .. channels.tcl]

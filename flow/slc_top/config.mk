@@ -27,7 +27,12 @@ export LEVEL_SDC = $(SDC_FILE)
 # the partitions' outlines, read from their views.
 DATA_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(firstword $(PARTITION_LEFS)))
 export WEST_COLUMN = 130
-export SPINE = 36
+# the spine carries all east to west traffic, since the partitions leave the top only M7, which runs north to
+# south. Global routing counted 1765 nets across its narrowest section and 31.2 tracks per um of height on M2,
+# M4 and M6 after the layer adjustments and the grid; the spine takes them with 15% to spare.
+SPINE_NETS := 1765
+SPINE_TRACKS_PER_UM := 31.2
+export SPINE := $(shell awk 'BEGIN {printf "%.1f", 1.15 * $(SPINE_NETS) / $(SPINE_TRACKS_PER_UM)}')
 export TAG_GAP = 8
 EDGE := 1.08
 # the core height is rounded up to whole rows of 0.27 um, so that the north row fits below its top row
@@ -55,11 +60,26 @@ export SCAN_FABRIC_CHAIN = 3
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 
-# clock tree, with the port budgets read again once the tree is built
-export PRE_CTS_TCL = $(LEVEL_DIR)/../cts_pre.tcl
-export POST_CTS_TCL = $(LEVEL_DIR)/../cts_post.tcl
+# clock tree, with the port budgets read again once the tree is built. The tree holds the top's registers; the
+# partitions hang on a trunk of their own, padded against their views' insertion.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 40
+export PARTITION_LIBERTY = $(PARTITION_SLOW_LIBS)
+export PARTITION_FAST_LIBERTY = $(PARTITION_FAST_LIBS)
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TRUNK_STEP = 70
+# pads are SLVT like the tree, so that they scale with it between the corners
+export PAD_BUFFER = BUFx2_ASAP7_75t_SL
+export PAD_DELAY = 10
+export TOP_SHARE = 300
+export TRUNK_SLEW = 30
+export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+# hold is repaired to 8 ps over the SDC's uncertainty, for the 4 to 6 ps by which flat timing reads hold inside a
+# partition worse than the partition alone; at 15 ps nearly every scan input took a buffer
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # routing on M2 to M7, M7 only north to south over the partitions; supply on M8 and M9
@@ -67,3 +87,7 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(LEVEL_DIR)/../global_route.tcl
+
+# the partitions' routed layouts go into the top's GDS; their memories stay empty cells
+export ADDITIONAL_GDS = $(wildcard $(foreach part,slc_data slc_tag,$(PROJECT)/build/$(part)/final.gds))
+export GDS_ALLOW_EMPTY = fake.*
