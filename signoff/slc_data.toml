@@ -27,3 +27,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# port budgets of the partition
+[[timing.port]]
+name = ["cmd_*", "wake_*", "sleep_group*", "wdata*", "wstrb*"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["line_free*", "line_filled*", "wreg_drain*", "err_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["fill_*", "wb_grant", "wb_done"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["wb_req", "wb_valid", "wb_line*", "wb_data*", "wb_err", "wb_last"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = ["ret_req*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -27,3 +27,65 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# port budgets of the partition
+[[timing.port]]
+name = ["req_valid", "req_op*", "req_addr*", "req_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["req_wbuf*", "rsp_credit", "ack_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["wbuf_*", "ack_valid", "ack_id*", "ack_hit", "ack_dirty", "ack_err", "err_*", "inject_done", "init_done"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["fill_req_*"]
+modes = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = ["cmd_*", "wake_*", "sleep_group*"]
+modes = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = ["line_free*", "line_filled*", "wreg_drain*"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
