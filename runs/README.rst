@@ -1,0 +1,106 @@
+Runs
+====
+
+Each row is one layout run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates, 10% on the memories and 20 ps setup uncertainty; hold is at the fast corner. Placement figures come
+before timing repair, so they are the RTL's own. Area is the standard-cell area. A dash means that the stage
+did not produce the figure. Each record below gives the paths or report lines, the cause, the fix and the
+figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 10 10 10 10 10 12
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area
+   * - r01
+     - slc_data
+     - place
+     - -111.3
+     - -7,651
+     - -
+     - -
+     - -
+     - 33,468
+   * - r01
+     - slc_tag
+     - place
+     - -220.5
+     - -73,029
+     - -
+     - -
+     - -
+     - 28,679
+   * - r02
+     - slc_data
+     - place
+     - -36.9
+     - -290
+     - -
+     - -
+     - -
+     - 32,203
+   * - r03
+     - slc_top
+     - place
+     - -317.3
+     - -306,663
+     - -
+     - -
+     - -
+     - 30,905
+   * - r04
+     - slc_tag
+     - place
+     - -5.5
+     - -8.4
+     - -
+     - -
+     - -
+     - 28,873
+   * - r05
+     - slc_data
+     - grt
+     - -85.0
+     - -5,200
+     - +0.3
+     - 1,148
+     - -
+     - 6,176 um2
+   * - r05
+     - slc_tag
+     - grt
+     - -159.6
+     - -
+     - +1.0
+     - 5
+     - -
+     - 5,296 um2
+   * - r05
+     - slc_top
+     - grt
+     - -482
+     - -798,000
+     - -4.4
+     - 341
+     - -
+     - 7,991 um2
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   r01_first_placement
+   r02_data_paths
+   r03_top_trial
+   r04_tag_paths
+   r05_clock_trees
