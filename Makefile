@@ -1,0 +1,35 @@
+# Abbeyleix-SLC: one command per result; see the README for the order
+
+SHELL := /bin/bash
+LEVELS := slc_data slc_tag slc_top
+
+include tools/flow.mk
+include tools/equiv.mk
+include tb/bench.mk
+include formal/model.mk
+
+.PHONY: all lint place views check ci signoff handoff clean
+
+all: place
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl --top-module slc_top \
+	  rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard macros/*.sv)) \
+	  tb/cells/ICGx1_ASAP7_75t_R.sv
+
+place: $(foreach level,$(LEVELS),$(level)-place)
+
+views: slc_data-views slc_tag-views
+
+check: $(foreach level,$(LEVELS),$(level)-check)
+
+# the landing test: the sign-off command's function checks, the flow at full size, early sign-off,
+# the floorplan targets and equivalence
+ci:
+	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh
+
+clean:
+	rm -rf build/*

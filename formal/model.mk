@@ -1,0 +1,32 @@
+MODEL_FORMAL := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD := $(MODEL_FORMAL)/../build/model
+MODEL_THREADS := 4
+MODEL_TIME_LIMIT := 300
+MODEL_BOUND := 48
+
+# generate, compile and run one verifier; a time-out, an error or a deadlock fails the target
+define model_run
+	rumur --threads $(MODEL_THREADS) $(3) --output $(MODEL_BUILD)/$(1).c $(2)
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$(1).log | tail -n 1); \
+	if [ $$status -eq 124 ]; then echo "$(1): time-out after $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$(1).log; then \
+	  grep -m 1 -A 2 'error trace for' $(MODEL_BUILD)/$(1).log; \
+	  echo "$(1): failed ($$states, $$seconds s), trace in $(MODEL_BUILD)/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1): no error, $$states in $$seconds s"
+endef
+
+.PHONY: model
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	mkdir -p $(MODEL_BUILD)
+	$(call model_run,messages,$(MODEL_FORMAL)/messages.m,)
+	$(call model_run,pipeline,$(MODEL_FORMAL)/pipeline.m,)
+	sed 's/^  IDS: 2;/  IDS: 3;/' $(MODEL_FORMAL)/pipeline.m > $(MODEL_BUILD)/pipeline_three.m
+	grep -q '^  IDS: 3;' $(MODEL_BUILD)/pipeline_three.m
+	$(call model_run,pipeline_three,$(MODEL_BUILD)/pipeline_three.m,--bound $(MODEL_BOUND))
