@@ -70,6 +70,8 @@
   "spec": "doc/interface.rst",
   "model": "model/slc_model.sv",
   "macros": [
+    "slc_data",
+    "slc_tag",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_128x64",

@@ -202,9 +202,13 @@ package slc_model;
       version.poison[word] = 1'b1;
     endfunction
 
-    function void forget(line_addr_t line);
+    // an uncorrectable tag entry is invalidated without write-back, so the cache's newer versions are lost
+    function void tag_lost(line_addr_t line);
       line_state state;
       state = get(line);
+      while (state.versions.size() > 1) begin
+        void'(state.versions.pop_back());
+      end
       state.present = 0;
       state.dirty = 0;
     endfunction

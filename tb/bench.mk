@@ -21,10 +21,16 @@ $(BENCH_BUILD)/files.f: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_BUILD)
 	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@
 
+# gcc spends many minutes optimizing the root's largest file, so it is compiled with the slow-path files
 $(BENCH_BUILD)/verilator/Vslc_tb: $(BENCH_BUILD)/files.f
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module slc_tb -j $(BENCH_THREADS) \
+	verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style --top-module slc_tb \
+	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
 	  --Mdir $(BENCH_BUILD)/verilator -f $(BENCH_BUILD)/files.f > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(BENCH_BUILD)/verilator.log; exit 1; }
+	big=$$(ls -S $(BENCH_BUILD)/verilator/Vslc_tb___024root__*.cpp | grep -v Slow | head -1 | xargs basename | sed 's/\.cpp$$//'); \
+	  sed -i "/^  $$big \\\\$$/d; s/^VM_CLASSES_SLOW += \\\\$$/&\n  $$big \\\\/" $(BENCH_BUILD)/verilator/Vslc_tb_classes.mk
+	$(MAKE) -s -C $(BENCH_BUILD)/verilator -f Vslc_tb.mk -j $(BENCH_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(BENCH_BUILD)/verilator.log 2>&1 || { tail -40 $(BENCH_BUILD)/verilator.log; exit 1; }
 
 bench-build: $(BENCH_BUILD)/verilator/Vslc_tb
 
@@ -36,9 +42,11 @@ bench: bench-build
 	  $(BENCH_BUILD)/verilator/Vslc_tb $(call bench_plusargs,$$run) +verilator+quiet > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -1); \
-	  if echo "$$last" | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/logs/$$run.log; then \
-	    verdict=pass; else verdict=FAIL; status=1; fi; \
-	  printf '%-22s %-5s %6.2f s  %s\n' $$run $$verdict $$(echo "$$end - $$start" | bc) "$$(grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | grep -v cycles | tr '\n' ' ')"; \
+	  summary=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -2 | head -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/logs/$$run.log; then \
+	    verdict=pass; else verdict=FAIL; status=1; summary="$$last"; fi; \
+	  printf '%-22s %-5s %6.2f s  %s\n' $$run $$verdict $$(echo "$$end - $$start" | bc) "$$summary"; \
+	  grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | grep -v ' cycles ' | sed 's/^/    /'; \
 	done; exit $$status
 
 bench-list:

@@ -125,8 +125,9 @@ module slc_tb;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
-  // single subordinate on the bus, so its own ready closes the data phase
-  assign hready = hreadyout;
+  // another subordinate on the bus can stretch its data phase, which the slice sees as hready low
+  bit hready_stall = 0;
+  assign hready = hreadyout && !hready_stall;
 
   slc_ref model = new();
 
@@ -379,11 +380,10 @@ module slc_tb;
       wake_check_at = cycle;
       wake_check_group = group_of(e.line);
     end
+    // a READ answered with a tag error hit no other way and does not allocate; a WRITE takes effect all the same
     case (r.op)
-      OP_READ: model.read(e.line, e.data, e.poison);
-
-      // a WRITE answered with a tag error writes nothing
-      OP_WRITE: if (r.err == 1) model.probe(e.line); else model.write(e.line, e.beat, r.wdata, r.wstrb);
+      OP_READ: if (r.err == 1) model.probe(e.line); else model.read(e.line, e.data, e.poison);
+      OP_WRITE: model.write(e.line, e.beat, r.wdata, r.wstrb);
       default: model.probe(e.line);
     endcase
     if (r.max_latency < 0) begin
@@ -1085,8 +1085,9 @@ module slc_tb;
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
-      $display("BENCH PASS %s (%0d requests, %0d fills, %0d write-backs)", test_name, accepted_count,
-               fill_request_count, wb_count);
+      $display("%s: %0d requests, %0d fills, %0d write-backs", test_name, accepted_count, fill_request_count,
+               wb_count);
+      $display("BENCH PASS");
     end else begin
       foreach (errors_of_kind[kind]) begin
         if (errors_of_kind[kind] > 8) begin
@@ -1099,9 +1100,14 @@ module slc_tb;
   endtask
 
   // watchdog
+  real watchdog_ns = 60000.0;
+
   initial begin
-    #60000;
-    fail("watchdog: run did not finish in 60 us");
+    #1000;
+    while ($realtime < watchdog_ns) begin
+      #1000;
+    end
+    fail($sformatf("watchdog: run did not finish in %0.0f ns", watchdog_ns));
     finish_run();
   end
 
@@ -1362,12 +1368,85 @@ module slc_tb;
     final_sweep();
   endtask
 
+  task automatic read_counts(output int corrected, output int uncorrectable);
+    logic [31:0] value;
+    wait_cycles(20);
+    reg_read(REG_ECC_COUNT, value);
+    corrected = value[15:0];
+    uncorrectable = value[31:16];
+  endtask
+
+  task automatic ecc_disarm(string what);
+    reg_write(REG_ECC_INJECT, 32'h0);
+    reg_wait(REG_ECC_INJECT, 32'h0, 32'h7FFF, 40, $sformatf("%s: ECC_INJECT disarmed", what));
+  endtask
+
+  // a persistent single flip is stored by the line's allocation and its corrected write-backs, then the next
+  // lookup of the set, a PROBE of another present line, writes the entry back with a double flip
+  task automatic tag_make_uncorrectable(line_addr_t line, line_addr_t other, int bit_index, bit dirty);
+    ecc_inject(0, 0, 1, 0, bit_index);
+    read_line(line, 0);
+    drain();
+    if (dirty) begin
+      write_line(line);
+      drain();
+    end
+    ecc_disarm("stuck tag bit");
+    ecc_inject(0, 1, 0, 0, bit_index);
+    probe_line(other);
+    drain();
+    ecc_wait_used("double flip written back over a stuck tag bit");
+  endtask
+
+  // every READ of a line with a corrected word and every merge into a poisoned word counts one event, and a
+  // persistent single flip in every fill and merge keeps both kinds of line as they are
+  task automatic ecc_saturate();
+    int sets[8] = '{2, 3, 36, 53, 66, 87, 100, 117};
+    line_addr_t corrected_lines[8];
+    line_addr_t poisoned_lines[8];
+    int pairs;
+
+    clear_ecc_count();
+    ecc_inject(1, 0, 1, 0, 5);
+    for (int i = 0; i < 8; i++) begin
+      corrected_lines[i] = line_at(sets[i], 2 * i, 10);
+      poisoned_lines[i] = line_at(sets[i], 2 * i + 1, 10);
+      model.memory_poison_beat(poisoned_lines[i], 0, random_beat());
+      fill_set(sets[i], 16, 10);
+      drain();
+    end
+    ecc_count_expect(120, 8, "one event at each READ after its fill");
+
+    pairs = 65600;
+    for (int n = 0; n < pairs; n++) begin
+      read_line(corrected_lines[n % 8], n % 2);
+      issue(OP_WRITE, {poisoned_lines[(n + 4) % 8], 1'b1}, random_beat(), random_strobes());
+      while (pending.size() > 64) begin
+        @(posedge clk);
+      end
+      if (n == 999) begin
+        drain();
+        ecc_count_expect(1120, 1008, "one event at each READ and merge");
+      end
+    end
+    drain();
+    ecc_count_expect(16'hFFFF, 16'hFFFF, "both counts saturated");
+    reg_write(REG_ECC_COUNT, 32'h0000_0001);
+    reg_wait(REG_ECC_COUNT, 32'hFFFF_0000, 32'hFFFF_FFFF, 40, "saturated ECC_COUNT after clearing the corrected count");
+    reg_write(REG_ECC_COUNT, 32'h0001_0000);
+    reg_wait(REG_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, 40, "saturated ECC_COUNT after clearing the uncorrectable count");
+    ecc_disarm("after saturation");
+  endtask
+
   task automatic test_ecc();
     line_addr_t line;
+    line_addr_t other;
     logic [31:0] value;
     int corrected;
     int uncorrectable;
+    longint fills_before;
 
+    watchdog_ns = 160000.0;
     reg_expect(REG_ECC_COUNT, 32'h0, "ECC_COUNT after reset");
     fill_set(11, 4, 2);
     drain();
@@ -1509,13 +1588,12 @@ module slc_tb;
     ecc_count_expect(corrected, uncorrectable, "persistent tag error corrected in place once disarmed");
     clear_ecc_count();
 
-    // tag, uncorrectable: the allocation's own reissue finds it, answers with err and drops the entry
+    // tag, uncorrectable: the allocation's own reissue finds it, answers with err and does not allocate
     line = line_at(17, 0, 2);
     ecc_inject(0, 1, 0, 0, 4);
     issue(OP_READ, {line, 1'b0}, '0, '0, 1);
     drain();
     ecc_wait_used("tag double");
-    model.forget(line);
     ecc_count_expect(0, 1, "tag double counted once");
     reg_wait(REG_ECC_ADDR, line, 32'hFFFF_FFFF, 20, "ECC_ADDR after an uncorrectable tag");
     issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 0, 0);
@@ -1526,16 +1604,84 @@ module slc_tb;
     drain();
     ecc_count_expect(0, 1, "tag double: the refilled line is clean");
 
-    // a WRITE that meets an uncorrectable tag error writes nothing
+    // a WRITE that meets an uncorrectable entry of its own allocation is acknowledged with err, allocates again
+    // and merges after the second fill
     line = line_at(19, 0, 2);
+    fills_before = fill_request_count;
     ecc_inject(0, 1, 0, 0, 20);
-    issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFFFF_FFFF, 1);
+    issue(OP_WRITE, {line, 1'b0}, random_beat(), random_strobes(), 1);
     drain();
     ecc_wait_used("tag double under a WRITE");
-    model.forget(line);
+    if (fill_request_count != fills_before + 2) begin
+      fail($sformatf("WRITE with a tag error in its own allocation: %0d fill requests, expected 2",
+                     fill_request_count - fills_before));
+    end
+    probe_line(line);
+    drain();
     read_line(line, 0);
     drain();
     ecc_count_expect(0, 2, "tag double under a WRITE counted once");
+    clear_ecc_count();
+
+    // a dirty line whose entry turns uncorrectable loses its data: a WRITE to it is acknowledged with err and
+    // merges into the line as memory holds it
+    line = line_at(26, 0, 2);
+    other = line_at(26, 1, 2);
+    read_line(other, 0);
+    drain();
+    tag_make_uncorrectable(line, other, 7, 1);
+    read_counts(corrected, uncorrectable);
+    fills_before = fill_request_count;
+    model.tag_lost(line);
+    issue(OP_WRITE, {line, 1'b1}, random_beat(), random_strobes(), 1);
+    drain();
+    ecc_count_expect(corrected, uncorrectable + 1, "WRITE meeting an uncorrectable dirty entry");
+    if (fill_request_count != fills_before + 1) begin
+      fail($sformatf("WRITE after an uncorrectable entry of its line: %0d fill requests, expected 1",
+                     fill_request_count - fills_before));
+    end
+    issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 1, 1);
+    drain();
+    read_line(line, 0);
+    drain();
+    evict(line, 2);
+
+    // a READ that meets an uncorrectable entry of another line and hits its own way is answered as usual
+    line = line_at(27, 0, 2);
+    other = line_at(27, 1, 2);
+    read_line(other, 0);
+    write_line(other, 1);
+    drain();
+    tag_make_uncorrectable(line, other, 14, 1);
+    read_counts(corrected, uncorrectable);
+    model.tag_lost(line);
+    read_line(other, 0);
+    drain();
+    ecc_count_expect(corrected, uncorrectable + 1, "READ hitting beside an uncorrectable entry");
+    issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 0, 0);
+    drain();
+    read_line(line, 1);
+    drain();
+
+    // a PROBE that meets an uncorrectable entry of its own line is acknowledged with err and allocates nothing
+    line = line_at(28, 0, 2);
+    other = line_at(28, 1, 2);
+    read_line(other, 0);
+    drain();
+    tag_make_uncorrectable(line, other, 28, 0);
+    read_counts(corrected, uncorrectable);
+    model.tag_lost(line);
+    fills_before = fill_request_count;
+    issue(OP_PROBE, {line, 1'b0}, '0, '0, 1);
+    drain();
+    issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 0, 0);
+    drain();
+    if (fill_request_count != fills_before) begin
+      fail("PROBE with a tag error fetched its line");
+    end
+    ecc_count_expect(corrected, uncorrectable + 1, "PROBE meeting an uncorrectable entry");
+    read_line(line, 0);
+    drain();
 
     // ECC_COUNT is write-one-to-clear per half
     line = line_at(11, 0, 2);
@@ -1554,11 +1700,26 @@ module slc_tb;
     reg_write(REG_ECC_COUNT, 32'h0001_0000);
     reg_wait(REG_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, 40, "ECC_COUNT after clearing the uncorrectable count");
 
+    // a new value written over a used persistent injection takes effect once it has crossed: the next allocation
+    // stores a double flip and arm clears
+    line = line_at(29, 0, 2);
+    ecc_inject(0, 0, 1, 0, 11);
+    read_line(line_at(29, 1, 2), 0);
+    drain();
+    ecc_inject(0, 1, 0, 0, 11);
+    repeat (40) @(posedge hclk);
+    issue(OP_READ, {line, 1'b0}, '0, '0, 1);
+    drain();
+    ecc_wait_used("double written over a persistent single");
+    ecc_disarm("after the injection rewritten while armed");
+
+    ecc_saturate();
     final_sweep();
   endtask
 
   // retention with a short DECAY_TICK
   task automatic test_retention();
+    int ticks[4] = '{1, 2, 3, 5};
     line_addr_t line;
     int set0;
     int set1;
@@ -1639,6 +1800,40 @@ module slc_tb;
     drain();
     reg_write(REG_CTRL, 32'h3);
     wait_ret(16'hF000, 16'hF000, 8000, "retention enabled again");
+
+    // hits over many sets at short ticks, so that counter clears meet the sweep's read and write of their set
+    for (int s = 0; s < 8; s++) begin
+      fill_set(8 + 16 * s, 4, 3);
+    end
+    drain();
+    foreach (ticks[t]) begin
+      reg_write(REG_DECAY_TICK, ticks[t]);
+      for (int i = 0; i < 600; i++) begin
+        line = line_at(8 + 16 * (i % 8), $urandom_range(3), 3);
+        case (i % 4)
+          0, 2: read_line(line, 0);
+          1: write_line(line);
+          default: probe_line(line);
+        endcase
+      end
+      drain();
+    end
+    reg_write(REG_DECAY_TICK, 32'd1);
+    wait_ret(16'hFFFF, 16'hFFFF, 8000, "every group asleep again after hits at short ticks");
+
+    // merges and reads crowding one bank of partition 0 in every group, with marks set again on every visit
+    for (int g = 0; g < 4; g++) begin
+      fill_set(10 + 32 * g, 2, 3);
+      fill_set(20 + 32 * g, 2, 3);
+    end
+    drain();
+    for (int i = 0; i < 2000; i++) begin
+      line = line_at((($urandom_range(1) == 0) ? 10 : 20) + 32 * $urandom_range(3), $urandom_range(1), 3);
+      if ($urandom_range(1) == 0) read_line(line, $urandom_range(1));
+      else write_line(line);
+    end
+    drain();
+    wait_ret(16'hFFFF, 16'hFFFF, 8000, "every group asleep again after one bank was crowded");
     final_sweep();
   endtask
 
@@ -1790,6 +1985,38 @@ module slc_tb;
     @(negedge hclk);
     reg_expect(REG_DECAY_TICK, 32'd23, "DECAY_TICK after unselected and BUSY transfers");
 
+    // an address phase seen only while another subordinate holds hready low is not taken
+    @(negedge hclk);
+    hready_stall <= 1'b1;
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    haddr <= REG_DECAY_TICK;
+    repeat (3) @(negedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hready_stall <= 1'b0;
+    @(negedge hclk);
+    hwdata <= 32'd41;
+    @(negedge hclk);
+    reg_expect(REG_DECAY_TICK, 32'd23, "DECAY_TICK after a write seen only with hready low");
+
+    // one held through the wait states is taken at the edge where hready is high
+    @(negedge hclk);
+    hready_stall <= 1'b1;
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    haddr <= REG_DECAY_TICK;
+    repeat (2) @(negedge hclk);
+    hready_stall <= 1'b0;
+    @(negedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwdata <= 32'd55;
+    @(negedge hclk);
+    reg_expect(REG_DECAY_TICK, 32'd55, "DECAY_TICK written once hready rose");
+
     // CTRL fields: no marks without the sweep, no requests without retention, then every empty group at once
     reg_write(REG_DECAY_TICK, 32'd1);
     reg_write(REG_CTRL, 32'h2);
@@ -1934,6 +2161,20 @@ module slc_tb;
     for (int i = 0; i < 24; i += 3) begin
       line = line_at(70 + i % 8, 10 + i, 7);
       read_line(line, 0);
+    end
+    drain();
+
+    // one bank crowded by merges and reads of its rows, so that reads meet rows in each of its write registers
+    for (int s = 0; s < 12; s++) begin
+      fill_set(10 + s, 2, 9);
+    end
+    drain();
+    for (int i = 0; i < 3000; i++) begin
+      line = line_at(10 + $urandom_range(11), $urandom_range(1), 9);
+      case ($urandom_range(2))
+        0: read_line(line, $urandom_range(1));
+        default: write_line(line);
+      endcase
     end
     drain();
 
