@@ -15,7 +15,7 @@ bench-poppy: $(BENCH_BUILD)/files.f
 	    --threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/poppy/cache $(call bench_plusargs,$$run) \
 	    > $(BENCH_BUILD)/poppy/$$run.log 2>&1; \
 	  code=$$?; end=$$(date +%s.%N); \
-	  if [ $$code -eq 0 ] && grep -v '^\s*$$' $(BENCH_BUILD)/poppy/$$run.log | grep 'BENCH' | tail -1 | grep -q '^BENCH PASS' \
+	  if [ $$code -eq 0 ] && grep -v '^\s*$$' $(BENCH_BUILD)/poppy/$$run.log | grep 'BENCH' | tail -1 | grep -qx 'BENCH PASS' \
 	     && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/poppy/$$run.log; then verdict=pass; else verdict=FAIL; status=1; fi; \
 	  printf '%-22s %-5s %6.2f s (exit %d)\n' $$run $$verdict $$(echo "$$end - $$start" | bc) $$code; \
 	done; exit $$status
