@@ -48,7 +48,36 @@ BLOCK_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(pa
 BLOCK_LEFS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part).lef)
 BLOCK_FAST_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_fast.lib)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# content stamps: each stage has a stamp of its inputs' checksums, rewritten only when they change, so that a stage
+# is redone when the content of its inputs changes and not when only their dates do. Comment lines of settings,
+# hooks and constraints are left out of their checksums.
+STAMPS = $(call WORK,$(1))/stamps
+define WRITE_STAMP
+	mkdir -p $$(@D)
+	{ for file in $(1); do [ -f $$$$file ] || exit 1; case $$$$file in \
+	    *.mk|*.tcl|*.sdc) echo "$$$$(sed '/^[[:space:]]*#/d' $$$$file | md5sum | cut -d' ' -f1)  $$$$file";; \
+	    *) md5sum $$$$file;; esac; done; echo '$(2)'; } > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# the layout's inputs by the stage that first reads them; every other file of flow/ counts for the floorplan
+FLOW_FILES = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/$(1)/*))
+PLACE_INPUTS = $(ROOT)/flow/pins_by_placement.tcl $(ROOT)/flow/scan_stitch.tcl
+CTS_INPUTS = $(ROOT)/flow/cts_pre.tcl $(ROOT)/flow/cts_post.tcl $(wildcard $(ROOT)/flow/$(1)/clock_pre.tcl \
+  $(ROOT)/flow/$(1)/clock_trunk.tcl)
+GRT_INPUTS = $(ROOT)/flow/global_route.tcl
+ROUTE_INPUTS = $(wildcard $(ROOT)/flow/route_*.tcl)
+FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(call CTS_INPUTS,$(1)) $(GRT_INPUTS) $(ROUTE_INPUTS),$(call FLOW_FILES,$(1)))
+LAYOUT_STAMPS = $(foreach stage,floorplan place cts grt route final,$(call STAMPS,$(1))/$(stage))
+
+# the stamps are checked on every call
+.PHONY: stamp-check
+stamp-check:
+
+# make is given -o on the stock flow's synthesis input, so that it never runs its own synthesis and takes the
+# netlist's date alone, and on the settings files, which it would otherwise follow by date
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(ROOT)/tools/stages.mk \
+  STAGE_STAMPS=$(call STAMPS,$(1)) \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(call WORK,$(1)) \
   OPENROAD_EXE=$(PNR) \
@@ -56,10 +85,35 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' \
   BLOCK_VIEWS='$(sort $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))))' \
   SYNTH_NETLIST_FILES=$(call WORK,$(1))/synth.v \
-  -o $(call RESULTS,$(1))/1_2_yosys.v -o $(call RESULTS,$(1))/1_2_yosys.sdc
+  -o $(call RESULTS,$(1))/1_1_yosys_canonicalize.rtlil $(foreach file,$(call FLOW_FILES,$(1)),-o $(file))
 
 define LEVEL_RULES
-$(call WORK,$(1))/synth.v: $(call SOURCES,$(1)) $(ROOT)/constraints/$(1).sdc $(ROOT)/tools/synth.tcl
+$(call STAMPS,$(1))/synth $(call LAYOUT_STAMPS,$(1)): stamp-check
+
+$(call STAMPS,$(1))/synth:
+	$(call WRITE_STAMP,$(call SOURCES,$(1)) $(ROOT)/constraints/$(1).sdc /opt/signoff/sdc.tcl $(ROOT)/tools/synth.tcl \
+	  $(BLOCK_LIBS_$(1)) $(BLOCK_LEFS_$(1)),$(SLOW_CELL_LIBS) $(MACROS_$(1)) $(DONT_USE))
+
+$(call STAMPS,$(1))/floorplan:
+	$(call WRITE_STAMP,$(call FLOORPLAN_INPUTS,$(1)) $(BLOCK_LEFS_$(1)),$(DONT_USE))
+
+$(call STAMPS,$(1))/place:
+	$(call WRITE_STAMP,$(PLACE_INPUTS))
+
+$(call STAMPS,$(1))/cts:
+	$(call WRITE_STAMP,$(call CTS_INPUTS,$(1)) $(ROOT)/constraints/$(1).sdc /opt/signoff/sdc.tcl \
+	  $(BLOCK_LIBS_$(1)) $(BLOCK_FAST_LIBS_$(1)))
+
+$(call STAMPS,$(1))/grt:
+	$(call WRITE_STAMP,$(GRT_INPUTS))
+
+$(call STAMPS,$(1))/route:
+	$(call WRITE_STAMP,$(ROUTE_INPUTS))
+
+$(call STAMPS,$(1))/final:
+	$(call WRITE_STAMP,$(if $(filter slc_top,$(1)),$(wildcard $(foreach part,$(PARTITIONS),$(ROOT)/build/$(part)/final.gds))))
+
+$(call WORK,$(1))/synth.v: $(call STAMPS,$(1))/synth
 	mkdir -p $(call WORK,$(1))
 	rm -rf $(call WORK,$(1))/stages
 	cd $(ROOT) && SYNTH_THREADS=$(THREADS) SYNTH_STAGES=$(call WORK,$(1))/stages \
@@ -73,27 +127,29 @@ $(call WORK,$(1))/synth.v: $(call SOURCES,$(1)) $(ROOT)/constraints/$(1).sdc $(R
 	  > $(call WORK,$(1))/synth.log 2>&1
 	mv $$@.tmp $$@
 
+# copied only when changed, so that the stock flow sees a new date only on a new netlist or new constraints
 $(call RESULTS,$(1))/1_2_yosys.v: $(call WORK,$(1))/synth.v
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cmp -s $$< $$@ || cp $$< $$@
 
 $(call RESULTS,$(1))/1_2_yosys.sdc: $(ROOT)/constraints/$(1).sdc
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cmp -s $$< $$@ || cp $$< $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-def $(1)-image
-.PHONY: $(1)-timing $(1)-check $(1)-views $(1)-clean-layout $(1)-stage-image $(1)-stage-timing
+.PHONY: $(1)-timing $(1)-check $(1)-views $(1)-clean-layout $(1)-stage-image $(1)-stage-timing $(1)-congestion
 $(1)-synth: $(call WORK,$(1))/synth.v
 
-$(1)-floorplan $(1)-cts $(1)-grt $(1)-route: $(1)-%: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
+$(1)-floorplan $(1)-cts $(1)-grt $(1)-route: $(1)-%: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc \
+  $(call LAYOUT_STAMPS,$(1))
 	$(call ORFS,$(1)) $$*
 
-# the stock flow does not follow its settings, so a changed floorplan starts from the netlist again
+# every stage from the floorplan on, so that the next call starts again from the netlist
 $(1)-clean-layout:
 	rm -f $(call RESULTS,$(1))/[2-6]_* $(call WORK,$(1))/logs/asap7/$(1)/base/[2-6]_*
 
 # the routed layout as DEF and GDS, for sign-off and for the level above
-$(1)-final: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
+$(1)-final: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc $(call LAYOUT_STAMPS,$(1))
 	$(call ORFS,$(1)) finish
 	cd $(ROOT) && DATABASE=$(call RESULTS,$(1))/6_final.odb DEF=$(call WORK,$(1))/final.def \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/write_def.tcl
@@ -107,18 +163,26 @@ $(1)-stage-image:
 	  LEFS='$(LEFS)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1))' \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -threads $(THREADS) scripts/layout_image.tcl
 
+# global routing's overflow over the cells, coloured by module, with the worst bins and their nets
+$(1)-congestion:
+	cd $(ROOT) && DATABASE=$(call RESULTS,$(1))/5_1_grt.odb DEF=$(call WORK,$(1))/5_1_grt.def \
+	  $(PNR) -exit -threads $(THREADS) -no_init scripts/write_def.tcl
+	cd $(ROOT) && python3 scripts/congestion_map.py --def $(call WORK,$(1))/5_1_grt.def \
+	  --congestion $(call REPORTS,$(1))/congestion.rpt --image $(call WORK,$(1))/congestion.png \
+	  --lefs $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1)) | tee $(call WORK,$(1))/congestion.txt
+
 # the gate figures are written after every placement
-$(1)-place: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc
+$(1)-place: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc $(call LAYOUT_STAMPS,$(1))
 	$(call ORFS,$(1)) place
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk $(1)-gate
 
 # the gate figures of the last stage that exists, with global routing's overflow and the router's violations
 $(1)-gate:
 	cd $(ROOT) && overflow= && drc= && \
-	  if [ -f $(call LOGS,$(1))/5_1_grt.log ]; then \
+	  if [ -f $(call LOGS,$(1))/5_1_grt.log ] && [ -n "$$(filter-out 3_place 4_cts,$$(call GATE_STAGE,$(1)))" ]; then \
 	    overflow=$$$$(grep -h 'GRT-9010' $(call LOGS,$(1))/5_1_grt.log | tail -n 1 | sed -E 's/.* by ([0-9]+) tracks.*/\1/'); \
 	    overflow=$$$${overflow:-0}; fi && \
-	  if [ -f $(call REPORTS,$(1))/5_route_drc.rpt ]; then \
+	  if [ -f $(call REPORTS,$(1))/5_route_drc.rpt ] && [ -n "$$(filter 5_route 6_final,$$(call GATE_STAGE,$(1)))" ]; then \
 	    drc=$$$$(grep -c 'violation type' $(call REPORTS,$(1))/5_route_drc.rpt || true); fi && \
 	  LEVEL=$(1) CONSTRAINTS=constraints/$(1).sdc OVERFLOW=$$$$overflow DRC_VIOLATIONS=$$$$drc \
 	  SLOW_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
@@ -166,22 +230,30 @@ endef
 
 LOGS = $(call WORK,$(1))/logs/asap7/$(1)/base
 REPORTS = $(call WORK,$(1))/reports/asap7/$(1)/base
-GATE_STAGE = $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(call RESULTS,$(1))/$(stage).odb)))))
+# the last stage of an unbroken line of databases, each newer than the one before, so that a stage left from
+# before a stage was redone is never taken
+CURRENT_STAGE = $(shell cd $(call RESULTS,$(1)) 2>/dev/null && last= && \
+  for stage in $(2); do [ -f $$stage.odb ] || break; [ -z "$$last" ] || [ $$stage.odb -nt $$last.odb ] || break; \
+  last=$$stage; done; echo $$last)
+GATE_STAGE = $(call CURRENT_STAGE,$(1),3_place 4_cts 5_1_grt 5_route 6_final)
 STAGE_NAME = $(subst 3_place,place,$(subst 4_cts,cts,$(subst 5_1_grt,grt,$(subst 5_route,route,$(subst 6_final,final,$(1))))))
-LAST_STAGE = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(call RESULTS,$(1))/$(stage).odb)))
+LAST_STAGE = $(call RESULTS,$(1))/$(call CURRENT_STAGE,$(1),3_place 4_cts 5_route 6_final).odb
 
 # one session a corner; a database past placement has its clock tree
 VIEW_COMMAND = cd $(ROOT) && LEVEL=$(1) CORNER=$(4) CONSTRAINTS=constraints/$(1).sdc \
-  CLOCK_TREE=$(if $(findstring 3_place,$(2)),0,1) \
+  CLOCK_TREE=$(if $(findstring 3_place,$(2)),0,1) EXTRACT=$(if $(filter 5_route 6_final,$(basename $(notdir $(2)))),1,0) \
   CORNER_LIBS='$(call CORNER_CELL_LIBS,$(4)) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib)' \
-  DATABASE=$(2) VIEWS=$(3) FLOW_HOME=$(FLOW_HOME) \
+  DATABASE=$(2) VIEWS=$(3)/fresh FLOW_HOME=$(FLOW_HOME) \
   $(PNR) -exit -threads $(THREADS) -no_init scripts/write_views.tcl > $(3)/logs/$(1)_$(4).log 2>&1
 
+# views are written aside and copied over only where they changed, so that the top redoes nothing for a view
+# that came out the same
 define WRITE_VIEWS
-	mkdir -p $(3)/logs
+	mkdir -p $(3)/logs $(3)/fresh
 	$(call VIEW_COMMAND,$(1),$(2),$(3),slow)
 	$(call VIEW_COMMAND,$(1),$(2),$(3),fast)
 	$(call VIEW_COMMAND,$(1),$(2),$(3),typical)
+	for view in $(3)/fresh/$(1)*; do cmp -s $$$$view $(3)/$$$$(basename $$$$view) || cp $$$$view $(3)/; done
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
