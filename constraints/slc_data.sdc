@@ -104,3 +104,13 @@ budget_in $outside $from_reset [get_ports rst_n]
 # scan
 budget_in $outside $scan_share [get_ports {scan_en scan_in*}]
 budget_out $outside $scan_share [get_ports {scan_out*}]
+
+# scan_en changes only while the shift clock runs, so its paths have the shift period, not the core period. In the
+# flow it is given as many core periods as fit the time that shift timing leaves it after its own input delay
+# (6000 ps), nine at 689 ps, so that repair does not build a tree for 689 ps; hold stays on the launch edge.
+if {$mode eq "flow"} {
+  set shift_period 10000
+  set shift_cycles [expr {int(($shift_period - round(0.4 * $shift_period) + $scan_share) / $period)}]
+  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+}

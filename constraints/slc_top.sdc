@@ -109,3 +109,15 @@ budget_out $fabric $fabric_scan_share [get_ports {scan_out[3]}]
 # are reached by that bound from the core delay.
 set_input_delay {*}$core -max $scan_share [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# scan_en changes only while the shift clock runs, so its paths have the shift period, not the core period. In the
+# flow it is given as many core periods as fit the time that shift timing leaves it after its own input delay
+# (6000 ps), nine at 689 ps, so that repair does not build a tree for 689 ps; hold stays on the launch edge.
+if {$mode eq "flow"} {
+  set shift_period 10000
+  set shift_cycles [expr {int(($shift_period - round(0.4 * $shift_period) + $scan_share) / $period)}]
+  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+  # the fabric flops are reached through the crossing bound, which a multicycle path leaves as it is
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk] [expr {$shift_cycles * $period}]
+}

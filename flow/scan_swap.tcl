@@ -4,8 +4,36 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# a flop behind a clock gate whose enable synthesis tied low is never clocked in operation, and in shift the timer
+# passes no edge through a gate held open by its test enable, so the scan input after it in a chain is timed in no
+# mode. Such flops stay plain flops and out of the chains.
+proc stopped_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set enable [[$gate findITerm ENA] getNet]
+    if {$enable eq "NULL"} {
+      return 1
+    }
+    foreach driver [$enable getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set swapped 0
 set kept 0
+set stopped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive threshold]} {
@@ -15,10 +43,14 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
+  if {[stopped_clock $inst]} {
+    incr stopped
+    continue
+  }
 
   # the twin has two more pins, so the flop is built anew under its own name
   set name [$inst getName]
-    set nets {}
+  set nets {}
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
@@ -32,4 +64,4 @@ foreach inst [$block getInsts] {
   [$flop findITerm SE] connect $scan_enable
   incr swapped
 }
-utl::info FLW 901 "scan: $swapped flops swapped, $kept synchronizer flops kept"
+utl::info FLW 901 "scan: $swapped flops swapped, $kept synchronizer flops and $stopped flops with a stopped clock kept"

@@ -22,7 +22,11 @@ if {$tree} {
 }
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -2,8 +2,9 @@ export PLATFORM = asap7
 export DESIGN_NAME = slc_data
 export DESIGN_NICKNAME = slc_data
 
-LEVEL_DIR := $(dir $(DESIGN_CONFIG))
-PROJECT := $(abspath $(LEVEL_DIR)/../..)
+LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+FLOW_DIR := $(abspath $(LEVEL_DIR)/..)
+PROJECT := $(abspath $(FLOW_DIR)/..)
 MACRO_VIEWS := $(FLOW_HOME)/platforms/asap7
 
 # libraries: the first threshold gives flops and clock buffers
@@ -27,8 +28,9 @@ EDGE := 1.08
 MEMORY_AREA := 12641
 CELL_AREA := 5842
 START_UTILIZATION := 0.62
-# channels and edge strips of the memory band, kept for pin escape (four channels of 6.4 um, 5.3 and 0.4 um
-# at the edges, all 84 um tall)
+# channels and edge strips of the memory band, kept for pin escape (four channels of 6.4 to 6.5 um, 0.4 and 5.3 um
+# at the edges, all 84 um tall). The gaps behind the pairs have since taken the east strip to 4.5 um, which
+# leaves this figure 1.5% high.
 CHANNEL_AREA := 2635
 CORE_HEIGHT := $(shell awk 'BEGIN {rows = ($(MEMORY_AREA) + $(CHANNEL_AREA) + $(CELL_AREA) / $(START_UTILIZATION)) / ($(WIDTH) - 2 * $(EDGE)) / 0.27; \
   printf "%.2f", int(rows + 0.999) * 0.27}')
@@ -39,13 +41,13 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-export PDN_TCL = $(LEVEL_DIR)/../partition_pdn.tcl
+export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 
 # scan: four chains, the flops swapped after the floorplan and stitched after global placement
-export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/../scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export LEVEL_PINS = $(LEVEL_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/../pins_by_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/../scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pins_by_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_EXCLUDE = *meta*
 export SCAN_CHAINS = 0 1 2 3
 export SCAN_FABRIC_CHAIN =
@@ -56,8 +58,8 @@ export PLACE_DENSITY = 0.64
 export TNS_END_PERCENT = 100
 
 # clock tree, with the port budgets read again once the tree is built
-export PRE_CTS_TCL = $(LEVEL_DIR)/../cts_pre.tcl
-export POST_CTS_TCL = $(LEVEL_DIR)/../cts_post.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # the tree takes SLVT buffers, about a tenth faster than LVT, to stay within the partition's share of the
 # insertion limit
@@ -73,7 +75,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
-export FASTROUTE_TCL = $(LEVEL_DIR)/../global_route.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # the memories have abstracts and no layout, so the GDS keeps their cells empty
 export GDS_ALLOW_EMPTY = fake.*

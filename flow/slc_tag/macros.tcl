@@ -28,6 +28,12 @@ set height 21.6
 set channel 11.88
 set register_channel 6.4
 set west 1.5
+
+# backs and rows keep a gap: backs 20 nm apart broke the M4 spacing of the two obstructions, and the upper row's
+# lowest pin, 48 nm over the seam, could be reached only within the spacing of the lower row's corner. The backs'
+# gap is rounded up to the grid, so it is 0.1 to 0.2 um, over the 72 nm that wide M4 needs.
+set backing 0.1
+set row_gap 0.48
 set band_top [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]]
 
 # MY has its pins on the east edge, R0 on the west edge
@@ -39,19 +45,24 @@ foreach name $tags {
   if {$index % $per_row == 0} {
     set x $west
     if {$index > 0} {
-      set row_bottom [expr {$row_bottom - $height}]
+      set row_bottom [expr {$row_bottom - $height - $row_gap}]
     }
   }
   set orientation [expr {$index % 2 ? "R0" : "MY"}]
   set x [snap $x]
   place_macro -macro_name $name -location [list $x [snap_down $row_bottom]] -orientation $orientation
-  set x [expr {$x + $width + ($orientation eq "MY" ? $channel : 0)}]
+  set x [expr {$x + $width + ($orientation eq "MY" ? $channel : $backing)}]
   incr index
 }
 
+# the register file's pins lie level with its M4 supply rails, 24 nm from the rails' ends. With an M5 track over
+# the pins the router took every pin by a via that broke the rails' end-of-line rules (108 violations); with the
+# pins three quarters of a track off it took them along M4. The origin therefore stays 0.216 um past a multiple
+# of 0.432 um, on the 0.108 um grid.
 set x [expr {$x + $register_channel}]
+set x [expr {ceil(($x - 0.216) / 0.432 - 1e-6) * 0.432 + 0.216}]
 foreach name [memories fakeregfile_128x64] {
-  place_macro -macro_name $name -location [list [snap $x] [snap_down [expr {$band_top - 33.6}]]] -orientation R0
+  place_macro -macro_name $name -location [list $x [snap_down [expr {$band_top - 33.6}]]] -orientation R0
 }
 
 source [file join [file dirname [info script]] .. channels.tcl]

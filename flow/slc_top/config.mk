@@ -2,8 +2,9 @@ export PLATFORM = asap7
 export DESIGN_NAME = slc_top
 export DESIGN_NICKNAME = slc_top
 
-LEVEL_DIR := $(dir $(DESIGN_CONFIG))
-PROJECT := $(abspath $(LEVEL_DIR)/../..)
+LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+FLOW_DIR := $(abspath $(LEVEL_DIR)/..)
+PROJECT := $(abspath $(FLOW_DIR)/..)
 
 # partitions, through the views of their placed layouts
 PARTITION_LEFS := $(foreach part,slc_data slc_tag,$(firstword $(wildcard $(addsuffix /$(part).lef,$(BLOCK_VIEWS)))))
@@ -50,8 +51,8 @@ export MACRO_ROWS_HALO_Y = 0.5
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # scan: chains 0 to 2 in the core domain, chain 3 in the fabric domain
-export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/../scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/../scan_stitch.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_EXCLUDE = *meta*
 export SCAN_CHAINS = 0 1 2 3
 export SCAN_FABRIC_CHAIN = 3
@@ -86,7 +87,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(LEVEL_DIR)/../global_route.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # the partitions' routed layouts go into the top's GDS; their memories stay empty cells
 export ADDITIONAL_GDS = $(wildcard $(foreach part,slc_data slc_tag,$(PROJECT)/build/$(part)/final.gds))
