@@ -20,7 +20,7 @@ module slc_data
   input  logic [1:0]                    cmd_evict_line,
   input  logic                          cmd_inject,
 
-  // write data from the top's write buffer, with the command
+  // write data from the top's write buffer, one cycle after the command
   input  logic [BEAT_W-1:0]             wdata,
   input  logic [STRB_W-1:0]             wstrb,
 
@@ -102,9 +102,6 @@ module slc_data
   logic [71:0]           fill_flip;
   logic [7:0]            fill_word_hit;
   logic [1:0]            fill_bank;
-  logic                  write_clock;
-  logic [BEAT_W-1:0]     write_data;
-  logic [STRB_W-1:0]     write_strobe;
 
   logic                  read_e4;
   logic                  refuse_e4;
@@ -184,7 +181,7 @@ module slc_data
   logic [3:0]            bank_awake [2];
   logic [3:0]            merge_awake;
 
-  // command and write data
+  // command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
@@ -214,18 +211,6 @@ module slc_data
     inject_double <= cfg_inject_double;
     inject_position <= cfg_inject_bit;
     inject_word <= cfg_inject_word;
-  end
-
-  slc_clock_gate u_write_gate (
-    .clk(clk),
-    .enable(cmd_valid & (cmd_kind == CMD_MERGE)),
-    .test_enable(scan_en),
-    .gated_clk(write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
-    write_data <= wdata;
-    write_strobe <= wstrb;
   end
 
   // bank slot
@@ -340,9 +325,10 @@ module slc_data
     .gated_clk(wdata_clock_e5)
   );
 
+  // the write data arrive one cycle after their command, so the merge flag of E4 takes them at E5
   always_ff @(posedge wdata_clock_e5) begin
-    wdata_e5 <= write_data;
-    wstrb_e5 <= write_strobe;
+    wdata_e5 <= wdata;
+    wstrb_e5 <= wstrb;
   end
 
   slc_clock_gate u_wdata_gate_e6 (

@@ -95,6 +95,11 @@ module slc_top
   logic [WBUF_IDX_W-1:0]          wbuf_free_idx;
   logic [BEAT_W-1:0]              wbuf_wdata;
   logic [STRB_W-1:0]              wbuf_wstrb;
+  logic                           wbuf_wdata_load;
+  logic [BEAT_W-1:0]              south_wdata;
+  logic [STRB_W-1:0]              south_wstrb;
+  logic [BEAT_W-1:0]              north_wdata;
+  logic [STRB_W-1:0]              north_wstrb;
 
   logic                           rsp_credit;
   logic                           ack_credit;
@@ -216,7 +221,32 @@ module slc_top
     .wbuf_free_valid(wbuf_free_valid),
     .wbuf_free_idx(wbuf_free_idx),
     .wdata(wbuf_wdata),
-    .wstrb(wbuf_wstrb)
+    .wstrb(wbuf_wstrb),
+    .wdata_load(wbuf_wdata_load)
+  );
+
+  // write data stage in the spine, one copy for each row of data partitions
+  // the write data cross the die in two cycles, so the partitions take them one cycle after their command
+  slc_top_write_spine u_write_spine_south (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .source_load(wbuf_wdata_load),
+    .source_wdata(wbuf_wdata),
+    .source_wstrb(wbuf_wstrb),
+    .wdata(south_wdata),
+    .wstrb(south_wstrb)
+  );
+
+  slc_top_write_spine u_write_spine_north (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .source_load(wbuf_wdata_load),
+    .source_wdata(wbuf_wdata),
+    .source_wstrb(wbuf_wstrb),
+    .wdata(north_wdata),
+    .wstrb(north_wstrb)
   );
 
   // tag partition
@@ -293,8 +323,8 @@ module slc_top
     .cmd_evict(cmd_evict),
     .cmd_evict_line(cmd_evict_line),
     .cmd_inject(cmd_inject),
-    .wdata(wbuf_wdata),
-    .wstrb(wbuf_wstrb),
+    .wdata(south_wdata),
+    .wstrb(south_wstrb),
     .wake_valid(wake_valid),
     .wake_group(wake_group),
     .sleep_group(sleep_group[0*GROUPS +: GROUPS]),
@@ -345,8 +375,8 @@ module slc_top
     .cmd_evict(cmd_evict),
     .cmd_evict_line(cmd_evict_line),
     .cmd_inject(cmd_inject),
-    .wdata(wbuf_wdata),
-    .wstrb(wbuf_wstrb),
+    .wdata(south_wdata),
+    .wstrb(south_wstrb),
     .wake_valid(wake_valid),
     .wake_group(wake_group),
     .sleep_group(sleep_group[1*GROUPS +: GROUPS]),
@@ -397,8 +427,8 @@ module slc_top
     .cmd_evict(cmd_evict),
     .cmd_evict_line(cmd_evict_line),
     .cmd_inject(cmd_inject),
-    .wdata(wbuf_wdata),
-    .wstrb(wbuf_wstrb),
+    .wdata(north_wdata),
+    .wstrb(north_wstrb),
     .wake_valid(wake_valid),
     .wake_group(wake_group),
     .sleep_group(sleep_group[2*GROUPS +: GROUPS]),
@@ -449,8 +479,8 @@ module slc_top
     .cmd_evict(cmd_evict),
     .cmd_evict_line(cmd_evict_line),
     .cmd_inject(cmd_inject),
-    .wdata(wbuf_wdata),
-    .wstrb(wbuf_wstrb),
+    .wdata(north_wdata),
+    .wstrb(north_wstrb),
     .wake_valid(wake_valid),
     .wake_group(wake_group),
     .sleep_group(sleep_group[3*GROUPS +: GROUPS]),
@@ -542,7 +572,6 @@ module slc_top
   slc_top_fill_router u_fill_router (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .mem_fill_valid(mem_fill_valid),
     .mem_fill_ready(mem_fill_ready),
     .mem_fill_id(mem_fill_id),

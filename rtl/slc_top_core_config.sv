@@ -59,6 +59,7 @@ module slc_top_core_config
   logic [6:0]  sent_inject_bit;
   logic        sent_arm_write;
   logic        sent_arm_value;
+  logic        rearm;
   logic        sent_clear_corrected;
   logic        sent_clear_uncorrectable;
 
@@ -126,13 +127,20 @@ module slc_top_core_config
     end
   end
 
-  // the arm bit is cleared in the cycle after the injection was used, unless persistent
+  // the arm bit is cleared in the cycle after the injection was used, unless persistent.
+  // a write drops it for one cycle before the new value, so the tag partition takes a rewrite as a new arm
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_inject_arm <= 1'b0;
+      rearm <= 1'b0;
     end
     else if (accept && sent_arm_write) begin
-      cfg_inject_arm <= sent_arm_value;
+      cfg_inject_arm <= 1'b0;
+      rearm <= sent_arm_value;
+    end
+    else if (rearm) begin
+      cfg_inject_arm <= 1'b1;
+      rearm <= 1'b0;
     end
     else if (inject_done && !cfg_inject_persist) begin
       cfg_inject_arm <= 1'b0;

@@ -3,7 +3,6 @@ module slc_top_fill_router
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   // memory fill port
   input  logic                 mem_fill_valid,
@@ -22,7 +21,6 @@ module slc_top_fill_router
 );
 
   logic accept;
-  logic beat_clk;
 
   assign accept = mem_fill_valid && mem_fill_ready;
 
@@ -39,14 +37,9 @@ module slc_top_fill_router
   end
 
   // beat register shared by the four partitions
-  slc_clock_gate u_gate (
-    .clk(clk),
-    .enable(accept),
-    .test_enable(scan_en),
-    .gated_clk(beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // it takes the pins in every cycle, since mem_fill_valid is an input and may not drive a clock gate,
+  // and the partitions look at it only with fill_valid
+  always_ff @(posedge clk) begin
     fill_line <= mem_fill_id[1:0];
     fill_last <= mem_fill_last;
     fill_data <= mem_fill_data;

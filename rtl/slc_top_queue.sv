@@ -27,6 +27,13 @@ module slc_top_queue #(
   logic [COUNT_W-1:0]     count_moved;
   logic [PTR_W-1:0]       write_ptr_next;
   logic [PTR_W-1:0]       read_ptr_next;
+  logic [PTR_W-1:0]       ptr_if_ready;
+  logic [PTR_W-1:0]       ptr_if_waiting;
+  logic [COUNT_W-1:0]     count_if_ready;
+  logic [COUNT_W-1:0]     count_if_waiting;
+  logic [STORE_DEPTH-1:0] open_if_ready;
+  logic [STORE_DEPTH-1:0] open_if_waiting;
+  logic [STORE_DEPTH-1:0] write_open;
   logic                   pop;
   logic                   head_open;
   logic                   head_from_store;
@@ -36,7 +43,8 @@ module slc_top_queue #(
   logic [WIDTH-1:0]       entry [STORE_DEPTH];
   logic [STORE_DEPTH-1:0] entry_clk;
   logic [WIDTH-1:0]       store_head;
-  logic                   head_clk;
+  logic [WIDTH-1:0]       head_next;
+  logic [WIDTH-1:0]       head_if_waiting;
 
   // the head register drives the port, and a push into an empty queue goes straight to it
   assign pop = out_valid && out_ready;
@@ -77,13 +85,38 @@ module slc_top_queue #(
 
   assign count = stored_count + COUNT_W'(out_valid);
 
+  // open entry
+  // the entry under the write pointer is free unless the store is full, so it takes the push data in every
+  // cycle and keeps it only when the pointer moves on; its clock gate then sees flops of this level alone.
+  // The next open entry is prepared for both outcomes of out_ready.
+  assign ptr_if_ready = (push_valid && !stored_empty) ? write_ptr_next : write_ptr;
+  assign ptr_if_waiting = (push_valid && out_valid) ? write_ptr_next : write_ptr;
+  assign count_if_ready = count_moved;
+  assign count_if_waiting = out_valid ? count_kept : count_moved;
+
+  always_comb begin
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      open_if_ready[i] = (count_if_ready != COUNT_W'(STORE_DEPTH)) && (ptr_if_ready == PTR_W'(i));
+      open_if_waiting[i] = (count_if_waiting != COUNT_W'(STORE_DEPTH)) && (ptr_if_waiting == PTR_W'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_open <= STORE_DEPTH'(1);
+    end
+    else begin
+      write_open <= out_ready ? open_if_ready : open_if_waiting;
+    end
+  end
+
   // entries, one clock gate each
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
     logic [WIDTH-1:0] stored;
 
     slc_clock_gate u_gate (
       .clk(clk),
-      .enable(store_write && (write_ptr == PTR_W'(i))),
+      .enable(write_open[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
@@ -105,16 +138,13 @@ module slc_top_queue #(
   end
 
   // head register
-  slc_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_from_store || head_from_push),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
-  );
+  // it loads through a multiplexer rather than a clock gate, because out_ready decides the load. The payload
+  // means nothing while out_valid is low, so an empty head loads in every cycle and out_ready selects alone.
+  assign head_next = stored_empty ? push_data : store_head;
+  assign head_if_waiting = out_valid ? out_data : head_next;
 
-  // the choice depends on flops only, so out_ready reaches no more than the clock gate
-  always_ff @(posedge head_clk) begin
-    out_data <= (stored_count != '0) ? store_head : push_data;
+  always_ff @(posedge clk) begin
+    out_data <= out_ready ? head_next : head_if_waiting;
   end
 
 endmodule

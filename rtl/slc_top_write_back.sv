@@ -31,21 +31,29 @@ module slc_top_write_back
   logic [PARTS-1:0]        busy;
   logic [1:0]              holdoff [PARTS];
   logic [PARTS-1:0]        eligible;
-  logic [1:0]              last_granted;
+  logic [PARTS-1:0]        above_last;
+  logic [PARTS-1:0]        eligible_above;
+  logic [PARTS-1:0]        pick_above;
+  logic [PARTS-1:0]        pick_any;
+  logic [PARTS-1:0]        grant;
+  logic [1:0]              grant_part;
   logic [1:0]              owner;
   logic                    grant_pending;
   logic [1:0]              reserved;
   logic [2:0]              count;
-  logic                    room;
+  logic [2:0]              taken;
+  logic                    allowed;
+  logic                    allowed_kept;
+  logic                    allowed_popped;
   logic                    grant_any;
-  logic [1:0]              grant_part;
   logic                    beat_valid;
   logic [LINE_W-1:0]       beat_line;
   logic [BEAT_W-1:0]       beat_data;
   logic                    beat_err;
   logic                    beat_last;
   logic [1:0]              head_owner;
-  logic                    done_any;
+  logic [PARTS-1:0]        head_done;
+  logic [PARTS-1:0]        done;
 
   // requests seen from the partitions
   always_ff @(posedge clk) begin
@@ -63,19 +71,33 @@ module slc_top_write_back
     assign eligible[p] = request_q[p] && !busy[p] && (holdoff[p] == 2'd0);
   end
 
-  // one grant in flight until its first beat arrives, and room for both beats
-  assign room = (32'(count) + 32'(reserved)) <= (DEPTH - 2);
+  // round robin, the partitions after the last granted one first
+  assign eligible_above = eligible & above_last;
 
   always_comb begin
-    grant_any = 1'b0;
-    grant_part = last_granted;
-    for (int k = 1; k <= PARTS; k++) begin
-      if (!grant_any && eligible[2'(last_granted + 2'(k))]) begin
-        grant_any = 1'b1;
-        grant_part = 2'(last_granted + 2'(k));
+    pick_above = '0;
+    pick_any = '0;
+    for (int p = PARTS - 1; p >= 0; p--) begin
+      if (eligible_above[p]) begin
+        pick_above = PARTS'(1) << p;
+      end
+      if (eligible[p]) begin
+        pick_any = PARTS'(1) << p;
       end
     end
-    grant_any = grant_any && room && !grant_pending;
+  end
+
+  // one grant in flight until its first beat arrives, and room for both beats (allowed, a flop)
+  assign grant = !allowed ? '0 : (eligible_above != '0) ? pick_above : pick_any;
+  assign grant_any = allowed && (eligible != '0);
+
+  always_comb begin
+    grant_part = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (grant[p]) begin
+        grant_part = 2'(p);
+      end
+    end
   end
 
   // beats from the granted partition
@@ -107,7 +129,17 @@ module slc_top_write_back
     .count(count)
   );
 
-  assign done_any = mem_wb_valid && mem_wb_ready && mem_wb_last;
+  // the last beat of a write-back leaves the queue; mem_wb_ready only completes the decision
+  for (genvar p = 0; p < PARTS; p++) begin : g_done
+    assign head_done[p] = mem_wb_valid && mem_wb_last && (head_owner == 2'(p));
+    assign done[p] = head_done[p] && mem_wb_ready;
+  end
+
+  // next value of allowed
+  // the queue holds its entries plus the beats granted but not yet arrived, and a pop frees one
+  assign taken = count + 3'(reserved);
+  assign allowed_kept = (taken <= 3'(DEPTH - 2)) && (beat_valid || !grant_pending);
+  assign allowed_popped = (taken <= 3'(DEPTH - 1)) && (beat_valid || !grant_pending);
 
   // grant and completion
   always_ff @(posedge clk) begin
@@ -115,24 +147,21 @@ module slc_top_write_back
       wb_grant <= '0;
       wb_done <= '0;
       busy <= '0;
-      last_granted <= 2'd3;
+      above_last <= '0;
       owner <= 2'd0;
       grant_pending <= 1'b0;
       reserved <= 2'd0;
+      allowed <= 1'b1;
     end
     else begin
-      wb_grant <= grant_any ? PARTS'(1) << grant_part : '0;
-      wb_done <= done_any ? PARTS'(1) << head_owner : '0;
-      for (int p = 0; p < PARTS; p++) begin
-        if (grant_any && (grant_part == 2'(p))) begin
-          busy[p] <= 1'b1;
-        end
-        else if (done_any && (head_owner == 2'(p))) begin
-          busy[p] <= 1'b0;
-        end
-      end
+      wb_grant <= grant;
+      wb_done <= done;
+      busy <= grant | (busy & ~done);
+      allowed <= !grant_any && ((mem_wb_valid && mem_wb_ready) ? allowed_popped : allowed_kept);
       if (grant_any) begin
-        last_granted <= grant_part;
+        for (int p = 0; p < PARTS; p++) begin
+          above_last[p] <= (grant & ((PARTS'(1) << p) - 1'b1)) != '0;
+        end
         owner <= grant_part;
         grant_pending <= 1'b1;
         reserved <= reserved + 2'd2 - 2'(beat_valid);
@@ -151,7 +180,7 @@ module slc_top_write_back
       if (!rst_n) begin
         holdoff[p] <= 2'd0;
       end
-      else if (done_any && (head_owner == 2'(p))) begin
+      else if (done[p]) begin
         holdoff[p] <= 2'd3;
       end
       else if (holdoff[p] != 2'd0) begin

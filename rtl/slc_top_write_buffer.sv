@@ -20,14 +20,18 @@ module slc_top_write_buffer
   input  logic                  wbuf_free_valid,
   input  logic [WBUF_IDX_W-1:0] wbuf_free_idx,
 
-  // write data to the data partitions
+  // write data towards the data partitions, loaded at the edge that ends a cycle with wdata_load high
   output logic [BEAT_W-1:0]     wdata,
-  output logic [STRB_W-1:0]     wstrb
+  output logic [STRB_W-1:0]     wstrb,
+  output logic                  wdata_load
 );
 
   localparam int ENTRY_W = BEAT_W + STRB_W;
 
   logic [WBUF_DEPTH-1:0]  busy;
+  logic [WBUF_DEPTH-1:0]  busy_now;
+  logic                   taken;
+  logic [WBUF_IDX_W-1:0]  taken_slot;
   logic [WBUF_DEPTH-1:0]  slot_onehot;
   logic [WBUF_DEPTH-1:0]  free_mask;
   logic [WBUF_DEPTH-1:0]  busy_kept;
@@ -66,11 +70,13 @@ module slc_top_write_buffer
   end
 
   // slot occupancy
-  // the next free slot is found for both outcomes of the handshake, so the request pins only drive a mux
+  // a slot taken at the handshake joins the busy flops one cycle later, so that the request pins drive only
+  // the offered slot and the taken flag; the next free slot is found for both outcomes of the handshake
+  assign busy_now = busy | (taken ? WBUF_DEPTH'(1) << taken_slot : '0);
   assign slot_onehot = WBUF_DEPTH'(1) << slot;
   assign free_mask = free_valid_q ? WBUF_DEPTH'(1) << free_idx_q : '0;
-  assign busy_kept = busy & ~free_mask;
-  assign busy_taken = (busy | slot_onehot) & ~free_mask;
+  assign busy_kept = busy_now & ~free_mask;
+  assign busy_taken = (busy_now | slot_onehot) & ~free_mask;
 
   always_comb begin
     lowest_kept = '0;
@@ -97,26 +103,35 @@ module slc_top_write_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
+      taken <= 1'b0;
       slot <= '0;
       slot_free <= 1'b0;
     end
-    else if (write_accept) begin
-      busy <= busy_taken;
-      slot <= lowest_taken;
-      slot_free <= any_taken;
-    end
     else begin
       busy <= busy_kept;
-      slot <= lowest_kept;
-      slot_free <= any_kept;
+      taken <= write_accept;
+      if (write_accept) begin
+        slot <= lowest_taken;
+        slot_free <= any_taken;
+      end
+      else begin
+        slot <= lowest_kept;
+        slot_free <= any_kept;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    taken_slot <= slot;
+  end
+
   // entries
+  // the offered slot is free, so it takes the request pins in every cycle and keeps them once a WRITE is
+  // accepted; its clock gate then sees flops alone
   for (genvar i = 0; i < WBUF_DEPTH; i++) begin : g_entry
     slc_clock_gate u_gate (
       .clk(clk),
-      .enable(write_accept && (slot == WBUF_IDX_W'(i))),
+      .enable(slot_free && (slot == WBUF_IDX_W'(i))),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
@@ -141,5 +156,7 @@ module slc_top_write_buffer
   always_ff @(posedge out_clk) begin
     {wstrb, wdata} <= entry[read_idx_q];
   end
+
+  assign wdata_load = read_valid_q;
 
 endmodule
