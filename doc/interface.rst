@@ -520,11 +520,11 @@ the corrected entry, which models a stuck bit.
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are each sampled by a two-flop synchronizer in their own domain, and every other flop
-resets synchronously. A reset therefore takes effect at the second edge of its clock after the first edge that
-samples the pin low, and the logic runs again from the second edge after the first edge that samples the pin high.
-Hold each pin low for at least 4 cycles of its clock. Transfers that complete at the edges up to the one at which
-the reset takes effect are lost with it.
+``rst_n`` and ``hresetn`` each clear a two-flop synchronizer in their own domain as soon as the pin falls, and the
+synchronizer takes the release through its two flops. Every other flop resets synchronously from the synchronizer's
+output. A reset therefore holds the domain from the moment the pin falls, and the logic runs again from the second
+edge after the first edge that samples the pin high. Hold each pin low for at least 4 cycles of its clock. A
+transfer whose handshake edge comes after the pin falls is lost with the reset.
 
 A core reset alone invalidates every line without write-back, so dirty data is lost. It drops every accepted
 request that has not been answered, every queued response and acknowledge, and every outstanding fill request,

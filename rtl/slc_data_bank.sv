@@ -199,6 +199,7 @@ module slc_data_bank (
   for (genvar m = 0; m < 4; m++) begin : g_data
     slc_sram_data u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(macro_enable),
       .write(macro_write),
       .row(macro_row),
@@ -210,6 +211,7 @@ module slc_data_bank (
 
   slc_sram_check u_check (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(macro_enable),
     .write(macro_write),
     .row(macro_row),

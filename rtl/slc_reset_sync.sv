@@ -4,11 +4,19 @@ module slc_reset_sync (
   output logic rst_n
 );
 
-  // the pin is sampled like any other input, so every flop stays a plain d flop that scan can replace
-  slc_sync #(.WIDTH(1)) u_sync (
-    .clk(clk),
-    .d(rst_n_pin),
-    .q(rst_n)
-  );
+  logic meta;
+
+  // the pin clears both stages at once and its release is taken through two flops,
+  // so the level is in reset from the moment the pin falls, even before its clock runs
+  always_ff @(posedge clk or negedge rst_n_pin) begin
+    if (!rst_n_pin) begin
+      meta <= 1'b0;
+      rst_n <= 1'b0;
+    end
+    else begin
+      meta <= 1'b1;
+      rst_n <= meta;
+    end
+  end
 
 endmodule

@@ -1,5 +1,6 @@
 module slc_sram_data (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   row,
@@ -17,8 +18,7 @@ module slc_sram_data (
     .rd_out(read_data)
   );
 
-  // retention is sampled at the access edge, so a group whose request fell at that same edge also fails;
-  // the check starts once the enable and the flags are known, because they are unknown before the first reset
-  retention_awake : assert property (@(posedge clk) !$isunknown({enable, retention}) |-> !(enable && retention[row[7:6]]));
+  // retention is sampled at the access edge, so a group whose request fell at that same edge also fails
+  retention_awake : assert property (@(posedge clk) disable iff (!rst_n) !(enable && retention[row[7:6]]));
 
 endmodule
