@@ -13,9 +13,12 @@ include formal/model.mk
 all: place
 
 lint:
+	mkdir -p build/lint
+	printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' \
+	  > build/lint/ICGx1_ASAP7_75t_R.v
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl --top-module slc_top \
 	  rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard macros/*.sv)) \
-	  tb/cells/ICGx1_ASAP7_75t_R.sv
+	  build/lint/ICGx1_ASAP7_75t_R.v
 
 place: $(foreach level,$(LEVELS),$(level)-place)
 

@@ -89,3 +89,8 @@ output_pct = [0, 40]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_inject_bit[5]", "cfg_inject_bit[6]"]
+reason = "a tag entry has 32 bits, so only the five low bits of the injection position reach the tag; the top bits serve the data codeword"
