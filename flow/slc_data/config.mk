@@ -77,5 +77,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# timing is repaired again on the extracted wires after detailed routing. The stock margins are not kept past
+# global routing, so the routed repair has its own.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTED_SETUP_MARGIN = 0
+export ROUTED_HOLD_MARGIN = 8
+
 # the memories have abstracts and no layout, so the GDS keeps their cells empty
 export GDS_ALLOW_EMPTY = fake.*
