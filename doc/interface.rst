@@ -226,7 +226,8 @@ Ports
      - 32, 1, 1
      - out
      - ``hclk``
-     - AHB-Lite subordinate outputs. ``hreadyout`` is always high and ``hresp`` always 0 (OKAY).
+     - AHB-Lite subordinate outputs. ``hresp`` is always 0 (OKAY). ``hreadyout`` is high except for the wait
+       states of a transfer taken during a register reset (see Resets).
    * - ``ret_req``
      - 16
      - out
@@ -297,7 +298,8 @@ present and filled at the lookup that answered the request. It is 0 when the req
 line still being fetched and waited for that fill. ``ack_dirty`` is the line's dirty bit before the request when
 ``ack_hit`` is 1, and 0 otherwise. A WRITE is acknowledged once its merge is scheduled, before the data array is
 written, so ``ack_err`` reports only tag errors. A data error found while merging is counted and kept in the line
-(see Errors and poison). When ``ack_err`` is 1, ``ack_hit`` and ``ack_dirty`` are 0.
+(see Errors and poison). ``ack_hit`` and ``ack_dirty`` keep their meaning when ``ack_err`` is 1, so they report a
+hit on the line's own clean entry beside an uncorrectable one.
 
 Ordering
 ~~~~~~~~
@@ -399,8 +401,9 @@ both kinds counts one uncorrectable event. A request that is squashed and issued
 count the same error again, so tests that check exact counts keep such requests apart.
 
 ECC_COUNT counts every event, also when a tag and a data event fall in one cycle. ECC_ADDR records the line address
-of the last event. For a data event this is the line read. For a tag event it is the line of the request whose
-lookup found it. When two events fall in one cycle, which one is recorded is free.
+of the last event. For a data event this is the line read. For a corrected tag event it is the line held in the
+corrected entry (the lowest way in error), and for an uncorrectable tag event the line of the request whose lookup
+found it. When two events fall in one cycle, which one is recorded is free.
 
 Retention
 ---------
@@ -444,9 +447,9 @@ Registers
 ---------
 
 The registers are 32 bits wide in the ``hclk`` domain. Every access acts as a word access whatever ``hsize`` is,
-and ``haddr[1:0]`` is ignored. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. Every
-transfer completes with zero wait states and an OKAY response. Read data is given in the data phase. Unmapped
-offsets read 0 and ignore writes, and bits not listed read 0.
+and ``haddr[1:0]`` is ignored. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. Outside a
+register reset every transfer completes with zero wait states, and every transfer gets an OKAY response. Read data
+is given in the data phase. Unmapped offsets read 0 and ignore writes, and bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +514,8 @@ With target tag, this is the next tag write of a valid entry (an allocation, or 
 entry). The entry written for that way (the allocated way, or the corrected one) is stored with bit b flipped (0
 to 31), and also bit (b + 1) mod 32 when double is set. Other values of bit are reserved. When the injection is
 used, the core clears arm unless persistent is set, and arm then reads 0. With persistent set, every write of the
-chosen kind is injected until arm is written 0.
+chosen kind is injected until arm is written 0. Every write of ECC_INJECT with arm set arms a new injection with
+the written fields, also when arm already reads 1 or a persistent injection was in use.
 
 A single flip reads back as one corrected event, and a double flip as one uncorrectable event, at every read of
 the word or lookup of the set. A persistent tag injection makes the flipped bit come back at every write-back of
@@ -531,18 +535,22 @@ request that has not been answered, every queued response and acknowledge, and e
 fill and write-back. It clears every ``ret_req`` bit, decay counter, mark, error count and the error address.
 After it ends, the tags are cleared in 128 cycles and ``req_ready`` rises within 140 cycles after the first edge
 that samples ``rst_n`` high. A request taken at the first edge with ``req_ready`` high is served normally. The
-register block sends every register to the core again when a core reset ends, so CTRL, DECAY_TICK and
-ECC_INJECT keep their written values. An injection that was used shortly before a core reset, before its cleared
-arm bit reached the register block, is armed again by this.
+register block sends every register to the core again when a core reset ends, so CTRL, DECAY_TICK and the
+fields of ECC_INJECT keep their written values. The arm bit is not sent again, so a core reset disarms the
+injection and arm reads 0 once the core's status has crossed.
 
 A register reset alone returns every register of the ``hclk`` domain to its reset value. The core goes on with its
 copies during the reset, and takes the reset values (retention and decay disabled, DECAY_TICK 1024, injection
 disarmed) when the register block sends every register again after the reset ends. The counts and the error
 address are kept and read back once the core sends them again. The first AHB transfer whose address phase is at
-or after the second ``hclk`` edge after the first edge that samples ``hresetn`` high is served.
+or after the second ``hclk`` edge after the first edge that samples ``hresetn`` high is served with no wait
+state. A transfer whose address phase comes while the register block is still in reset gets two wait states and
+an OKAY response. It acts on the registers as they stand at the end of its data phase, so a write is lost when
+the reset still holds then.
 
-A register write that races a core reset is never lost. It reaches the core by the crossing or by the resend
-after the reset.
+A register write that races a core reset is never lost, except for the arm bit of ECC_INJECT. It reaches the
+core by the crossing or by the resend after the reset. An arm written close to a core reset can be lost with it,
+so an injection is armed after the reset has ended.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +569,8 @@ after the reset.
    * - ``ret_req``
      - All bits low during a core reset.
    * - ``hreadyout``, ``hresp``, ``hrdata``
-     - ``hreadyout`` high and ``hresp`` 0 during a register reset. Transfers are ignored.
+     - ``hresp`` 0. ``hreadyout`` high, except for two wait states on a transfer taken during the reset, which
+       is ignored if the reset still holds at the end of its data phase.
 
 Scan
 ----
@@ -610,7 +619,8 @@ Where requests meet
      - A READ or WRITE wakes it and is served with the latency above. A PROBE is served from the tags and leaves
        it asleep.
    * - Register write and core reset
-     - The written value reaches the core, at the latest by the resend after the reset.
+     - The written value reaches the core, at the latest by the resend after the reset. An arm of ECC_INJECT can
+       be lost.
    * - Injection arm and writes
      - The first write of the chosen kind that issues after arm reaches the core takes it. Which one that is, among
        writes close to the arm, is free.

@@ -1,12 +1,13 @@
 Abbeyleix-SLC implementation specification
 ==========================================
 
-Abbeyleix-SLC is built in three levels. The top ``slc_top`` holds the request-side queues, the write buffer, the
-memory-side logic, the AHB-Lite registers and the ``ret_req`` output registers. One tag partition ``slc_tag``
-(instance ``u_tag``) holds the lookup pipeline, the tags, dirty bits, pseudo-LRU state and decay counters. Four
-identical data partitions ``slc_data`` (``u_data0`` to ``u_data3``) hold the lines, with data partition p holding
-ways 4p to 4p+3. Both partitions are hardened and placed as macros at the top. What is seen at the ports and
-registers is given in the Abbeyleix-SLC interface specification. This document specifies how it is built.
+Abbeyleix-SLC is built in three levels. The top ``slc_top`` holds the request-side queues, the write buffer and its
+two write-data registers in the spine, the memory-side logic, the AHB-Lite registers and the ``ret_req`` output
+registers. One tag partition ``slc_tag`` (instance ``u_tag``) holds the lookup pipeline, the tags, dirty bits,
+pseudo-LRU state and decay counters. Four identical data partitions ``slc_data`` (``u_data0`` to ``u_data3``) hold
+the lines, with data partition p holding ways 4p to 4p+3. Both partitions are hardened and placed as macros at the
+top. What is seen at the ports and registers is given in the Abbeyleix-SLC interface specification. This document
+specifies how it is built.
 
 Storage and addressing
 ----------------------
@@ -86,16 +87,18 @@ issued at edge t captures the data macros at t + 4, which is its bank slot.
      - E3
      - ``u_tag``
      - Syndromes and sixteen compares, hit way or victim, squash decisions. Command, acknowledge, fill request and
-       write-buffer release registered at the outputs. The top drives the write-buffer entry from its register.
+       write-buffer release registered at the outputs. The top loads the WRITE's entry into its write-data
+       register in the west column.
    * - L4
      - E4
      - ``u_dataP``
-     - Command, write data and strobes registered in the partition. Tag, dirty, pseudo-LRU and decay writes
-       launched.
+     - Command registered in the partition. Write data and strobes registered again in the spine. Tag, dirty,
+       pseudo-LRU and decay writes launched.
    * - D1
      - E5
      - ``u_dataP``
-     - Data and check macros capture the row, decoded from the command flops.
+     - Data and check macros capture the row, decoded from the command flops. A merge's write data and strobes
+       are registered in the partition.
    * - D2
      - E6
      - ``u_dataP``
@@ -103,11 +106,18 @@ issued at edge t captures the data macros at t + 4, which is its bank slot.
    * - D3
      - E7
      - ``u_dataP``
-     - SEC-DED correction, beat 0 registered on the partition's read port.
+     - SEC-DED correction, beat 0 registered on the partition's read port. A merge's row, merged and encoded,
+       enters a write register.
    * - R
      - E8
      - top
      - Beat 0 in the response register, beat 1 at E9.
+
+The write data cross the die in two cycles, because the far data partitions are about 400 um from the write
+buffer in the west column. The write-data register in the west column loads at E3, a second register in the
+spine near the data partitions (one copy for the south row and one for the north row) at E4, and the data
+partition at E5, one cycle after its command. The merge uses them only at E6. The partition's capture is enabled
+by its own registered merge flag, never by an input port.
 
 Issue rules
 ~~~~~~~~~~~
@@ -127,11 +137,14 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
 4. A read, merge or eviction read of a row held in a write register takes the newest matching row. This is the
    only bypass. Write registers drain oldest first, in a cycle in which their bank has no scheduled access. A fill
    write to a row drops every older write-register entry of that row.
-5. A correctable tag error at L3 squashes the request, which is issued once more in corrected mode. Its L3 takes
-   one more cycle to correct the eight words before comparing, and the corrected pair is written back. Nothing
+5. A tag error at L3 squashes the request, which is issued once more in corrected mode. Its L3 takes one more
+   cycle to correct the eight words before comparing, and every corrected pair is written back. Nothing
    issues in the cycle after a corrected-mode request, which counts as issued one cycle later for its bank slot,
-   its response beats, its write-buffer read and rule 9. An uncorrectable error invalidates the entry, counts the
-   error and answers the request with ``err``.
+   its response beats, its write-buffer read and rule 9. An entry that cannot be corrected is found in that
+   pass. It is invalidated without write-back and counted. A READ that hits no other way is answered by the
+   error-answer command (``CMD_ERROR``), sent to the partition of the invalidated way, which returns two beats
+   with ``rd_err`` at the read timing and accesses no bank. A READ that hits another way is served from it. A
+   WRITE or PROBE is acknowledged with ``err``, and a WRITE merges on a hit or allocates on a miss.
 6. A miss allocates at L3 the first invalid way not held by an in-flight fill, else the pseudo-LRU victim among the
    ways not held. It needs a free buffer line in the victim's partition, and a second one if the victim is dirty.
    Without them it is squashed and waits at the head until that partition frees a line. The new tag is written
@@ -147,6 +160,24 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
    acknowledge credit at issue, a squash returns them, and the top returns one for each entry popped. Without
    them the head waits.
 
+The protocol models settled these points, which the rules above leave open (Protocol models, section
+Decisions):
+
+- A request that misses or parks returns its response or acknowledge credits at L3 and takes them again when
+  it is reissued.
+- A cycle whose L3 squashes issues nothing, because the operation just selected would be younger than the
+  squashed one.
+- A miss whose set has no way that a fill does not hold waits at the head. This cannot occur at full size,
+  because a set has 16 ways and at most 12 fills are in flight.
+- A miss entry is allocated again only after all its parked requests have passed L3, although its buffer line
+  is freed when the fill is written.
+- The bypass is decided at the bank slot against the write registers as they stand at that edge. Rule 1 keeps
+  two accesses to one row at least three slots apart, and a merged row is in its register two edges after its
+  slot, so no forwarding within one edge is needed.
+- The mark of a way held by an in-flight fill is read at L3 from the miss entries, not captured at issue.
+- The responses and acknowledges leave through separate queues, so no order holds between the ``rsp_`` and
+  ``ack_`` ports. Order holds per port and by value, as the interface specification states.
+
 Decay and retention
 ~~~~~~~~~~~~~~~~~~~
 
@@ -159,17 +190,19 @@ The sweep sets ``decayed[p][g]`` at the end of its visit of group g when all 128
 decayed. A hit or fill to partition p in group g clears the flag at L4. ``sleep_group[4p+g]`` is high while the
 flag is set, CTRL.retention_enable is set, and no READ, WRITE or fill pseudo-op to group g that may go to
 partition p is between L1 and its slot. Every operation but a PROBE sends a wake to all four partitions at L1,
-because the hit way is not known in the tag-read cycle. A data partition sets its retention flop for a group on
-``sleep_group``, clears it on a wake (a wake wins over a sleep in the same cycle), and keeps it clear while a write
-register or a pending bank write holds a row of that group. The retention flops sit beside the macros with room
-around them, so the ECO can gate them with buffer occupancy.
+because the hit way is not known in the tag-read cycle. A data partition sets its retention flop for a group
+while ``sleep_group`` is high and no write register or pending bank write holds a row of that group. It clears
+the flop on a wake, which wins over a sleep in the same cycle, and as soon as ``sleep_group`` falls, so clearing
+CTRL.retention_enable drops every request. The retention flops sit beside the macros with room around them, so
+the ECO can gate them with buffer occupancy.
 
 Poison
 ~~~~~~
 
 The data code is Hsiao (72,64) with odd-weight columns (weights 1, 3 and 5). A poisoned or uncorrectable word is
 stored with its computed check byte XOR 8'h7F. That syndrome has weight 7, so it is no column and decodes as
-uncorrectable, and one more flip gives an even nonzero syndrome, which is also uncorrectable.
+uncorrectable, and one more flip gives an even nonzero syndrome, which is also uncorrectable. A merge that writes
+all eight bytes of a poisoned word stores it clean, and a partial merge keeps the poison.
 
 Partition ports
 ---------------
@@ -189,7 +222,8 @@ exceptions are the request pins, which the tag's ingress flops capture straight 
    * - ``cmd_*`` (``cmd_valid`` per partition)
      - tag, data
      - E3, E4
-     - READ, MERGE, FILL or ALLOC with set, way, beat, id, tag, buffer line, eviction line and inject flag.
+     - READ, MERGE, FILL, ALLOC or ERROR with set, way, beat, id, tag, buffer line, eviction line and inject
+       flag.
    * - ``wake_valid``, ``wake_group``
      - tag, data
      - E1, E2
@@ -204,8 +238,9 @@ exceptions are the request pins, which the tag's ingress flops capture straight 
      - Buffer line freed or filled, write register drained.
    * - ``wdata``, ``wstrb``
      - top, data
-     - E3, E4
-     - Write data from the write buffer, by the index sent at E1.
+     - E4, E5
+     - Write data from the spine register of the partition's row, loaded from the write buffer by the index sent
+       at E1.
    * - ``fill_*``
      - top, data
      - pulses
@@ -244,6 +279,13 @@ exceptions are the request pins, which the tag's ingress flops capture straight 
      - level, pulses
      - Core-domain register copies, injection used, tag clearing done.
 
+No input port of a level drives a clock-gate enable. Every enable comes from a flop of the level, and a queue
+head that pops on a ready input loads through a multiplexer that the ready input only selects. The top prepares
+its write-buffer slot and its write-back grant one cycle ahead, for both outcomes of the handshake. A gate's
+clock pin sits ahead of the flops it clocks, so an enable from a port has less than the port's share of the cycle.
+In r05 this left ``cmd_*`` to the data partition's write gate at -70 ps, and ``mem_rd_ready`` and ``rsp_ready`` at
+the top at -158 ps and -134 ps.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -281,87 +323,249 @@ the west end of the spine and to the ``ret_req`` registers in the north-west cor
      - 309
      - the rest, 400 um at 77 ps per 100 um
 
-A partition output therefore has a set_output_delay of 569 ps and a partition input a set_input_delay of 569 ps.
-The request pins enter ``u_tag`` directly. With the specification's 275 ps outside the top and about 150 um from
-the west pins to the tag's pins (about 115 ps), the tag's request inputs get a set_input_delay of 400 ps, which
-leaves 289 ps inside for the ingress queue's enables. ``req_ready`` leaves a tag flop within 120 ps and passes the AND gate
-and 150 um of top wire within the 394 ps that the 275 ps outside delay leaves. The top's own port registers sit
-beside their pins, inside the specification's 275 ps (requests and responses), 345 ps (memory side), 375 ps
-(``ret_req``) and 1.1 ns (AHB-Lite) outside delays. The wire rate of 77 ps per 100 um is an estimate to be
-confirmed on the first top placement, where the response path is the first to check.
+The derivation gives 569 ps outside a partition on every port. The constraints set each port group's outside
+delay from its own reach instead, as below (after the mean clock arrival).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 10 24
+
+   * - Partition
+     - Ports
+     - ps
+     - Reach
+   * - ``slc_tag``
+     - ``req_*`` in, ``req_ready`` out
+     - 380
+     - the pins' 275 ps and up to 100 um
+   * - ``slc_tag``
+     - ``req_wbuf``, credits in, ``wbuf_*``, ``ack_*``, ``err_*``, ``inject_done``, ``init_done`` out
+     - 450
+     - west column, beside ``u_tag``
+   * - ``slc_tag``
+     - ``cmd_*``, ``wake_*``, ``sleep_group``, ``fill_req_*`` out
+     - 520
+     - about 300 um to the far partition or 350 um to the memory side
+   * - ``slc_tag``
+     - ``line_free``, ``line_filled``, ``wreg_drain`` in
+     - 490
+     - a data partition flop and 300 um
+   * - ``slc_data``
+     - ``cmd_*``, ``wake_*``, ``sleep_group``, ``wdata``, ``wstrb`` in
+     - 490
+     - a tag flop and 300 um
+   * - ``slc_data``
+     - ``fill_*``, ``wb_grant``, ``wb_done`` in
+     - 450
+     - memory side, at most 250 um
+   * - ``slc_data``
+     - ``rd_*`` out
+     - 540
+     - 400 um and the OR of the four buses
+   * - ``slc_data``
+     - ``wb_*``, ``ret_req``, events and ``err_*`` out
+     - 500
+     - east end of the spine, west column or north-west corner
+   * - both
+     - ``cfg_*`` in
+     - 450
+     - register copies, which change only between requests
+   * - both
+     - ``rst_n`` in
+     - 400
+     - leaves room for the reset tree inside the partition
+
+``req_ready`` leaves a tag flop and passes the AND gate and the top's wire within the 394 ps that the 275 ps
+outside delay leaves. The top's own port registers sit beside their pins, inside the specification's 275 ps
+(requests and responses), 345 ps (memory side), 375 ps (``ret_req``) and 1.1 ns (AHB-Lite) outside delays. The
+wire rate of 77 ps per 100 um is an estimate. The memories have a typical timing view only, so they take a 10%
+derate, twice that of the cells, and every slack through a memory is an estimate.
 
 Floorplan
 ---------
 
+Every outline is derived from its content by the layout scripts, so the figures below change when the content
+does. They are the outlines of r05.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 38 30
+   :widths: 14 20 40 26
 
    * - Block
-     - Size (um)
+     - Outline (um)
      - Macros
-     - Cells (estimate)
+     - Cells placed (run)
    * - ``slc_data``
-     - 184 x 160
-     - 8 x ``fakeram_256x128`` (16.72 x 84), 2 x ``fakeram_256x64`` (16.72 x 42), 12,640 um2
-     - 55,000
+     - 184 x 138.24
+     - 8 x ``fakeram_256x128`` (16.72 x 84), 2 x ``fakeram_256x64`` (16.72 x 42), 12,641 um2
+     - 32,203 (r02)
    * - ``slc_tag``
-     - 112 x 110
+     - 112 x 117.18
      - 8 x ``fakeram7_128x64`` (16.72 x 21.6), 1 x ``fakeregfile_128x64`` (8.36 x 33.6), 3,170 um2
-     - 40,000
+     - 28,873 (r04)
    * - ``slc_top``
-     - 500 x 356
+     - 500.16 x 343.98
      - the five partitions
-     - 30,000
+     - 30,905 (r03)
 
-The data partition is sized from its macros. The two check macros stack into one 84 um column, so the macros form
-nine columns 84 um tall, 150.5 um wide in all. Macro pins lie on one vertical edge on M4, and the macros block M1
-to M4 only. The columns are placed R0 or MY in four facing pairs around four channels, and the check column faces
-a fifth channel at the partition edge. The remaining 33.5 um of the 184 um width gives five channels of 6.7 um,
-inside the 12 um limit. Signals escape on M5 over the macros to the logic band. The macro band is 84 um tall on
-the side away from the spine, and the logic band of 76 um lies between it and the bus pins. The partition is then
-184 x 160 um (29,440 um2), and 16,800 um2 remain besides the macros. At 62% this holds 10,400 um2 of cells, an
-allowance of 0.19 um2 for each of the 55,000 estimated cells. The write registers, buffer lines, write merge and
-ECC sit in the logic band, the port registers along the spine edge.
+The first synthesis (r01) gave 28,428 cells for the data partition and 25,710 for the tag partition, against
+estimates of 55,000 and 40,000, so the outlines follow the placed cells rather than the estimates.
 
-The tag partition's 12,320 um2 leave 9,150 um2 besides its macros, which at 62% hold 5,670 um2 of cells, or 0.14
-um2 for each of 40,000 cells. The eight tag macros stand in two rows of four (67 x 43 um) with the decay register
-file beside them, on the side away from the spine, and the pipeline lies between them and the bus edge.
+Start utilization is measured on the core outside the memories and their channels. A partition's core height is
+the memory area, plus the channel area, plus the cell area of its last placement (with taps) divided by 0.62,
+over the core width, rounded up to whole rows of 0.27 um. The edge is 1.08 um on every side.
 
-The die places the data partitions in two rows of two on either side of a horizontal spine 36 um tall, with a
-west column 130 um wide. This gives 130 + 2 x 184 = 498 um by 2 x 160 + 36 = 356 um, a ratio of 1.40. The south
-row (``u_data0``, ``u_data1``) is placed R0 and the north row (``u_data2``, ``u_data3``) MX, so the bus pins of
-every copy face the spine and the macro bands lie along the north and south die edges. The west column holds the
-request-side registers at the west end of the spine next to their pins, ``u_tag`` north of them with its bus
-edge facing the spine, the AHB-Lite and ``ret_req`` registers in the north-west corner, and the clock entry in the
-south-west corner. The 18 um beside ``u_tag`` carry the west-edge nets past it. The memory-side logic sits at the
-east end of the spine.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Partition
+     - Width
+     - Memories (um2)
+     - Channels (um2)
+     - Cells (um2)
+     - Core height
+     - Outline height
+   * - ``slc_data``
+     - 184
+     - 12,641
+     - 2,635
+     - 5,842
+     - 136.08
+     - 138.24
+   * - ``slc_tag``
+     - 112
+     - 3,170
+     - 1,270
+     - 5,075
+     - 115.02
+     - 117.18
+
+Data partition
+~~~~~~~~~~~~~~
+
+The width is set by the memory band, which is 84 um tall along the edge away from the spine and holds nine
+columns. The two check memories stack at the west end, and four pairs of data memories follow. A pair holds one
+128-bit slice of the row in both banks, back to back, so the OR of the two banks' read data and the writes into
+both banks stay within the slice. A beat is half a row, so bit i of every bus meets slices i / 128 and i / 128 + 2.
+Those pairs stand in the same half, slices 0 and 2 in the west half and 1 and 3 in the east half.
+
+Every memory has all its pins in the lowest 10 um of one vertical edge, on M4. Each is therefore flipped (MX or
+R180) so that its pins face the logic band, and the columns are placed so that pins face pins across each of the
+four channels of 6.4 um. The last column faces a strip of 4.5 um at the east edge. Every channel or strip under
+12 um beside a memory carries a soft placement blockage that runs 4 um past the memories' ends into the logic
+band, so the placer keeps the pin escape free and repair may still put a buffer there. Backs stand 0.1 to 0.2 um
+apart and stacked memories 0.48 um, for the M4 spacing of the obstructions. Signals leave the pins on M5 over the
+memories.
+
+The logic band of about 52 um lies between the memory band and the spine edge. It holds the port registers along
+the edge, the write registers, the buffer lines, the write merge and ECC. The bus pins on the spine edge are
+split by bit half to match the slices. The command, event, configuration and scan pins and the clock pin (20 um
+from the west corner) are at the west end. The read beats and the low half of the write data (bits 0 to 127) are
+over the west half. Fills, write-backs, ``ret_req`` and the high half of the write data are over the east half.
+Read beats leave west toward the response register, and fills and write-backs east toward the memory side, so
+each of those buses stays on the side it leaves by.
+
+Tag partition
+~~~~~~~~~~~~~
+
+The eight tag memories stand in two rows of four along the edge away from the spine, in facing pairs around
+channels of 11.88 um, and the decay register file stands at their east end across a channel of 6.4 um. The
+pipeline lies between them and the bus edge on the spine side.
+
+Top
+~~~
+
+The data partitions stand in two rows of two on either side of a horizontal spine, against the east edge. The
+south row (``u_data0``, ``u_data1``) is placed R0 and the north row (``u_data2``, ``u_data3``) MX, so the bus pins
+of every copy face the spine and the memory bands lie along the north and south die edges. The west column is 130
+um wide. It holds the request-side registers at the west end of the spine next to their pins, ``u_tag`` 8 um
+north of the spine with its bus edge facing it and its east edge on the partitions' west edge, the AHB-Lite and
+``ret_req`` registers in the north-west corner, and the clock entry in the south-west corner. The 18 um west of
+``u_tag`` carry the west-edge nets past it. The memory-side logic sits at the east end of the spine.
+
+The top routes on M1 to M7 and the partitions on M1 to M6. M7 is vertical, so the top crosses a partition only
+from north to south, and all east to west traffic runs in the spine. The spine's height is derived from the nets
+that cross its narrowest section, with 15% to spare. In r05 global route counted 1,765 nets and 31.2 tracks per
+um of height on M2, M4 and M6, after the layer adjustments and the grid, which gives 65.1 um. At the planned 36
+um the spine overflowed by 103,000 edges (r05).
+
+The die is 2 x 1.08 + 130 + 2 x 184 = 500.16 um wide. Its height is 2 x 138.24 + 65.1 um rounded up to whole
+rows, plus the edges, 343.98 um, so the ratio is 1.45. Both figures are those of r05 and move with the partitions'
+outlines and the spine.
 
 Request, response and acknowledge pins are on the west edge, memory-side pins on the east edge, AHB-Lite and
-``ret_req`` on the north edge, and ``rst_n`` and the scan pins on the south edge. The top routes on M1 to M7 and
-the partitions on M1 to M6. M7 is vertical, so the top crosses a partition only from north to south, and all east
-to west traffic runs in the spine. The response buses of the partitions are ORed where they meet, because the
-pipeline never lets two partitions drive a beat in one cycle. The write-back buses are handled the same way after
-a grant. Pin escape of the data macros is judged at global route before anything else, and the channels widen
-first if it fails. Widening all five to 12 um would make the partition 211 um wide and the die 552 um (1.55:1),
-so that is the point at which the outline is reopened. The die is fixed at RTL freeze from the placed partitions.
+``ret_req`` on the north edge, and ``rst_n`` and the scan pins on the south edge. The response buses of the
+partitions are ORed where they meet, because the pipeline never lets two partitions drive a beat in one cycle. The
+write-back buses are handled the same way after a grant. Pin escape is judged at global route before anything
+else.
 
 Clocking
 --------
 
-The clock pin is at the south-west corner. The trunk runs up the west column to the spine and along the spine to
-each partition's clock pin, which sits on its spine-facing edge near its west end. The far partitions
-(``u_data1``, ``u_data3``) are about 500 um from the pin. The 640 ps insertion limit is split as 300 ps in the top
-and 250 ps inside a partition, which leaves 90 ps. Near branches (``u_tag``, ``u_data0``, ``u_data2``) are padded
-to the far arrival so that skew across the hierarchy stays within 120 ps. Skew within a partition is held to 60
-ps. A trial top tree is built with the first placement, before the partition sizes are fixed. ``hclk`` enters on
-the north edge and clocks only the register block in the north-west corner. Clock gates sit behind
-``slc_clock_gate``, one for each wide register row with an enable, with their test enable on ``scan_en``.
+The clock pin is at the south-west corner. The 640 ps insertion limit is split as 300 ps in the top and 250 ps
+inside a partition. Skew is held to 60 ps within a partition and 120 ps across the hierarchy.
+
+Every level builds its register tree from SLVT buffers (``BUFx16f`` at the root, ``BUFx12f`` in the tree) with a
+40 ps skew bound. SLVT is about a tenth faster than LVT, which keeps the partitions within their share. Memory
+clock pins are taken off the net while the tree is built, so that they do not get a tree of their own that runs
+ahead of the flops. Each then gets its own ``BUFx6f`` buffer at its pin, driven from the same net as the
+nearest leaf buffer of the register tree. On a shared leaf a memory clock pin's 25 fF gave a 184 ps slew (r05).
+
+At the top the partitions' clock pins are taken off the tree, which then holds the top's own registers, and hang
+on a trunk of ``BUFx16f`` buffers every 70 um from the pin up the west column to the middle of the spine and along
+it. A branch buffer leaves the trunk at each partition's pin, which sits on the partition's spine edge near its
+west end. Each branch is padded with small SLVT buffers (about 10 ps each) until the partition's registers, its
+pin arrival plus the insertion of its view, meet the top's mean arrival, and never past the top's 300 ps share.
+The balance takes the mean of the slow and fast corners, because wires take the same time at both and cells do
+not. A tree balanced at the slow corner left the partitions 26 to 40 ps early at the fast one (r05). When the
+latest partition is later than the top's registers, the top's tree root is padded instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 26 18
+
+   * - Level (r05)
+     - Insertion (ps)
+     - Skew (ps)
+     - Port registers from the mean (ps)
+     - Clock slew (ps)
+   * - ``slc_data``
+     - 209.8 to 248.6
+     - 38.8
+     - -4.6 to +28.5
+     - 45.4
+   * - ``slc_tag``
+     - 201.4 to 231.7
+     - 30.3
+     - -4.1 to +21.4
+     - 40.6
+   * - ``slc_top``
+     - partition pins 305 to 321, top registers 564 to 587
+     - 
+     - -11 to +15
+     - 
+
+The partition pins are 5 to 21 ps over the top's share in r05. ``hclk`` enters on the north edge and clocks only
+the register block in the north-west corner. Clock gates sit behind ``slc_clock_gate``, one for each wide register
+row with an enable, with their test enable on ``scan_en``.
+
+Resets
+------
+
+Each reset pin enters ``slc_reset_sync`` in its own domain. Both of its flops clear as soon as the pin falls, and
+the release passes through the two flops, so a domain is held in reset from the pin's fall even before its clock
+runs. They are the only flops with an asynchronous clear. Every other flop resets synchronously from the
+synchronizer's output or has no reset. The partitions take the synchronized core reset as an ordinary input, and
+``u_tag`` registers it once more. The SRAM wrappers' retention assertion is disabled while its partition is in
+reset, because in gate simulation from an arbitrary start the retention flags hold any value until the reset
+reaches them.
 
 Power
 -----
 
-The top's grid is on M8 and M9 over the whole die and connects to each partition's straps, which stop at M6. The
+Each partition's grid ends in M6 supply pins. The top's M7 straps run over the whole die and meet those pins,
+and M8 and M9 carry the supply across the die. The
 static IR drop limit of 3% is shared as 2.0% in the top and 1.0% inside each partition, 12.6 mV and 6.3 mV at
 0.63 V. The macro loads are 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
 ``fakeram7_128x64`` or ``fakeregfile_128x64``. Each data partition therefore carries 23 mW of macros, in its
@@ -388,15 +592,30 @@ Modes
      - 10 ns
      - 10 ns
      - ``scan_en`` 1, scan ports at 40% of the period.
+   * - flow
+     - 0.689 ns
+     - 2.5 ns, asynchronous
+     - ``scan_en`` free, for placement, clock tree and repair.
 
-Timing holds at SS 0.63 V 100 C with OCV, and hold also at FF. The register crossings keep a bounded delay
-between ``hclk`` and ``clk``. SLVT cells are at most 25% of the cells of each level.
+Timing holds at SS 0.63 V 100 C with OCV, and hold also at FF. The register crossings are bounded by one core
+period without a hold check, because each handshake holds its data stable until the synchronized toggle is seen.
+SLVT cells are at most 25% of the cells of each level.
+
+In the flow mode paths from ``scan_en`` have a setup multicycle of nine core periods (hold eight). ``scan_en``
+changes only while the shift clock runs, so its paths really have the 10 ns shift period, of which shift timing
+leaves about 6,000 ps after the pin's own input delay. Nine core periods fit in that. Timed at one core period,
+``scan_en`` made most of the flow mode's negative slack (r03, and -798 ns of TNS at the top in r05), and repair
+would build a buffer tree over its whole fanout for a requirement that never applies.
 
 Scan
 ----
 
-Every flop is a plain D flop, with a synchronous reset or none, so scan can replace it. The RTL has the scan ports
+Every flop outside the reset synchronizers is a plain D flop, with a synchronous reset or none, so scan can
+replace it. The RTL has the scan ports
 with ``scan_out`` tied low, and the flow swaps and stitches the flops. There are 24 chains, four per level. At
 the top chains 0 to 2 are in the ``clk`` domain and chain 3 in the ``hclk`` domain. Chains 4 to 7 are in
 ``u_tag``, 8 to 11 in ``u_data0``, 12 to 15 in ``u_data1``, 16 to 19 in ``u_data2`` and 20 to 23 in ``u_data3``.
-The top passes ``scan_en`` and the chain ports to the partitions, and no chain mixes domains.
+The top passes ``scan_en`` and the chain ports to the partitions, and no chain mixes domains. Chains start and
+end at the scan pins. The synchronizer stages and the reset synchronizers' flops stay out of the chains. A flop
+behind a clock gate whose enable synthesis tied low is never clocked, so it also stays a plain flop outside the
+chains, since the scan input after it would be timed in no mode.
