@@ -93,6 +93,35 @@ figures before and after.
      - -
      - 7,991 um2
 
+   * - r06
+     - slc_tag
+     - route
+     - +4.3
+     - 0
+     - -1.5
+     - 11
+     - 0
+     - 8,415 um2
+   * - r07
+     - slc_data
+     - grt
+     - -24.3
+     - -
+     - -
+     - 72
+     - -
+     - -
+   * - r08
+     - slc_data
+     - route
+     - -7.4
+     - -54.6
+     - -19.0
+     - 72
+     - 0
+     - 18,705 um2
+
+
 Records
 -------
 
@@ -104,3 +133,6 @@ Records
    r03_top_trial
    r04_tag_paths
    r05_clock_trees
+   r06_tag_route
+   r07_data_congestion
+   r08_data_route
