@@ -92,7 +92,6 @@ figures before and after.
      - 341
      - -
      - 7,991 um2
-
    * - r06
      - slc_tag
      - route
