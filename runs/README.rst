@@ -124,14 +124,11 @@ figures before and after.
 Records
 -------
 
-.. toctree::
-   :maxdepth: 1
-
-   r01_first_placement
-   r02_data_paths
-   r03_top_trial
-   r04_tag_paths
-   r05_clock_trees
-   r06_tag_route
-   r07_data_congestion
-   r08_data_route
+- r01: first placement of the partitions
+- r02: data partition paths
+- r03: top placement on trial partition views
+- r04: tag partition paths
+- r05: clock trees and global route at every level
+- r06: tag partition routed to the end
+- r07: data partition congestion
+- r08: data partition routed to the end
