@@ -187,7 +187,8 @@ $(1)-gate:
 	  LEVEL=$(1) CONSTRAINTS=constraints/$(1).sdc OVERFLOW=$$$$overflow DRC_VIOLATIONS=$$$$drc \
 	  SLOW_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
 	  STAGE=$$(call STAGE_NAME,$$(call GATE_STAGE,$(1))) \
-	  DATABASE=$$(call RESULTS,$(1))/$$(call GATE_STAGE,$(1)).odb GATE=$(call WORK,$(1))/gate.json FLOW_HOME=$(FLOW_HOME) \
+	  DATABASE=$$(call RESULTS,$(1))/$$(call GATE_STAGE,$(1)).odb GATE=$(call WORK,$(1))/gate.json \
+	  SPEF=$(call WORK,$(1))/gate.spef FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/gate_metrics.tcl > $(call WORK,$(1))/gate.log 2>&1
 	cat $(call WORK,$(1))/gate.json
 
@@ -211,11 +212,11 @@ $(1)-timing: $(1)-place
 $(1)-stage-timing:
 	cd $(ROOT) && CORNER_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
 	  CONSTRAINTS=constraints/$(1).sdc DATABASE=$(call RESULTS,$(1))/$(STAGE).odb FLOW_HOME=$(FLOW_HOME) \
-	  EXTRACT=$(if $(filter 4_cts,$(STAGE)),0,1) \
+	  EXTRACT=$(if $(filter 4_cts,$(STAGE)),0,1) SPEF=$(call WORK,$(1))/$(STAGE)_slow.spef \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/stage_timing.tcl > $(call WORK,$(1))/$(STAGE)_slow.txt 2>&1
 	cd $(ROOT) && CORNER_LIBS='$(call CORNER_CELL_LIBS,fast) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_FAST_LIBS_$(1))' \
 	  CONSTRAINTS=constraints/$(1).sdc DATABASE=$(call RESULTS,$(1))/$(STAGE).odb FLOW_HOME=$(FLOW_HOME) \
-	  EXTRACT=$(if $(filter 4_cts,$(STAGE)),0,1) \
+	  EXTRACT=$(if $(filter 4_cts,$(STAGE)),0,1) SPEF=$(call WORK,$(1))/$(STAGE)_fast.spef \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/stage_timing.tcl > $(call WORK,$(1))/$(STAGE)_fast.txt 2>&1
 	grep -H -E '^(setup|hold|clock|registers|port registers)' $(call WORK,$(1))/$(STAGE)_slow.txt $(call WORK,$(1))/$(STAGE)_fast.txt
 
@@ -243,7 +244,7 @@ LAST_STAGE = $(call RESULTS,$(1))/$(call CURRENT_STAGE,$(1),3_place 4_cts 5_rout
 VIEW_COMMAND = cd $(ROOT) && LEVEL=$(1) CORNER=$(4) CONSTRAINTS=constraints/$(1).sdc \
   CLOCK_TREE=$(if $(findstring 3_place,$(2)),0,1) EXTRACT=$(if $(filter 5_route 6_final,$(basename $(notdir $(2)))),1,0) \
   CORNER_LIBS='$(call CORNER_CELL_LIBS,$(4)) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib)' \
-  DATABASE=$(2) VIEWS=$(3)/fresh FLOW_HOME=$(FLOW_HOME) \
+  DATABASE=$(2) VIEWS=$(3)/fresh SPEF=$(3)/logs/$(1)_$(4).spef FLOW_HOME=$(FLOW_HOME) \
   $(PNR) -exit -threads $(THREADS) -no_init scripts/write_views.tcl > $(3)/logs/$(1)_$(4).log 2>&1
 
 # views are written aside and copied over only where they changed, so that the top redoes nothing for a view
