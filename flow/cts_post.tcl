@@ -1,10 +1,30 @@
-# memory clock pins, each on a buffer of its own beside the nearest leaf buffer of the register tree and fed
-# from the same net. A memory clock pin loads 25 fF, which on a shared leaf net slowed its registers by 60 ps.
+# memory clock pins, each on a buffer of its own fed from the input net of the nearest leaf buffer of its own
+# clock's register tree. A memory clock pin loads 25 fF, which on a shared leaf net slowed its registers by 60 ps.
+# The ungated tree may have no leaf near a memory, so the buffer stands halfway and splits the wire. At either end
+# it came 50 to 60 ps after the registers' mean, with a 140 ps slew behind the leaf.
 set block [ord::get_db_block]
+
+# the net at the head of a leaf's branch, up through the tree's buffers. Leaves of the gated trees lead up to a
+# clock gate, and a memory hung there would be clocked only when that gate is enabled.
+proc branch_head {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [string match clkbuf_leaf_* [$inst getName]]} {
-    lappend leaves $inst
+    dict lappend leaves [branch_head [[$inst findITerm A] getNet]] $inst
   }
 }
 set memory_buffer [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
@@ -15,7 +35,11 @@ foreach pin $::memory_clock_pins {
   lassign [$iterm getAvgXY] found px py
   set best ""
   set best_distance 1e18
-  foreach leaf $leaves {
+  set own {}
+  if {[dict exists $leaves $root]} {
+    set own [dict get $leaves $root]
+  }
+  foreach leaf $own {
     lassign [$leaf getLocation] lx ly
     set distance [expr {abs($lx - $px) + abs($ly - $py)}]
     if {$distance < $best_distance} {
@@ -33,7 +57,8 @@ foreach pin $::memory_clock_pins {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $px $py
+  lassign [$best getLocation] lx ly
+  $buffer setLocation [expr {($lx + $px) / 2}] [expr {($ly + $py) / 2}]
   $buffer setPlacementStatus PLACED
   incr index
 }

@@ -13,6 +13,7 @@ proc read_routed_parasitics {spef} {
   set_propagated_clock [all_clocks]
   report_worst_slack -max
   report_worst_slack -min
+  report_checks -path_delay min -from [all_inputs -no_clocks] -corner fast
 }
 
 # cells and connections of every signal net

@@ -11,6 +11,17 @@ if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 
+# slow corner, estimated before routing and extracted after it. Extracted wires reach the timer only through a SPEF
+# file, and the constraints come after the parasitics, as in sign-off.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(SPEF)
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
 # constraints, with the reader's warnings kept to count what matched nothing
 sta::redirect_string_begin
 read_sdc $::env(CONSTRAINTS)
@@ -26,15 +37,8 @@ foreach line [split $messages \n] {
   regexp {There are (\d+) unconstrained endpoints} $line -> unconstrained
 }
 
-# slow corner, estimated before routing and extracted after it
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
-}
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {$stage in {route final}} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
 }
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]

@@ -2,15 +2,20 @@ foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(DATABASE)
-set ::clock_tree_built 1
-source $::env(CONSTRAINTS)
-set_propagated_clock [all_clocks]
+
+# the extracted wires reach the timer only through a SPEF file. The constraints come after the parasitics, as in
+# sign-off, so that the port budgets count from the arrivals on the wires.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(SPEF)
+  read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS)
+set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
 set scan [get_ports -quiet {scan_en scan_in*}]

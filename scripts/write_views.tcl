@@ -8,6 +8,16 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(DATABASE)
 
+# parasitics ahead of the constraints, as in sign-off; extracted wires reach the timer only through a SPEF file
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(SPEF)
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
 # the constraints without their port drivers, which name the slow library and would enter every arc. Behind a
 # built tree the port budgets count from the registers' mean arrival and the clock is propagated, so that the
 # model carries the insertion to the registers.
@@ -19,13 +29,6 @@ if {$tree} {
 source $::env(CONSTRAINTS)
 if {$tree} {
   set_propagated_clock [all_clocks]
-}
-
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
 }
 
 file mkdir $views

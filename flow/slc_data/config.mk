@@ -65,7 +65,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # insertion limit
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 40
-export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+# the memory clock buffer drives the wire from its leaf to the memory pin (25 fF)
+export MEMORY_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 # hold is repaired to 8 ps over the SDC's uncertainty, for the 4 to 6 ps by which flat timing reads hold inside a
 # partition worse than the partition alone; at 15 ps nearly every scan input took a buffer
 export HOLD_SLACK_MARGIN = 8

@@ -64,7 +64,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # insertion limit
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 40
-export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+# the memory clock buffer drives the wire from its leaf to the memory pin (25 fF)
+export MEMORY_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 # hold is repaired to 8 ps over the SDC's uncertainty, for the 4 to 6 ps by which flat timing reads hold inside a
 # partition worse than the partition alone; at 15 ps nearly every scan input took a buffer
 export HOLD_SLACK_MARGIN = 8
@@ -75,6 +76,11 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# timing is repaired again on the extracted wires after detailed routing, as in the data partition
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTED_SETUP_MARGIN = 0
+export ROUTED_HOLD_MARGIN = 8
 
 # the memories have abstracts and no layout, so the GDS keeps their cells empty. The platform allows only
 # fakeram.* to stay empty, and the register file (fakeregfile_128x64) would stop the merge.
