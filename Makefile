@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tb/bench.mk
 include formal/model.mk
+include scripts/checks.mk
 
 .PHONY: all lint place views check ci signoff handoff clean
 
