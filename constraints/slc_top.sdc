@@ -120,4 +120,13 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
   # the fabric flops are reached through the crossing bound, which a multicycle path leaves as it is
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk] [expr {$shift_cycles * $period}]
+
+  # the core chains' ports carry data only while the chains shift, so they get the cycles of scan_en. At one core
+  # period the south-west scan pins could not reach the far partitions, 500 um away, and repair would buffer them.
+  set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
+  set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
+  set_multicycle_path -setup $shift_cycles -from $core_scan_in
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $core_scan_in
+  set_multicycle_path -setup $shift_cycles -to $core_scan_out
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -to $core_scan_out
 }

@@ -7,6 +7,7 @@ threads=${CI_THREADS:-4}
 levels="slc_data slc_tag slc_top"
 status=0
 failed=""
+mkdir -p build/ci
 
 step() {
   local name=$1
@@ -18,15 +19,18 @@ step() {
   fi
 }
 
-# function checks of the sign-off command at every level
+# function checks of the sign-off command at every level, mutants included, beside the flow
+declare -A function_pid
 for level in $levels; do
-  step "function-$level" signoff run signoff/$level.toml --only lock,design,bench --out build/ci/function-$level
+  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 2 --out build/ci/function-$level \
+    > build/ci/function-$level.log 2>&1 &
+  function_pid[$level]=$!
 done
 
-# the flow at full size, partitions side by side, then their views and the top
-step "place-partitions" make -j2 slc_data-place slc_tag-place THREADS=$threads
+# the flow at full size through detailed routing, partitions side by side, then their views and the top
+step "layout-partitions" make -j2 slc_data-final slc_tag-final THREADS=$threads
 step "views" make -j2 slc_data-views slc_tag-views THREADS=$threads
-step "place-top" make slc_top-place THREADS=$((2 * threads))
+step "layout-top" make slc_top-final THREADS=$threads
 
 # flow figures against the pending list, and floorplan and scan targets
 for level in $levels; do
@@ -34,14 +38,23 @@ for level in $levels; do
   step "floorplan-$level" make $level-check
 done
 
-# constraints and taps on each placed layout
+# constraints and taps on each routed layout
 for level in $levels; do
-  step "early-$level" signoff run signoff/$level.toml --early build/$level/placed.def --out build/ci/early-$level
+  step "early-$level" signoff run signoff/$level.toml --early build/$level/final.def --out build/ci/early-$level
 done
 
 # equivalence of each level's last netlist with its RTL
 for level in $levels; do
   step "equiv-$level" make $level-equiv THREADS=$threads
+done
+
+for level in $levels; do
+  echo "== function-$level"
+  if ! wait ${function_pid[$level]}; then
+    status=1
+    failed="$failed function-$level"
+  fi
+  tail -n 25 build/ci/function-$level.log
 done
 
 if [ $status -ne 0 ]; then

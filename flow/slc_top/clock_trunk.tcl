@@ -189,20 +189,26 @@ foreach iterm [$port_net getITerms] {
 }
 lassign [$clock_port getFirstPinLocation] found root_x root_y
 set means [top_means]
-set early [tcl::mathfunc::min {*}[lmap pin $::partition_clock_pins {gap $block $insertion $means [lindex $pin 0]}]]
-if {$core_root ne "" && $early < -$::env(PAD_DELAY) / 2.0} {
-  for {set count 0} {$count < round(-$early / $::env(PAD_DELAY))} {incr count} {
+
+# the root is padded one buffer at a time, since a pad in front of the root buffer takes longer than its nominal
+# delay and a count worked out in one step left the partitions 25 ps early at both corners
+if {$core_root ne ""} {
+  for {set count 0} {$count < 60} {incr count} {
+    set early [tcl::mathfunc::min {*}[lmap pin $::partition_clock_pins {gap $block $insertion $means [lindex $pin 0]}]]
+    if {$early >= -$::env(PAD_DELAY) / 2.0} {
+      break
+    }
     pad $block $pad_master $core_root [expr {$root_x + [ord::microns_to_dbu 3.0]}] [expr {$root_y + [ord::microns_to_dbu 3.0]}]
+    estimate_parasitics -placement
+    set means [top_means]
   }
-  estimate_parasitics -placement
-  set means [top_means]
 }
 foreach pin $::partition_clock_pins {
   set name [lindex $pin 0]
   set iterm [[$block findInst clkbuf_branch_$name] findITerm A]
   lassign [dict get $branch_nets $name] x y
-  # no branch reaches its pin later than the top's share of the insertion
-  set limit [expr {$::env(TOP_SHARE) - $::env(PAD_DELAY)}]
+  # no branch reaches its pin later than the top's share of the insertion, less what routing adds to the estimate
+  set limit [expr {$::env(TOP_SHARE) - $::env(TRUNK_ROUTING_MARGIN) - $::env(PAD_DELAY)}]
   for {set round 0} {$round < 40} {incr round} {
     if {[gap $block $insertion $means $name] < $::env(PAD_DELAY) / 2.0
         || [corner_arrival [get_pins $name/clk] slow] > $limit} {

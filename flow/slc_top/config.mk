@@ -28,14 +28,20 @@ export LEVEL_SDC = $(SDC_FILE)
 # the partitions' outlines, read from their views.
 DATA_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(firstword $(PARTITION_LEFS)))
 export WEST_COLUMN = 130
+EDGE := 1.08
 # the spine carries all east to west traffic, since the partitions leave the top only M7, which runs north to
 # south. Global routing counted 1765 nets across its narrowest section and 31.2 tracks per um of height on M2,
-# M4 and M6 after the layer adjustments and the grid; the spine takes them with 15% to spare.
+# M4 and M6 after the layer adjustments and the grid. At 65 um (that need with 15% to spare) it still overflowed
+# where the M5 straps stand, whose via stacks to M2 take M4 tracks in every row, by about 100 tracks in each
+# strap column between x 290 and 340 um. The spine therefore takes the height that brings the die near 1.4:1,
+# and never less than the nets' need. At 1.40 (78.6 um) about 15 edges at the straps still overflowed by a track.
 SPINE_NETS := 1765
 SPINE_TRACKS_PER_UM := 31.2
-export SPINE := $(shell awk 'BEGIN {printf "%.1f", 1.15 * $(SPINE_NETS) / $(SPINE_TRACKS_PER_UM)}')
+ASPECT := 1.39
+export SPINE := $(shell echo $(DATA_SIZE) | awk '{need = 1.15 * $(SPINE_NETS) / $(SPINE_TRACKS_PER_UM); \
+  outline = (2 * $(EDGE) + $(WEST_COLUMN) + 2 * $$1) / $(ASPECT) - 2 * $(EDGE) - 2 * $$2; \
+  printf "%.1f", (outline > need ? outline : need)}')
 export TAG_GAP = 8
-EDGE := 1.08
 # the core height is rounded up to whole rows of 0.27 um, so that the north row fits below its top row
 export DIE_AREA := $(shell echo $(DATA_SIZE) | awk '{rows = int((2 * $$2 + $(SPINE)) / 0.27 + 0.999); \
   printf "0 0 %.3f %.3f", 2 * $(EDGE) + $(WEST_COLUMN) + 2 * $$1, 2 * $(EDGE) + rows * 0.27}')
@@ -58,7 +64,9 @@ export SCAN_CHAINS = 0 1 2 3
 export SCAN_FABRIC_CHAIN = 3
 
 # placement
-export PLACE_DENSITY = 0.60
+# the write buffer and response queue packed to 0.60 under the north row's bus pins, where global routing
+# overflowed; the west column has room for them to spread
+export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 
 # clock tree, with the port budgets read again once the tree is built. The tree holds the top's registers; the
@@ -70,8 +78,12 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL 
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 40
 export PARTITION_LIBERTY = $(PARTITION_SLOW_LIBS)
 export PARTITION_FAST_LIBERTY = $(PARTITION_FAST_LIBS)
+# the far partitions' pins are about 510 um from the clock pin, and each buffer costs more than the wire between
+# two: BUFx16f every 50 um reached them at 296 ps and BUFx24 every 60 um at 309 ps
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-export TRUNK_STEP = 70
+export TRUNK_STEP = 90
+# routing put the partitions' clock pins 15 to 20 ps later than the placement's estimate
+export TRUNK_ROUTING_MARGIN = 20
 # pads are SLVT like the tree, so that they scale with it between the corners
 export PAD_BUFFER = BUFx2_ASAP7_75t_SL
 export PAD_DELAY = 10
@@ -87,8 +99,14 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+
+# timing is repaired again on the extracted wires after detailed routing, with the margins of global routing
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
+export ROUTED_SETUP_MARGIN = 0
+export ROUTED_HOLD_MARGIN = 8
 
 # the partitions' routed layouts go into the top's GDS; their memories stay empty cells
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
 export ADDITIONAL_GDS = $(wildcard $(foreach part,slc_data slc_tag,$(PROJECT)/build/$(part)/final.gds))
 export GDS_ALLOW_EMPTY = fake.*

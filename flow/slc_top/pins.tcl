@@ -35,5 +35,5 @@ set_io_pin_constraint -region [format "top:2-%.1f" [expr {$column_east - 2}]] \
 set_io_pin_constraint -region [format "bottom:10-%.1f" [expr {$column_east - 2}]] \
   -pin_names [port_names {scan_* rst_n}]
 
-# the east edge has only the spine's 36 um for about 600 pins, so it takes M4 and M6 at one track apart
+# the east edge has only the spine's height for about 600 pins, so it takes M4 and M6 at one track apart
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
