@@ -75,8 +75,10 @@ LAYOUT_STAMPS = $(foreach stage,floorplan place cts grt route final,$(call STAMP
 stamp-check:
 
 # make is given -o on the stock flow's synthesis input, so that it never runs its own synthesis and takes the
-# netlist's date alone, and on the settings files, which it would otherwise follow by date
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(ROOT)/tools/stages.mk \
+# netlist's date alone, and on the settings files, which it would otherwise follow by date.
+# The stock flow runs serially even under make -j: its copied SDC files have no rule of their own, so a
+# parallel make asks for 2_1_floorplan.sdc before the step that writes it has run
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(ROOT)/tools/stages.mk \
   STAGE_STAMPS=$(call STAMPS,$(1)) \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(call WORK,$(1)) \
