@@ -119,7 +119,15 @@ figures before and after.
      - 72
      - 0
      - 18,705 um2
-
+   * - r09
+     - slc_top
+     - route
+     - -9.7
+     - -45.8
+     - +0.2
+     - 5
+     - 0
+     - 123,025 um2
 
 Records
 -------
@@ -132,3 +140,4 @@ Records
 - r06: tag partition routed to the end
 - r07: data partition congestion
 - r08: data partition routed to the end
+- r09: top routed to the end
