@@ -32,8 +32,10 @@ step "layout-partitions" make -j2 slc_data-final slc_tag-final THREADS=$threads
 step "views" make -j2 slc_data-views slc_tag-views THREADS=$threads
 step "layout-top" make slc_top-final THREADS=$threads
 
-# flow figures against the pending list, and floorplan and scan targets
+# flow figures against the pending list, and floorplan and scan targets; the placed DEF and the gate
+# figures of the last stage are written first
 for level in $levels; do
+  step "figures-$level" make $level-def THREADS=$threads
   step "gate-$level" python3 scripts/gate.py $level build/$level/gate.json signoff/pending
   step "floorplan-$level" make $level-check
 done
