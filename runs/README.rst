@@ -128,6 +128,15 @@ figures before and after.
      - 5
      - 0
      - 123,025 um2
+   * - r10
+     - slc_data
+     - sign-off
+     - -0.02
+     - -
+     - -30.8
+     - -
+     - 0
+     - 5,957 um2
 
 Records
 -------
@@ -141,3 +150,4 @@ Records
 - r07: data partition congestion
 - r08: data partition routed to the end
 - r09: top routed to the end
+- r10: first whole sign-off run of the data partition
