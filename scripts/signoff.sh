@@ -1,0 +1,19 @@
+#!/bin/bash
+# every level from a clean checkout to GDS, one whole sign-off run at a time, then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${SIGNOFF_THREADS:-8}
+status=0
+
+make -j2 slc_data-final slc_tag-final THREADS=$((threads / 2)) || exit 1
+make -j2 slc_data-views slc_tag-views THREADS=$((threads / 2)) || exit 1
+make slc_top-final THREADS=$threads || exit 1
+
+# the partitions first: the top's configuration reads their reports
+for level in slc_data slc_tag slc_top; do
+  signoff run signoff/$level.toml -j $threads || status=1
+done
+
+make checks || status=1
+exit $status
