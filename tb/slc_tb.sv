@@ -738,6 +738,9 @@ module slc_tb;
     if (wb_beat == 1 && wb_line == line) begin
       fail($sformatf("fill request for line %h before its write-back was accepted", line));
     end
+    if (mem_wb_valid === 1'b1 && mem_wb_addr == line) begin
+      fail($sformatf("fill request for line %h while its write-back is offered", line));
+    end
     f.id = int'(mem_rd_id);
     f.line = line;
     if (trace) begin
@@ -1362,6 +1365,52 @@ module slc_tb;
     mem_wb_ready_pct = 50;
     drain(60000);
 
+    // a dirty line whose write-back is held: a miss to another line of its set is served at once, and a request
+    // to the line itself waits for the write-back and then gets the data written back. Hits on the other partition
+    // of its half and then on the other half point pseudo-LRU at partition q, so the two victims leave through
+    // buffer lines 1 and 2 of partition q.
+    mem_rd_ready_pct = 100;
+    mem_wb_ready_pct = 100;
+    rsp_ready_pct = 100;
+    ack_ready_pct = 100;
+    req_gap_pct = 0;
+    for (int q = 0; q < 4; q++) begin
+      int set;
+      line_addr_t first_victim;
+      set = 15 + 32 * q;
+      for (int k = 0; k < 16; k++) begin
+        write_line(line_at(set, k, 2));
+      end
+      drain();
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 4; k++) begin
+          read_line(line_at(set, 4 * (q ^ 1) + k, 2), 0);
+        end
+        for (int k = 0; k < 8; k++) begin
+          read_line(line_at(set, 8 * (1 - q / 2) + k, 2), 0);
+        end
+        drain();
+        mem_wb_ready_pct = 0;
+        read_line(line_at(set, 16 + round, 2), 1);
+        drain(4000);
+        wait_cycles(20);
+        if (mem_wb_valid !== 1'b1) begin
+          fail($sformatf("set %0d: no write-back offered after a miss in a set of dirty lines", set));
+        end
+        if (round == 0) begin
+          first_victim = mem_wb_addr;
+        end
+      end
+      for (int k = 4 * q; k < 4 * q + 4; k++) begin
+        if (line_at(set, k, 2) != first_victim) read_line(line_at(set, k, 2), k % 2);
+      end
+      wait_cycles(200);
+      read_line(first_victim, 0);
+      wait_cycles(100);
+      mem_wb_ready_pct = 100;
+      drain();
+    end
+
     mem_rd_ready_pct = 100;
     mem_wb_ready_pct = 100;
     req_gap_pct = 0;
@@ -1471,6 +1520,32 @@ module slc_tb;
     ecc_count_expect(3, 0, "corrected word kept until the line is written, then clean");
     clear_ecc_count();
 
+    // data, correctable, in a merge of zeros into each word of a row of bank 0 in turn: the read after it and the
+    // merge that writes the word whole again each count one event
+    for (int w = 0; w < 8; w++) begin
+      ecc_inject(1, 0, 0, w, (w * 9 + 1) % 64);
+      issue(OP_WRITE, {line, 1'(w / 4)}, '0, 32'hFF << (8 * (w % 4)));
+      drain();
+      ecc_wait_used($sformatf("data single in a merge of zeros into word %0d", w));
+      read_line(line, w % 2);
+      drain();
+      issue(OP_WRITE, {line, 1'(w / 4)}, random_beat(), 32'hFF << (8 * (w % 4)));
+      drain();
+    end
+    read_line(line, 0);
+    drain();
+    ecc_count_expect(16, 0, "data single in a merge into each word, read and written again");
+    clear_ecc_count();
+
+    // data, correctable, in fills at every codeword bit of one word: each read returns the corrected word
+    for (int b = 0; b < 72; b++) begin
+      ecc_inject(1, 0, 1, 5, b);
+      read_line(line_at(54 + b / 16, b % 16, 13), b % 2);
+      drain();
+    end
+    ecc_disarm("data single at every bit of a word");
+    clear_ecc_count();
+
     // data, correctable, in a fill, on a check bit
     line = line_at(12, 0, 2);
     ecc_inject(1, 0, 0, 6, 68);
@@ -1525,6 +1600,16 @@ module slc_tb;
     read_line(line, 0);
     drain();
 
+    // data, uncorrectable, in fills at several positions and across the wrap from bit 71 to bit 0
+    for (int i = 0; i < 8; i++) begin
+      line = line_at(59, i, 13);
+      ecc_inject(1, 1, 0, i, (71 + 37 * i) % 72);
+      model.spoil_word(line, i);
+      read_line(line, i % 2);
+      drain();
+      ecc_wait_used($sformatf("data double in a fill at word %0d", i));
+    end
+
     // poisoned fill, partly written over
     line = line_at(14, 0, 2);
     model.memory_poison_beat(line, 1, random_beat());
@@ -1551,6 +1636,60 @@ module slc_tb;
     issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, LATENCY_BOUND);
     drain();
     ecc_count_expect(1, 0, "tag single written back corrected");
+    clear_ecc_count();
+
+    // tag, correctable, at every bit of every way: a persistent flip stored by each allocation of a set is
+    // corrected by that line's own reissue; once disarmed, the stuck first way is corrected in place and no lookup
+    // of the set finds an error again
+    for (int b = 0; b < 32; b++) begin
+      int set;
+      set = (b < 16) ? 37 + b : 85 + b;
+      ecc_inject(0, 0, 1, 0, b);
+      fill_set(set, 16, 11);
+      drain();
+      ecc_disarm($sformatf("tag single at bit %0d in every way", b));
+      probe_line(line_at(set, 0, 11));
+      drain();
+      wait_cycles(200);
+      read_counts(corrected, uncorrectable);
+      for (int k = 0; k < 16; k++) begin
+        issue(OP_PROBE, {line_at(set, k, 11), 1'b0}, '0, '0, ERR_MODEL, 0, 1, 0);
+      end
+      drain();
+      ecc_count_expect(corrected, uncorrectable, $sformatf("tag single at bit %0d corrected in every way", b));
+    end
+    clear_ecc_count();
+
+    // a reissue that meets a tag error replays in corrected mode from every buffer line of every partition: three
+    // misses of one partition, all stored with a stuck tag bit, wait on held fills
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        fill_set(88 + 3 * p + k, 4 * p, 12);
+      end
+    end
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      ecc_inject(0, 0, 1, 0, 2 + 7 * p);
+      fill_hold = 1;
+      for (int k = 0; k < 3; k++) begin
+        read_line(line_at(88 + 3 * p + k, 4 * p, 12), k % 2);
+      end
+      wait_cycles(100);
+      fill_hold = 0;
+      drain();
+      ecc_disarm($sformatf("stuck tag bit in three buffer lines of partition %0d", p));
+      for (int k = 0; k < 3; k++) begin
+        probe_line(line_at(88 + 3 * p + k, 4 * p, 12));
+      end
+      drain();
+      wait_cycles(200);
+      read_counts(corrected, uncorrectable);
+      for (int k = 0; k < 3; k++) begin
+        issue(OP_PROBE, {line_at(88 + 3 * p + k, 4 * p, 12), 1'b0}, '0, '0, ERR_MODEL, 0, 1, 0);
+      end
+      drain();
+      ecc_count_expect(corrected, uncorrectable, $sformatf("reissues with a tag error in partition %0d", p));
+    end
     clear_ecc_count();
 
     // tag, persistent: every lookup of the set replays and none hangs (E3)
@@ -1834,6 +1973,40 @@ module slc_tb;
     end
     drain();
     wait_ret(16'hFFFF, 16'hFFFF, 8000, "every group asleep again after one bank was crowded");
+
+    // a READ to each retained group wakes it in every partition by E5
+    for (int g = 0; g < 4; g++) begin
+      fill_set(7 + 32 * g, 16, 12);
+    end
+    drain();
+    wait_ret(16'hFFFF, 16'hFFFF, 8000, "every group asleep before the READs that wake them");
+    for (int g = 0; g < 4; g++) begin
+      wait_ret(16'h1111 << g, 16'h1111 << g, 8000, $sformatf("group %0d asleep in every partition", g));
+      read_line(line_at(7 + 32 * g, 4 * g, 12), 0, LATENCY_BOUND, 1);
+      drain();
+    end
+
+    // a line hit keeps its partition's group awake for many passes: one line of each partition in each group,
+    // each hit three times in a row so that at most one of its counter clears can meet a sweep write
+    reg_write(REG_DECAY_TICK, 32'd16);
+    wait_cycles(200);
+    for (int g = 0; g < 4; g++) begin
+      for (int q = 0; q < 4; q++) begin
+        line = line_at(7 + 32 * g, 4 * q + (g + q) % 4, 12);
+        read_line(line, 0);
+        write_line(line);
+        read_line(line, 1);
+      end
+    end
+    drain();
+    ret_window_start();
+    wait_cycles(3 * 128 * 16);
+    for (int i = 0; i < 16; i++) begin
+      if (ret_high_cycles[i] != 0) begin
+        fail($sformatf("ret_req[%0d] rose within three passes of a hit to its partition and group", i));
+      end
+    end
+    reg_write(REG_DECAY_TICK, 32'd1);
     final_sweep();
   endtask
 
