@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one layout run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5%
+``signoff.csv`` holds the main figures of each level's last recorded sign-off run; the sign-off command writes it
+with ``--record``, and the record check compares later runs with it. Each row below is one layout run that
+decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates, 10% on the memories and 20 ps setup uncertainty; hold is at the fast corner. Placement figures come
 before timing repair, so they are the RTL's own. Area is the standard-cell area. A dash means that the stage
 did not produce the figure. Each record below gives the paths or report lines, the cause, the fix and the
