@@ -180,10 +180,16 @@ module slc_data
   logic [63:0]           land_check;
   logic [3:0]            bank_awake [2];
   logic [3:0]            merge_awake;
+  logic                  local_rst_n;
+
+  // the reset is taken into a local flop first because of its fan-out, which includes the memories' enables
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // command
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       command_valid <= 1'b0;
       fill_bank <= '0;
     end
@@ -251,7 +257,7 @@ module slc_data
 
   // read pipeline
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fetch_e5 <= 1'b0;
       read_e5 <= 1'b0;
       refuse_e5 <= 1'b0;
@@ -347,7 +353,7 @@ module slc_data
   for (genvar b = 0; b < 2; b++) begin : g_bank
     slc_data_bank u_bank (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(local_rst_n),
       .scan_en(scan_en),
       .retention(ret_req),
       .access_valid(access_valid[b]),
@@ -369,7 +375,7 @@ module slc_data
   // correction, merge and read port
   slc_data_read u_read (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .scan_en(scan_en),
     .capture(fetch_e5),
     .row_data(bank_read_data[0] | bank_read_data[1]),
@@ -413,7 +419,7 @@ module slc_data
   // fill and eviction buffer
   slc_data_buffer u_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .scan_en(scan_en),
     .alloc_valid(alloc_e4),
     .alloc_line(command_line),
@@ -469,7 +475,7 @@ module slc_data
 
   slc_data_retention u_retention (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .wake_valid(wake_valid),
     .wake_group(wake_group),
     .sleep_group(sleep_group),
