@@ -8,7 +8,41 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+
+# M5 straps. Where the memories stand in columns, the pitch is a quarter of the distance between channel centres
+# and one pair runs down the middle of each channel, because the rows in a channel reach the grid only along
+# their own rails. With no strap inside a 4.4 um channel row, the memory clock buffers there dropped 1.25% (run r10).
+set strap_pitch 10.8
+set strap_offset 2.7
+if {[info exists ::env(PDN_CHANNEL_STRAPS)] && $::env(PDN_CHANNEL_STRAPS)} {
+  set block [ord::get_db_block]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend columns [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+  }
+  set columns [lsort -real -index 0 [lsort -unique $columns]]
+  set centres {}
+  set edge [lindex $columns 0 1]
+  foreach column [lrange $columns 1 end] {
+    lassign $column left right
+    if {$left - $edge > 2.0} {
+      lappend centres [expr {($left + $edge) / 2}]
+    }
+    set edge [expr {max($edge, $right)}]
+  }
+  if {[llength $centres] < 2} {
+    utl::error FLW 941 "power grid: [llength $centres] memory channels found, two at least are needed for the strap pitch"
+  }
+  set strap_pitch [format %.3f [expr {([lindex $centres end] - [lindex $centres 0]) / (4 * ([llength $centres] - 1))}]]
+  # the offset places the VDD strap, and the VSS strap follows 0.192 um to its east
+  set first [expr {[lindex $centres 0] - 0.096 - [ord::dbu_to_microns [[$block getCoreArea] xMin]]}]
+  set strap_offset [format %.3f [expr {$first - floor($first / $strap_pitch) * $strap_pitch}]]
+  utl::info FLW 942 "power grid: channels at [lmap centre $centres {format %.2f $centre}], M5 pitch $strap_pitch offset $strap_offset"
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -68,12 +68,20 @@ if {[llength $padding]} {
 }
 route_again $block $before unpadded
 
-# setup, then hold where setup leaves room
-read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_unpadded.spef
-set before [net_pins $block]
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-route_again $block $before repaired
+# limits, setup, then hold where setup leaves room, on the extracted wires of the round before. A second round
+# catches what the first round's routing moved, since after one round the data partition still missed hold by
+# 14 ps at the slow corner on port paths (run r10).
+proc repair_round {block spef round} {
+  read_routed_parasitics $spef
+  set before [net_pins $block]
+  global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_buffer_percent $::env(ROUTED_HOLD_BUFFER_PERCENT) -verbose
+  detailed_placement
+  check_placement -verbose
+  route_again $block $before $round
+}
+
+repair_round $block $::env(RESULTS_DIR)/5_2_route_unpadded.spef repaired
+repair_round $block $::env(RESULTS_DIR)/5_2_route_repaired.spef settled

@@ -12,9 +12,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram_256x128.lef $(MACRO_VIEWS)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib $(MACRO_VIEWS)/lib/NLDM/fakeram_256x64.lib
 export CORNER = WC
-export CORNERS = slow fast
+# the typical corner is repaired too, since sign-off judges hold there and port paths missed it by 17 ps
+export CORNERS = slow fast typical
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # constraints, read again after the clock tree under a name of our own
 export SDC_FILE = $(PROJECT)/constraints/slc_data.sdc
@@ -42,6 +44,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+export PDN_CHANNEL_STRAPS = 1
 
 # scan: four chains, the flops swapped after the floorplan and stitched after global placement
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -83,6 +86,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export ROUTED_SETUP_MARGIN = 0
 export ROUTED_HOLD_MARGIN = 8
+export ROUTED_HOLD_BUFFER_PERCENT = 20
 
 # the memories have abstracts and no layout, so the GDS keeps their cells empty
 export GDS_ALLOW_EMPTY = fake.*

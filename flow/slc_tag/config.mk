@@ -12,9 +12,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram7_128x64.lef $(MACRO_VIEWS)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram7_128x64.lib $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
 export CORNER = WC
-export CORNERS = slow fast
+# the typical corner is repaired too, since sign-off judges hold there and port paths missed it by 17 ps
+export CORNERS = slow fast typical
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # constraints, read again after the clock tree under a name of our own
 export SDC_FILE = $(PROJECT)/constraints/slc_tag.sdc
@@ -81,6 +83,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export ROUTED_SETUP_MARGIN = 0
 export ROUTED_HOLD_MARGIN = 8
+export ROUTED_HOLD_BUFFER_PERCENT = 20
 
 # the memories have abstracts and no layout, so the GDS keeps their cells empty. The platform allows only
 # fakeram.* to stay empty, and the register file (fakeregfile_128x64) would stop the merge.

@@ -10,15 +10,18 @@ PROJECT := $(abspath $(FLOW_DIR)/..)
 PARTITION_LEFS := $(foreach part,slc_data slc_tag,$(firstword $(wildcard $(addsuffix /$(part).lef,$(BLOCK_VIEWS)))))
 PARTITION_SLOW_LIBS := $(foreach part,slc_data slc_tag,$(firstword $(wildcard $(addsuffix /$(part)_slow.lib,$(BLOCK_VIEWS)))))
 PARTITION_FAST_LIBS := $(foreach part,slc_data slc_tag,$(firstword $(wildcard $(addsuffix /$(part)_fast.lib,$(BLOCK_VIEWS)))))
+PARTITION_TYPICAL_LIBS := $(foreach part,slc_data slc_tag,$(firstword $(wildcard $(addsuffix /$(part)_typical.lib,$(BLOCK_VIEWS)))))
 
 # libraries: the first threshold gives flops and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
 export CORNER = WC
-export CORNERS = slow fast
+# the typical corner is repaired too, since sign-off judges hold there
+export CORNERS = slow fast typical
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIBS)
 
 # constraints, read again after the clock tree under a name of our own
 export SDC_FILE = $(PROJECT)/constraints/slc_top.sdc
@@ -102,9 +105,12 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
 # timing is repaired again on the extracted wires after detailed routing, with the margins of global routing
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export ROUTED_SETUP_MARGIN = 0
 export ROUTED_HOLD_MARGIN = 8
+# the scan chains' hold takes about 8,900 buffers, the whole of the repair's usual allowance, which left input
+# ports whose ready selects a queue head up to 21 ps short at the fast corner
+export ROUTED_HOLD_BUFFER_PERCENT = 40
 
 # the partitions' routed layouts go into the top's GDS; their memories stay empty cells
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
