@@ -41,9 +41,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc budget_in {outside max ports} {
+proc budget_in {outside max ports {min 0}} {
   set_input_delay {*}$outside -max $max $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -min $min $ports
 }
 
 proc budget_out {outside max ports} {
@@ -52,15 +52,16 @@ proc budget_out {outside max ports} {
 }
 
 # budgets at the partition's edge, in ps after the mean clock arrival
-# a tag flop and about 300 um of buffered wire from u_tag's bus edge to the farthest copy
-set from_tag 490
+# a tag flop and about 300 um of buffered wire from u_tag's bus edge to the farthest copy. The partition's
+# command decode takes the rest of the cycle, which at 490 ps left no room for the hold padding of its registers.
+set from_tag 450
 # the write buffer register in the west column, with the same reach as the command
 set from_write_buffer 490
 # the memory-side registers at the east end of the spine, at most about 250 um away
 set from_memory_side 450
 # register block copies in the north-west corner; they change only between requests
 set from_registers 450
-# the synchronized core reset, which leaves room for its tree inside the partition
+# the synchronized core reset, which one flop inside the partition takes
 set from_reset 400
 # a read beat crosses up to 400 um and the OR of the four buses to the response register
 set to_response 540
@@ -72,23 +73,28 @@ set to_tag 500
 set to_retention 500
 # scan ports take the share that the top's limits give every scan port
 set scan_share [expr {round(0.4 * $period)}]
+# every functional input leaves a flop at the top or in the tag partition. Its clock-to-output at the fast corner
+# is 22 ps or more, and that flop may be clocked up to 12 ps before the mean, so an input changes no sooner than
+# 10 ps after the mean. The top's own timing checks the sum.
+set from_flop_min 10
 
 if {$mode eq "shift"} {
   foreach name {from_tag from_write_buffer from_memory_side from_registers from_reset
                 to_response to_memory_side to_tag to_retention} {
     set $name $scan_share
   }
+  set from_flop_min 0
 }
 
 # command, wake and sleep from the tag partition
-budget_in $outside $from_tag [get_ports {cmd_* wake_* sleep_group*}]
+budget_in $outside $from_tag [get_ports {cmd_* wake_* sleep_group*}] $from_flop_min
 budget_out $outside $to_tag [get_ports {line_free* line_filled* wreg_drain* err_*}]
 
 # write data from the top
-budget_in $outside $from_write_buffer [get_ports {wdata* wstrb*}]
+budget_in $outside $from_write_buffer [get_ports {wdata* wstrb*}] $from_flop_min
 
 # fill beats and write-backs with the memory side
-budget_in $outside $from_memory_side [get_ports {fill_* wb_grant wb_done}]
+budget_in $outside $from_memory_side [get_ports {fill_* wb_grant wb_done}] $from_flop_min
 budget_out $outside $to_memory_side [get_ports {wb_req wb_valid wb_line* wb_data* wb_err wb_last}]
 
 # read beats
@@ -98,8 +104,8 @@ budget_out $outside $to_response [get_ports {rd_*}]
 budget_out $outside $to_retention [get_ports {ret_req*}]
 
 # configuration and reset
-budget_in $outside $from_registers [get_ports {cfg_*}]
-budget_in $outside $from_reset [get_ports rst_n]
+budget_in $outside $from_registers [get_ports {cfg_*}] $from_flop_min
+budget_in $outside $from_reset [get_ports rst_n] $from_flop_min
 
 # scan
 budget_in $outside $scan_share [get_ports {scan_en scan_in*}]

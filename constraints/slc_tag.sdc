@@ -41,9 +41,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc budget_in {outside max ports} {
+proc budget_in {outside max ports {min 0}} {
   set_input_delay {*}$outside -max $max $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -min $min $ports
 }
 
 proc budget_out {outside max ports} {
@@ -71,12 +71,17 @@ set from_registers 450
 set from_reset 400
 # scan ports take the share that the top's limits give every scan port
 set scan_share [expr {round(0.4 * $period)}]
+# every input but the requests leaves a flop at the top or in a data partition. Its clock-to-output at the fast
+# corner is 22 ps or more, and that flop may be clocked up to 12 ps before the mean, so such an input changes no
+# sooner than 10 ps after the mean. The requests come straight from the top's pins.
+set from_flop_min 10
 
 if {$mode eq "shift"} {
   foreach name {from_request_pins to_request_pins from_west_column to_west_column to_memory_side
                 to_data from_data from_registers from_reset} {
     set $name $scan_share
   }
+  set from_flop_min 0
 }
 
 # requests, straight from the top's pins
@@ -84,7 +89,7 @@ budget_in $outside $from_request_pins [get_ports {req_valid req_op* req_addr* re
 budget_out $outside $to_request_pins [get_ports req_ready]
 
 # write buffer slots, credits and acknowledges with the west column
-budget_in $outside $from_west_column [get_ports {req_wbuf* rsp_credit ack_credit}]
+budget_in $outside $from_west_column [get_ports {req_wbuf* rsp_credit ack_credit}] $from_flop_min
 budget_out $outside $to_west_column [get_ports {wbuf_* ack_valid ack_id* ack_hit ack_dirty ack_err err_* inject_done
   init_done}]
 
@@ -93,11 +98,11 @@ budget_out $outside $to_memory_side [get_ports {fill_req_*}]
 
 # commands, wakes and sleeps to the data partitions, and their events back
 budget_out $outside $to_data [get_ports {cmd_* wake_* sleep_group*}]
-budget_in $outside $from_data [get_ports {line_free* line_filled* wreg_drain*}]
+budget_in $outside $from_data [get_ports {line_free* line_filled* wreg_drain*}] $from_flop_min
 
 # configuration and reset
-budget_in $outside $from_registers [get_ports {cfg_*}]
-budget_in $outside $from_reset [get_ports rst_n]
+budget_in $outside $from_registers [get_ports {cfg_*}] $from_flop_min
+budget_in $outside $from_reset [get_ports rst_n] $from_flop_min
 
 # scan
 budget_in $outside $scan_share [get_ports {scan_en scan_in*}]

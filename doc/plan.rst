@@ -351,9 +351,13 @@ delay from its own reach instead, as below (after the mean clock arrival).
      - 490
      - a data partition flop and 300 um
    * - ``slc_data``
-     - ``cmd_*``, ``wake_*``, ``sleep_group``, ``wdata``, ``wstrb`` in
+     - ``cmd_*``, ``wake_*``, ``sleep_group`` in
+     - 450
+     - a tag flop and 300 um, leaving the command decode room for hold padding
+   * - ``slc_data``
+     - ``wdata``, ``wstrb`` in
      - 490
-     - a tag flop and 300 um
+     - the write spine's register and 300 um
    * - ``slc_data``
      - ``fill_*``, ``wb_grant``, ``wb_done`` in
      - 450
@@ -373,7 +377,12 @@ delay from its own reach instead, as below (after the mean clock arrival).
    * - both
      - ``rst_n`` in
      - 400
-     - leaves room for the reset tree inside the partition
+     - taken into one flop inside the partition
+
+These are the late limits. Every partition input other than the tag partition's requests leaves a flop at the top
+or in the other partition. Such a flop's clock-to-output at the fast corner is at least 22 ps, and it may be
+clocked up to 12 ps before the mean, so those inputs take an early limit of 10 ps. The requests and all outputs
+take 0 ps. The top's timing and the flat timing check the sums.
 
 ``req_ready`` leaves a tag flop and passes the AND gate and the top's wire within the 394 ps that the 275 ps
 outside delay leaves. The top's own port registers sit beside their pins, inside the specification's 275 ps
@@ -557,9 +566,11 @@ Each reset pin enters ``slc_reset_sync`` in its own domain. Both of its flops cl
 the release passes through the two flops, so a domain is held in reset from the pin's fall even before its clock
 runs. They are the only flops with an asynchronous clear. Every other flop resets synchronously from the
 synchronizer's output or has no reset. The partitions take the synchronized core reset as an ordinary input, and
-``u_tag`` registers it once more. The SRAM wrappers' retention assertion is disabled while its partition is in
-reset, because in gate simulation from an arbitrary start the retention flags hold any value until the reset
-reaches them.
+``u_tag`` and each data partition register it once more, so that its tree inside the partition has a whole cycle.
+In the data partition it also gates the memories' enables, where an unregistered reset left no window between setup
+at the slow corner and the memories' 50 ps hold at the fast corner. The SRAM wrappers' retention assertion is
+disabled while its partition is in reset, because in gate simulation from an arbitrary start the retention flags
+hold any value until the reset reaches them.
 
 Power
 -----
@@ -572,6 +583,12 @@ static IR drop limit of 3% is shared as 2.0% in the top and 1.0% inside each par
 macro band, and the tag partition 9 mW, 101 mW for the die. The logic power comes from the workload run's
 activity, and the grid pitch is set from the sum. Until then the grid is drawn for the macro loads plus an
 estimate of equal logic power.
+
+Inside a partition, M1 and M2 rails follow the rows, M5 straps run north to south and M6 straps east to west,
+both at about 10.8 um. The rows in a data partition's memory channels are only 4.4 um wide and reach the grid
+along their own rails, so a channel without an M5 strap left its memory clock buffers 1.25% down. The data
+partitions therefore take their M5 pitch from the memory columns: a fifth of the distance between channel centres
+(about 8.0 um), with one strap pair down the middle of each channel and none on the backs of the memory pairs.
 
 Modes
 -----

@@ -1,7 +1,7 @@
 # memory clock pins, each on a buffer of its own fed from the input net of the nearest leaf buffer of its own
 # clock's register tree. A memory clock pin loads 25 fF, which on a shared leaf net slowed its registers by 60 ps.
-# The ungated tree may have no leaf near a memory, so the buffer stands halfway and splits the wire. At either end
-# it came 50 to 60 ps after the registers' mean, with a 140 ps slew behind the leaf.
+# The ungated tree may have no leaf near a memory, so the buffer splits the wire. At either end it came 50 to 60 ps
+# after the registers' mean, with a 140 ps slew behind the leaf.
 set block [ord::get_db_block]
 
 # the net at the head of a leaf's branch, up through the tree's buffers. Leaves of the gated trees lead up to a
@@ -57,8 +57,14 @@ foreach pin $::memory_clock_pins {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  # the buffer stands in the channel that the pin faces, a quarter of the way from the pin to the leaf. Placed
+  # halfway, one was legalized on the far side of its memory, and its wire crossed the memory with an 85 ps slew.
   lassign [$best getLocation] lx ly
-  $buffer setLocation [expr {($lx + $px) / 2}] [expr {($ly + $py) / 2}]
+  set box [[$iterm getInst] getBBox]
+  set side [expr {$px - [$box xMin] < [$box xMax] - $px ? -1 : 1}]
+  set bx [expr {$px + $side * 1500}]
+  set by [expr {round($py + 0.25 * ($ly - $py))}]
+  $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
   incr index
 }

@@ -9,9 +9,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M5 straps. Where the memories stand in columns, the pitch is a quarter of the distance between channel centres
+# M5 straps. Where the memories stand in columns, the pitch is a fifth of the distance between channel centres
 # and one pair runs down the middle of each channel, because the rows in a channel reach the grid only along
 # their own rails. With no strap inside a 4.4 um channel row, the memory clock buffers there dropped 1.25% (run r10).
+# A quarter would put every second pair on the backs of the memory pairs, half over each memory's edge.
 set strap_pitch 10.8
 set strap_offset 2.7
 if {[info exists ::env(PDN_CHANNEL_STRAPS)] && $::env(PDN_CHANNEL_STRAPS)} {
@@ -36,7 +37,7 @@ if {[info exists ::env(PDN_CHANNEL_STRAPS)] && $::env(PDN_CHANNEL_STRAPS)} {
   if {[llength $centres] < 2} {
     utl::error FLW 941 "power grid: [llength $centres] memory channels found, two at least are needed for the strap pitch"
   }
-  set strap_pitch [format %.3f [expr {([lindex $centres end] - [lindex $centres 0]) / (4 * ([llength $centres] - 1))}]]
+  set strap_pitch [format %.3f [expr {([lindex $centres end] - [lindex $centres 0]) / (5 * ([llength $centres] - 1))}]]
   # the offset places the VDD strap, and the VSS strap follows 0.192 um to its east
   set first [expr {[lindex $centres 0] - 0.096 - [ord::dbu_to_microns [[$block getCoreArea] xMin]]}]
   set strap_offset [format %.3f [expr {$first - floor($first / $strap_pitch) * $strap_pitch}]]

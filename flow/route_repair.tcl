@@ -70,18 +70,23 @@ route_again $block $before unpadded
 
 # limits, setup, then hold where setup leaves room, on the extracted wires of the round before. A second round
 # catches what the first round's routing moved, since after one round the data partition still missed hold by
-# 14 ps at the slow corner on port paths (run r10).
-proc repair_round {block spef round} {
+# 14 ps at the slow corner on port paths (run r10). A last round repairs setup alone: the second round's routing
+# left weak drivers on long wires to the memories' pins up to 15 ps short, with hold 11 ps clear.
+proc repair_round {block spef round hold} {
   read_routed_parasitics $spef
   set before [net_pins $block]
   global_route -start_incremental
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_buffer_percent $::env(ROUTED_HOLD_BUFFER_PERCENT) -verbose
+  if {$hold} {
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_buffer_percent $::env(ROUTED_HOLD_BUFFER_PERCENT) \
+      -verbose
+  }
   detailed_placement
   check_placement -verbose
   route_again $block $before $round
 }
 
-repair_round $block $::env(RESULTS_DIR)/5_2_route_unpadded.spef repaired
-repair_round $block $::env(RESULTS_DIR)/5_2_route_repaired.spef settled
+repair_round $block $::env(RESULTS_DIR)/5_2_route_unpadded.spef repaired 1
+repair_round $block $::env(RESULTS_DIR)/5_2_route_repaired.spef settled 1
+repair_round $block $::env(RESULTS_DIR)/5_2_route_settled.spef closed 0

@@ -30,9 +30,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # port budgets of the partition
 [[timing.port]]
-name = ["cmd_*", "wake_*", "sleep_group*", "wdata*", "wstrb*"]
+name = ["cmd_*", "wake_*", "sleep_group*"]
 modes = ["func"]
-input_ns = [0.0, 0.49]
+input_ns = [0.01, 0.45]
+
+[[timing.port]]
+name = ["wdata*", "wstrb*"]
+modes = ["func"]
+input_ns = [0.01, 0.49]
 
 [[timing.port]]
 name = ["line_free*", "line_filled*", "wreg_drain*", "err_*"]
@@ -42,7 +47,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["fill_*", "wb_grant", "wb_done"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.01, 0.45]
 
 [[timing.port]]
 name = ["wb_req", "wb_valid", "wb_line*", "wb_data*", "wb_err", "wb_last"]
@@ -62,12 +67,12 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.01, 0.45]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.01, 0.4]
 
 [[timing.port]]
 name = ["scan_*"]

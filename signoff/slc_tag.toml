@@ -42,7 +42,7 @@ output_ns = [0.0, 0.38]
 [[timing.port]]
 name = ["req_wbuf*", "rsp_credit", "ack_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.01, 0.45]
 
 [[timing.port]]
 name = ["wbuf_*", "ack_valid", "ack_id*", "ack_hit", "ack_dirty", "ack_err", "err_*", "inject_done", "init_done"]
@@ -62,17 +62,17 @@ output_ns = [0.0, 0.52]
 [[timing.port]]
 name = ["line_free*", "line_filled*", "wreg_drain*"]
 modes = ["func"]
-input_ns = [0.0, 0.49]
+input_ns = [0.01, 0.49]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.01, 0.45]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.01, 0.4]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -22,11 +22,12 @@ proc memories {master} {
 
 # the pairs' channels take 11.88 um, which the rounding to the grid keeps under the 12 um limit, since at 6.4
 # um global routing overflowed at their mouths, where both rows' pins come down; the register file's channel
-# serves one memory and stays at 6.4 um
+# serves one memory. It takes 6.832 um, one step of the register file's 0.432 um placement grid over the memories'
+# 6.4 um, since at 6.4 the router left three spacing faults beside the register file's west pins.
 set width 16.72
 set height 21.6
 set channel 11.88
-set register_channel 6.4
+set register_channel 6.832
 set west 1.5
 
 # backs and rows keep a gap: backs 20 nm apart broke the M4 spacing of the two obstructions, and the upper row's
