@@ -47,6 +47,7 @@ TOP_VIEWS = $(if $(PARTITION_VIEWS),$(abspath $(PARTITION_VIEWS)),$(call VIEWS,$
 BLOCK_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_slow.lib)
 BLOCK_LEFS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part).lef)
 BLOCK_FAST_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_fast.lib)
+BLOCK_TYPICAL_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_typical.lib)
 
 # content stamps: each stage has a stamp of its inputs' checksums, rewritten only when they change, so that a stage
 # is redone when the content of its inputs changes and not when only their dates do. Comment lines of settings,
@@ -104,7 +105,7 @@ $(call STAMPS,$(1))/place:
 
 $(call STAMPS,$(1))/cts:
 	$(call WRITE_STAMP,$(call CTS_INPUTS,$(1)) $(ROOT)/constraints/$(1).sdc /opt/signoff/sdc.tcl \
-	  $(BLOCK_LIBS_$(1)) $(BLOCK_FAST_LIBS_$(1)))
+	  $(BLOCK_LIBS_$(1)) $(BLOCK_FAST_LIBS_$(1)) $(BLOCK_TYPICAL_LIBS_$(1)))
 
 $(call STAMPS,$(1))/grt:
 	$(call WRITE_STAMP,$(GRT_INPUTS))
