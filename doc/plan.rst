@@ -518,8 +518,13 @@ inside a partition. Skew is held to 60 ps within a partition and 120 ps across t
 Every level builds its register tree from SLVT buffers (``BUFx16f`` at the root, ``BUFx12f`` in the tree) with a
 40 ps skew bound. SLVT is about a tenth faster than LVT, which keeps the partitions within their share. Memory
 clock pins are taken off the net while the tree is built, so that they do not get a tree of their own that runs
-ahead of the flops. Each then gets its own ``BUFx6f`` buffer at its pin, driven from the same net as the
-nearest leaf buffer of the register tree. On a shared leaf a memory clock pin's 25 fF gave a 184 ps slew (r05).
+ahead of the flops. Each then gets its own ``BUFx16f`` buffer, driven from the same net as the nearest leaf
+buffer of the register tree. On a shared leaf a memory clock pin's 25 fF gave a 184 ps slew (r05). The buffer
+stands in the channel that the clock pin faces, a quarter of the way from the pin to that leaf, which keeps the
+heavy pin load on a short wire. The data partitions' memory clock pins lie at the bottom of the 84 um band, so
+their wires are long, and the clock reaches the memories 35 to 50 ps after the registers' mean at the fast corner
+and 28 to 42 ps after it at the slow corner (r11). With the memories' 50 ps hold time at every corner, their
+inputs need hold padding at the fast corner, which the slow corner pays for in setup.
 
 At the top the partitions' clock pins are taken off the tree, which then holds the top's own registers, and hang
 on a trunk of ``BUFx16f`` buffers every 70 um from the pin up the west column to the middle of the spine and along

@@ -139,6 +139,15 @@ figures before and after.
      - -
      - 0
      - 5,957 um2
+   * - r11
+     - slc_data
+     - sign-off
+     - -3.1
+     - -4.9
+     - +0.7
+     - 1
+     - 0
+     - 6,040 um2
 
 Records
 -------
@@ -153,3 +162,4 @@ Records
 - r08: data partition routed to the end
 - r09: top routed to the end
 - r10: first whole sign-off run of the data partition
+- r11: data partition hold, typical corner and channel straps

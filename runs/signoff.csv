@@ -1,8 +1,22 @@
 name,figure,value
-slc_data,cell_area_um2,5957.05
+slc_data,bench_beats_per_kcycle,1000
+slc_data,bench_cycles,8271
+slc_data,bench_lookups_per_kcycle,1000
+slc_data,bench_read_hit_latency_max,11
+slc_data,bench_read_hit_latency_mean_x10,110
+slc_data,bench_read_hit_latency_min,11
+slc_data,bench_read_hit_latency_quiet,8
+slc_data,bench_retention_light_asleep_pct,99
+slc_data,bench_workload_window_cycles,4000
+slc_data,cell_area_um2,6039.66
 slc_data,core_area_um2,24741.8
 slc_data,die_area_um2,25436.2
-slc_data,hold_slack_ns,-0.030824
+slc_data,excepted_endpoints,0
+slc_data,exceptions,2
+slc_data,hold_slack_ns,0.000703
 slc_data,period_ns,0.689
-slc_data,setup_slack_ns,-1.9e-05
-slc_data,synth_cells,26400
+slc_data,power_mw,72.3587
+slc_data,setup_slack_ns,-0.003062
+slc_data,synth_cells,26448
+slc_data,timed_endpoints,37160
+slc_data,wire_length_um,458094

@@ -19,10 +19,11 @@ step() {
   fi
 }
 
-# function checks of the sign-off command at every level, mutants included, beside the flow
+# function checks of the sign-off command at every level, mutants and, since RTL freeze, coverage included,
+# beside the flow
 declare -A function_pid
 for level in $levels; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 2 --out build/ci/function-$level \
+  signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 2 --out build/ci/function-$level \
     > build/ci/function-$level.log 2>&1 &
   function_pid[$level]=$!
 done

@@ -84,7 +84,9 @@ export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # timing is repaired again on the extracted wires after detailed routing. The stock margins are not kept past
 # global routing, so the routed repair has its own.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
-export ROUTED_SETUP_MARGIN = 0
+# the sign-off command reads each corner in a session of its own, and read setup up to 3 ps worse than the
+# flow's three-corner session (run r11), so the routed repair keeps 5 ps in hand
+export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 8
 export ROUTED_HOLD_BUFFER_PERCENT = 20
 

@@ -40,7 +40,7 @@ proc view_insertion {liberty} {
 
 # each corner's view, since wires take the same time at both corners and cells do not
 set insertion [dict create]
-foreach {corner variable} {slow PARTITION_LIBERTY fast PARTITION_FAST_LIBERTY} {
+foreach {corner variable} {slow PARTITION_LIBERTY fast PARTITION_FAST_LIBERTY typical PARTITION_TYPICAL_LIBERTY} {
   foreach liberty $::env($variable) {
     set master [join [lrange [split [file tail $liberty] _] 0 1] _]
     dict set insertion $corner $master [view_insertion $liberty]

@@ -81,6 +81,7 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL 
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 40
 export PARTITION_LIBERTY = $(PARTITION_SLOW_LIBS)
 export PARTITION_FAST_LIBERTY = $(PARTITION_FAST_LIBS)
+export PARTITION_TYPICAL_LIBERTY = $(PARTITION_TYPICAL_LIBS)
 # the far partitions' pins are about 510 um from the clock pin, and each buffer costs more than the wire between
 # two: BUFx16f every 50 um reached them at 296 ps and BUFx24 every 60 um at 309 ps
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
@@ -106,7 +107,9 @@ export FASTROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
 # timing is repaired again on the extracted wires after detailed routing, with the margins of global routing
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
-export ROUTED_SETUP_MARGIN = 0
+# the sign-off command reads each corner in a session of its own, and read setup up to 3 ps worse than the
+# flow's three-corner session (run r11), so the routed repair keeps 5 ps in hand
+export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 8
 # the scan chains' hold takes about 8,900 buffers, the whole of the repair's usual allowance, which left input
 # ports whose ready selects a queue head up to 21 ps short at the fast corner
