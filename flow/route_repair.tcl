@@ -68,14 +68,44 @@ if {[llength $padding]} {
 }
 route_again $block $before unpadded
 
+# hold buffers on paths that miss setup, taken out where the hold slack beyond them covers their delay and the
+# margin. Padding sized in an earlier round, against another reference register of the port budgets, stayed in
+# place: a fill data input of the top carried 154 ps of padding at the slow corner and missed setup by 3.9 ps
+# with hold 32 ps clear (run r12).
+proc trim_hold_buffers {margin} {
+  set removed {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [lreverse [get_property $end points]] {
+      set pin [get_property $point pin]
+      set name [get_full_name [get_property $pin instance]]
+      if {![regexp {^hold[0-9]+$} $name] || [get_property $pin direction] ne "output" || $name in $removed} {
+        continue
+      }
+      set delay [expr {[get_property $pin arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+      if {[get_property $pin slack_min] - $delay >= $::env(ROUTED_HOLD_MARGIN)} {
+        lappend removed $name
+        break
+      }
+    }
+  }
+  utl::info FLW 934 "route: [llength $removed] hold buffers taken off paths that miss setup"
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+}
+
 # limits, setup, then hold where setup leaves room, on the extracted wires of the round before. A second round
 # catches what the first round's routing moved, since after one round the data partition still missed hold by
-# 14 ps at the slow corner on port paths (run r10). A last round repairs setup alone: the second round's routing
-# left weak drivers on long wires to the memories' pins up to 15 ps short, with hold 11 ps clear.
-proc repair_round {block spef round hold} {
+# 14 ps at the slow corner on port paths (run r10). The last rounds trim hold padding off paths that miss setup
+# and repair setup alone: the second round's routing left weak drivers on long wires to the memories' pins up to
+# 15 ps short, with hold 11 ps clear.
+proc repair_round {block spef round hold trim} {
   read_routed_parasitics $spef
   set before [net_pins $block]
   global_route -start_incremental
+  if {$trim} {
+    trim_hold_buffers $::env(ROUTED_SETUP_MARGIN)
+  }
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns 100 -verbose
   if {$hold} {
@@ -87,6 +117,7 @@ proc repair_round {block spef round hold} {
   route_again $block $before $round
 }
 
-repair_round $block $::env(RESULTS_DIR)/5_2_route_unpadded.spef repaired 1
-repair_round $block $::env(RESULTS_DIR)/5_2_route_repaired.spef settled 1
-repair_round $block $::env(RESULTS_DIR)/5_2_route_settled.spef closed 0
+repair_round $block $::env(RESULTS_DIR)/5_2_route_unpadded.spef repaired 1 0
+repair_round $block $::env(RESULTS_DIR)/5_2_route_repaired.spef settled 1 0
+repair_round $block $::env(RESULTS_DIR)/5_2_route_settled.spef trimmed 0 1
+repair_round $block $::env(RESULTS_DIR)/5_2_route_trimmed.spef closed 0 0

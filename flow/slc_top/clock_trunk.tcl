@@ -207,8 +207,11 @@ foreach pin $::partition_clock_pins {
   set name [lindex $pin 0]
   set iterm [[$block findInst clkbuf_branch_$name] findITerm A]
   lassign [dict get $branch_nets $name] x y
-  # no branch reaches its pin later than the top's share of the insertion, less what routing adds to the estimate
-  set limit [expr {$::env(TOP_SHARE) - $::env(TRUNK_ROUTING_MARGIN) - $::env(PAD_DELAY)}]
+  # no branch reaches its pin later than the top's share of the insertion and what the partition leaves of its
+  # own, less what routing adds to the estimate
+  set master [[[$block findInst $name] getMaster] getName]
+  set unused [expr {max(0.0, $::env(PARTITION_SHARE) - [dict get $insertion slow $master])}]
+  set limit [expr {$::env(TOP_SHARE) + $unused - $::env(TRUNK_ROUTING_MARGIN) - $::env(PAD_DELAY)}]
   for {set round 0} {$round < 40} {incr round} {
     if {[gap $block $insertion $means $name] < $::env(PAD_DELAY) / 2.0
         || [corner_arrival [get_pins $name/clk] slow] > $limit} {

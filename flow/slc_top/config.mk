@@ -91,7 +91,11 @@ export TRUNK_ROUTING_MARGIN = 20
 # pads are SLVT like the tree, so that they scale with it between the corners
 export PAD_BUFFER = BUFx2_ASAP7_75t_SL
 export PAD_DELAY = 10
+# the top's share of the 640 ps insertion limit, and the partitions'. A branch may also take what its partition's
+# own insertion leaves of that partition's share: the tag partition's tree takes 196 ps at the slow corner, and
+# held to 300 ps at its pin its registers stood 35 ps ahead of the top's (run r12)
 export TOP_SHARE = 300
+export PARTITION_SHARE = 250
 export TRUNK_SLEW = 30
 export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 # hold is repaired to 8 ps over the SDC's uncertainty, for the 4 to 6 ps by which flat timing reads hold inside a
