@@ -354,6 +354,7 @@ module slc_data
     slc_data_bank u_bank (
       .clk(clk),
       .rst_n(local_rst_n),
+      .pin_rst_n(rst_n),
       .scan_en(scan_en),
       .retention(ret_req),
       .access_valid(access_valid[b]),

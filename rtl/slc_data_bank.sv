@@ -1,6 +1,8 @@
 module slc_data_bank (
   input  logic         clk,
   input  logic         rst_n,
+  // the partition's reset pin, which holds the memories' retention assertion off from the first cycle
+  input  logic         pin_rst_n,
   input  logic         scan_en,
   input  logic [3:0]   retention,
 
@@ -199,7 +201,7 @@ module slc_data_bank (
   for (genvar m = 0; m < 4; m++) begin : g_data
     slc_sram_data u_sram (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(pin_rst_n),
       .enable(macro_enable),
       .write(macro_write),
       .row(macro_row),
@@ -211,7 +213,7 @@ module slc_data_bank (
 
   slc_sram_check u_check (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(pin_rst_n),
     .enable(macro_enable),
     .write(macro_write),
     .row(macro_row),
