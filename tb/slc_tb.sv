@@ -1411,6 +1411,26 @@ module slc_tb;
       drain();
     end
 
+    // the response and acknowledge queues wander through every level while each takes two entries in every three
+    // requests and gives them at about that rate
+    begin
+      int queue_sets[8] = '{3, 35, 67, 99, 6, 38, 70, 102};
+      for (int s = 0; s < 8; s++) begin
+        fill_set(queue_sets[s], 4, 15);
+      end
+      drain();
+      rsp_ready_pct = 65;
+      ack_ready_pct = 65;
+      for (int i = 0; i < 240; i++) begin
+        read_line(line_at(queue_sets[(3 * i) % 8], i % 4, 15), i % 2);
+        probe_line(line_at(queue_sets[(3 * i + 1) % 8], (i + 1) % 4, 15));
+        write_line(line_at(queue_sets[(3 * i + 2) % 8], (i + 2) % 4, 15));
+      end
+      drain();
+      rsp_ready_pct = 100;
+      ack_ready_pct = 100;
+    end
+
     mem_rd_ready_pct = 100;
     mem_wb_ready_pct = 100;
     req_gap_pct = 0;
@@ -1485,6 +1505,109 @@ module slc_tb;
     reg_write(REG_ECC_COUNT, 32'h0001_0000);
     reg_wait(REG_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, 40, "saturated ECC_COUNT after clearing the uncorrectable count");
     ecc_disarm("after saturation");
+  endtask
+
+  // a changed injection reaches the core within 20 fabric cycles of its write; arm already reads 1 while a
+  // persistent injection is in use, so the read-back cannot show the arrival
+  task automatic ecc_retarget(bit data, bit double, int word, int bit_index);
+    logic [31:0] value;
+    value = 32'(1) | (32'(data) << 1) | (32'(double) << 2) | (32'(1) << 3) | (32'(word) << 4) | (32'(bit_index) << 8);
+    reg_write(REG_ECC_INJECT, value);
+    repeat (20) @(posedge hclk);
+  endtask
+
+  // fills and merges in every partition and bank, with exact counts, from an empty slice
+  task automatic ecc_every_partition();
+    line_addr_t merge_lines[4][2];
+    int corrected;
+    int uncorrectable;
+    int configs;
+
+    watchdog_ns += 100000.0;
+    core_reset(4, 0);
+    wait_ready();
+    reg_wait(REG_ECC_INJECT, 32'h0, 32'h1, 40, "ECC_INJECT disarmed by a core reset");
+
+    // clean fills into all sixteen ways of a set, each line read twice: no event
+    fill_set(40, 16, 14);
+    drain();
+    check_partitions(40, 16, 14, "clean fills");
+    for (int k = 0; k < 16; k++) begin
+      read_line(line_at(40, k, 14), 1);
+    end
+    drain();
+    ecc_count_expect(0, 0, "clean fills into every partition and bank, each read twice");
+
+    // a single flip in fills at each word: sixteen fills per word over every way, one event at each fill's READ
+    for (int w = 0; w < 8; w++) begin
+      ecc_retarget(1, 0, w, (29 * w + 7) % 72);
+      fill_set(41 + w, 16, 14);
+      drain();
+      ecc_count_expect(16 * (w + 1), 0, $sformatf("single flip in fills at word %0d of every way", w));
+    end
+    ecc_disarm("single flips in fills");
+    clear_ecc_count();
+
+    // a single flip in merges at every codeword bit of every word, in both banks of each partition; the merge
+    // corrects the previous flip of its row and stores the new one, and each READ returns the corrected line
+    for (int p = 0; p < 4; p++) begin
+      fill_set(50 + p, 16, 14);
+      for (int b = 0; b < 2; b++) begin
+        merge_lines[p][b] = line_at(50 + p, 4 * p + 2 * b, 14);
+      end
+    end
+    drain();
+    configs = 0;
+    for (int w = 0; w < 8; w++) begin
+      for (int b = 0; b < 72; b++) begin
+        ecc_retarget(1, 0, w, b);
+        for (int p = 0; p < 4; p++) begin
+          issue(OP_WRITE, {merge_lines[p][w % 2], 1'($urandom_range(1))}, random_beat(), random_strobes());
+        end
+        drain();
+        for (int p = 0; p < 4; p++) begin
+          read_line(merge_lines[p][w % 2], b % 2);
+        end
+        drain();
+        configs++;
+      end
+
+      // every READ counts, and every merge but the first into each row
+      corrected = 4 * (2 * configs - ((w == 0) ? 1 : 2));
+      ecc_count_expect(corrected, 0, $sformatf("single flip in merges at every bit of word %0d", w));
+    end
+
+    // a double flip in merges at each word, into lines that hold no flip: the word reads as uncorrectable and
+    // the other words of its beat stay correct
+    ecc_disarm("single flips in merges");
+    for (int w = 0; w < 8; w++) begin
+      fill_set(60 + w, 16, 14);
+    end
+    drain();
+    uncorrectable = 0;
+    for (int w = 0; w < 8; w++) begin
+      ecc_retarget(1, 1, w, (11 * w + 5) % 63);
+      for (int p = 0; p < 4; p++) begin
+        issue(OP_WRITE, {line_at(60 + w, 4 * p + w % 4, 14), 1'($urandom_range(1))}, random_beat(), random_strobes());
+      end
+      drain();
+      for (int p = 0; p < 4; p++) begin
+        model.spoil_word(line_at(60 + w, 4 * p + w % 4, 14), w);
+        read_line(line_at(60 + w, 4 * p + w % 4, 14), p % 2);
+      end
+      drain();
+      uncorrectable += 4;
+    end
+    ecc_disarm("double flips in merges");
+    ecc_count_expect(corrected, uncorrectable, "double flip in merges at every word");
+
+    // writes of other registers carry no count clear
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_DECAY_TICK, 32'd1024);
+      reg_write(REG_ECC_INJECT, 32'h0);
+    end
+    ecc_count_expect(corrected, uncorrectable, "ECC_COUNT after writes of CTRL, DECAY_TICK and ECC_INJECT");
   endtask
 
   task automatic test_ecc();
@@ -1853,6 +1976,7 @@ module slc_tb;
     ecc_disarm("after the injection rewritten while armed");
 
     ecc_saturate();
+    ecc_every_partition();
     final_sweep();
   endtask
 
@@ -2007,6 +2131,36 @@ module slc_tb;
       end
     end
     reg_write(REG_DECAY_TICK, 32'd1);
+    // merges to the other groups of partition 0, one in every cycle and alternating its banks, leave its group 0
+    // free to sleep: with the sweep stopped, retention enabled again raises that group's request at once
+    begin
+      int merge_sets[6] = '{33, 34, 65, 66, 97, 98};
+      foreach (merge_sets[s]) begin
+        fill_set(merge_sets[s], 4, 13);
+      end
+      drain();
+      wait_ret(16'h0001, 16'h0001, 8000, "partition 0 group 0 asleep before merges to its other groups");
+      reg_write(REG_CTRL, 32'h2);
+      fork
+        for (int i = 0; i < 1500; i++) begin
+          write_line(line_at(merge_sets[i % 6], 2 * (i % 2), 13));
+        end
+        begin
+          wait_cycles(60);
+          for (int round = 0; round < 3; round++) begin
+            reg_write(REG_CTRL, 32'h0);
+            wait_ret(16'h0001, 16'h0000, 120, "retention disabled during merges to other groups");
+            reg_write(REG_CTRL, 32'h2);
+            wait_ret(16'h0001, 16'h0001, 120, "partition 0 group 0 back in retention while merges to its other groups go on");
+            if (pending.size() < 100) begin
+              fail("merges to other groups ended before the retention checks");
+            end
+          end
+        end
+      join
+      drain();
+      reg_write(REG_CTRL, 32'h3);
+    end
     final_sweep();
   endtask
 
@@ -2224,6 +2378,158 @@ module slc_tb;
     drain();
   endtask
 
+  // pseudo-LRU tree of one set: node n has children 2n+1 and 2n+2 over the ways in order, and each node names
+  // the child whose subtree was used less recently
+  function automatic logic [14:0] lru_touch(logic [14:0] tree, int way);
+    int node;
+    bit right;
+    node = 0;
+    for (int level = 3; level >= 0; level--) begin
+      right = 1'((way >> level) & 1);
+      tree[node] = !right;
+      node = 2 * node + 1 + int'(right);
+    end
+    return tree;
+  endfunction
+
+  function automatic int lru_victim(logic [14:0] tree);
+    int node;
+    int way;
+    node = 0;
+    way = 0;
+    for (int level = 3; level >= 0; level--) begin
+      way = 2 * way + int'(tree[node]);
+      node = 2 * node + 1 + int'(tree[node]);
+    end
+    return way;
+  endfunction
+
+  // in every set, sixteen misses after the ways were touched in a known order replace them in pseudo-LRU order
+  task automatic replacement_order();
+    logic [14:0] tree[128];
+    int held_line[128][16];
+    int victim[128];
+
+    fill_delay_min = 1;
+    fill_delay_max = 4;
+    core_reset(4, 0);
+    wait_ready();
+
+    // sets start filling four misses apart, so that misses in flight spread over the partitions' buffer lines
+    for (int t = 0; t < 28; t++) begin
+      for (int s = 0; s < 128; s++) begin
+        if (t >= 4 * (s % 4) && t < 4 * (s % 4) + 16) begin
+          read_line(line_at(s, t - 4 * (s % 4), 16), 0);
+        end
+      end
+    end
+    drain(60000);
+    for (int s = 0; s < 128; s += 9) begin
+      check_partitions(s, 16, 16, "replacement order");
+    end
+
+    // each set touches its ways in another order, which also spreads each round's victims over the partitions
+    for (int k = 0; k < 16; k++) begin
+      for (int s = 0; s < 128; s++) begin
+        int way;
+        way = k ^ (4 * (s % 4) + (s / 4) % 4);
+        read_line(line_at(s, way, 16), 0);
+        tree[s] = lru_touch(tree[s], way);
+        held_line[s][way] = way;
+      end
+    end
+    drain(60000);
+
+    for (int round = 0; round < 16; round++) begin
+      for (int s = 0; s < 128; s++) begin
+        victim[s] = lru_victim(tree[s]);
+        read_line(line_at(s, 16 + round, 16), 1);
+        tree[s] = lru_touch(tree[s], victim[s]);
+      end
+      drain(60000);
+      for (int s = 0; s < 128; s++) begin
+        issue(OP_PROBE, {line_at(s, held_line[s][victim[s]], 16), 1'b0}, '0, '0, ERR_MODEL, 0, 0, 0);
+        held_line[s][victim[s]] = 16 + round;
+      end
+      drain(60000);
+    end
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+  endtask
+
+  // a fill written into a row at the edge at which a merged row of another row of the same bank enters a write
+  // register: the rows differ in one set bit, every way of a partition, the fill at each phase against a stream of
+  // WRITEs to one line, whose length moves the write register that takes the row; neither write is lost
+  task automatic fill_meets_merge();
+    bit used[128];
+    int fill_sets[$];
+    int merge_sets[$];
+    int found;
+    int attempt;
+
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    core_reset(4, 0);
+    wait_ready();
+    used = '{default: 1'b0};
+    for (int j = 6; j >= 0; j--) begin
+      for (int n = 0; n < 5; n++) begin
+        found = 0;
+        for (int s = 0; s < 128 && !found; s++) begin
+          if (((s >> j) & 1) == 0 && !used[s] && !used[s ^ (1 << j)]) begin
+            used[s] = 1;
+            used[s ^ (1 << j)] = 1;
+            fill_sets.push_back(s);
+            merge_sets.push_back(s ^ (1 << j));
+            found = 1;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("fill meets merge: no free pair of sets for bit %0d", j));
+        end
+      end
+    end
+    foreach (merge_sets[i]) begin
+      fill_set(merge_sets[i], 4, 17);
+    end
+    drain();
+
+    attempt = 0;
+    foreach (fill_sets[i]) begin
+      for (int way = 0; way < 4; way++) begin
+        line_addr_t filled;
+        line_addr_t merged;
+        longint base;
+        int waited;
+        filled = line_at(fill_sets[i], way, 17);
+        merged = line_at(merge_sets[i], way, 17);
+        fill_hold = 1;
+        read_line(filled, 0);
+        waited = 0;
+        while (!fill_outstanding(filled) && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        base = accepted_count;
+        for (int k = 0; k < 6 + attempt % 4; k++) begin
+          write_line(merged);
+        end
+        while (accepted_count == base) begin
+          @(posedge clk);
+        end
+        wait_cycles(attempt % 3);
+        fill_hold = 0;
+        drain();
+        read_line(merged, 0);
+        read_line(filled, 1);
+        drain();
+        attempt++;
+      end
+    end
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+  endtask
+
   // review cases at the ports
   task automatic test_review();
     line_addr_t line;
@@ -2350,6 +2656,9 @@ module slc_tb;
       endcase
     end
     drain();
+
+    replacement_order();
+    fill_meets_merge();
 
     // set hash: with addr[11:6] fixed, as one slice of many sees it, 256 lines still fit
     lines.delete();
