@@ -29,6 +29,17 @@ foreach inst [$block getInsts] {
 }
 set memory_buffer [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 set index 0
+
+# the M5 ground straps, as {x bottom top}. A memory clock buffer draws about 40 uW, and in a channel row 3.7 um
+# from the nearest strap it dropped 1.1% along the row's rails (run r12), so each buffer stands under a strap.
+set straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
 foreach pin $::memory_clock_pins {
   lassign $pin name terminal root
   set iterm [[$block findInst $name] findITerm $terminal]
@@ -64,6 +75,18 @@ foreach pin $::memory_clock_pins {
   set side [expr {$px - [$box xMin] < [$box xMax] - $px ? -1 : 1}]
   set bx [expr {$px + $side * 1500}]
   set by [expr {round($py + 0.25 * ($ly - $py))}]
+  set nearest 4000
+  foreach strap $straps {
+    lassign $strap x bottom top
+    set reach [expr {$side * ($x - $px)}]
+    if {$by >= $bottom && $by <= $top && $reach >= 500 && abs($x - $bx) < $nearest} {
+      set nearest [expr {abs($x - $bx)}]
+      set strap_x $x
+    }
+  }
+  if {$nearest < 4000} {
+    set bx $strap_x
+  }
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
   incr index

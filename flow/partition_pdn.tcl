@@ -49,13 +49,30 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories, whose supply stripes run on M4 and are crossed by the M5 stripes
+# memories, whose supply stripes run on M4 and are crossed by the M5 stripes. A memory narrower than two strap
+# pitches may meet a single M5 pair, which then carries all of its current up to M6: a register file dropped 2.6%
+# and the tag memories 2.3% (run r12). Such memories get M5 straps of their own every 3.24 um.
 set memories {}
+set narrow {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [lsearch -exact $memories [$master getName]] < 0} {
-    lappend memories [$master getName]
+  set name [$master getName]
+  if {![$master isBlock] || $name in $memories || $name in $narrow} {
+    continue
+  }
+  if {[ord::dbu_to_microns [$master getWidth]] < 2 * $strap_pitch} {
+    lappend narrow $name
+  } else {
+    lappend memories $name
   }
 }
-define_pdn_grid -name memories -macro -cells $memories -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid memories -layers {M4 M5}
+if {[llength $memories]} {
+  define_pdn_grid -name memories -macro -cells $memories -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
+if {[llength $narrow]} {
+  define_pdn_grid -name narrow_memories -macro -cells $narrow -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid narrow_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 3.24 -offset 1.62
+  add_pdn_connect -grid narrow_memories -layers {M4 M5}
+  add_pdn_connect -grid narrow_memories -layers {M5 M6}
+}

@@ -94,12 +94,47 @@ proc trim_hold_buffers {margin} {
   }
 }
 
+# hold misses that the repair leaves, where the endpoint's own input has no setup slack to give: a delay cell goes
+# in front of the last input on the short path whose setup slack covers the cell's slow-corner delay, so that only
+# paths through that input slow down. At the top, mem_wb_ready reached a write pointer of the
+# write-back queue 12.9 ps short of hold with 65 ps of setup slack on its own branch (run r12).
+proc pad_hold_branches {margin} {
+  set cells {12 HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 35 HB3xp67_ASAP7_75t_R 50 HB4xp67_ASAP7_75t_R}
+  set padded {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set need [expr {$margin - [get_property $end slack]}]
+    foreach {reach cell} $cells {
+      if {$need <= $reach} {
+        break
+      }
+    }
+    # each cell gives up to its reach at the fast corner and costs up to three times that at the slow corner
+    set cost [expr {3 * $reach + $::env(ROUTED_SETUP_MARGIN)}]
+    foreach point [lreverse [get_property $end points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {$name in $padded} {
+        break
+      }
+      if {[get_property $pin slack_max] >= $cost} {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_branch
+        lappend padded $name
+        break
+      }
+    }
+  }
+  utl::info FLW 935 "route: [llength $padded] delay cells in front of inputs on paths that miss hold"
+}
+
 # limits, setup, then hold where setup leaves room, on the extracted wires of the round before. A second round
 # catches what the first round's routing moved, since after one round the data partition still missed hold by
-# 14 ps at the slow corner on port paths (run r10). The last rounds trim hold padding off paths that miss setup
-# and repair setup alone: the second round's routing left weak drivers on long wires to the memories' pins up to
-# 15 ps short, with hold 11 ps clear.
-proc repair_round {block spef round hold trim} {
+# 14 ps at the slow corner on port paths (run r10). The last rounds trim hold padding off paths that miss setup,
+# repair setup alone and pad the hold misses that are left on their own branches: the second round's routing left
+# weak drivers on long wires to the memories' pins up to 15 ps short, with hold 11 ps clear.
+proc repair_round {block spef round hold trim pad} {
   read_routed_parasitics $spef
   set before [net_pins $block]
   global_route -start_incremental
@@ -112,12 +147,15 @@ proc repair_round {block spef round hold trim} {
     repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_buffer_percent $::env(ROUTED_HOLD_BUFFER_PERCENT) \
       -verbose
   }
+  if {$pad} {
+    pad_hold_branches $::env(ROUTED_HOLD_MARGIN)
+  }
   detailed_placement
   check_placement -verbose
   route_again $block $before $round
 }
 
-repair_round $block $::env(RESULTS_DIR)/5_2_route_unpadded.spef repaired 1 0
-repair_round $block $::env(RESULTS_DIR)/5_2_route_repaired.spef settled 1 0
-repair_round $block $::env(RESULTS_DIR)/5_2_route_settled.spef trimmed 0 1
-repair_round $block $::env(RESULTS_DIR)/5_2_route_trimmed.spef closed 0 0
+repair_round $block $::env(RESULTS_DIR)/5_2_route_unpadded.spef repaired 1 0 0
+repair_round $block $::env(RESULTS_DIR)/5_2_route_repaired.spef settled 1 0 0
+repair_round $block $::env(RESULTS_DIR)/5_2_route_settled.spef trimmed 0 1 1
+repair_round $block $::env(RESULTS_DIR)/5_2_route_trimmed.spef closed 0 0 1
