@@ -83,7 +83,6 @@ if {$mode eq "shift"} {
                 to_response to_memory_side to_tag to_retention} {
     set $name $scan_share
   }
-  set from_flop_min 0
 }
 
 # command, wake and sleep from the tag partition

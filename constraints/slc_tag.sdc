@@ -81,7 +81,6 @@ if {$mode eq "shift"} {
                 to_data from_data from_registers from_reset} {
     set $name $scan_share
   }
-  set from_flop_min 0
 }
 
 # requests, straight from the top's pins

@@ -381,8 +381,8 @@ delay from its own reach instead, as below (after the mean clock arrival).
 
 These are the late limits. Every partition input other than the tag partition's requests leaves a flop at the top
 or in the other partition. Such a flop's clock-to-output at the fast corner is at least 22 ps, and it may be
-clocked up to 12 ps before the mean, so those inputs take an early limit of 10 ps. The requests and all outputs
-take 0 ps. The top's timing and the flat timing check the sums.
+clocked up to 12 ps before the mean, so those inputs take an early limit of 10 ps in both modes. The requests and
+all outputs take 0 ps. The top's timing and the flat timing check the sums.
 
 ``req_ready`` leaves a tag flop and passes the AND gate and the top's wire within the 394 ps that the 275 ps
 outside delay leaves. The top's own port registers sit beside their pins, inside the specification's 275 ps

@@ -79,6 +79,12 @@ name = ["scan_*"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# inputs from flops keep their 10 ps early limit while the chains shift
+[[timing.port]]
+name = ["cmd_*", "wake_*", "sleep_group*", "wdata*", "wstrb*", "fill_*", "wb_grant", "wb_done", "cfg_*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.1, 40]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

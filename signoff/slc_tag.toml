@@ -79,6 +79,12 @@ name = ["scan_*"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# inputs from flops keep their 10 ps early limit while the chains shift
+[[timing.port]]
+name = ["req_wbuf*", "rsp_credit", "ack_credit", "line_free*", "line_filled*", "wreg_drain*", "cfg_*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.1, 40]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -12,8 +12,8 @@ module slc_tb;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   // design ports
   logic req_valid;
@@ -180,6 +180,13 @@ module slc_tb;
     $timeformat(-9, 3, " ns", 0);
     clk_high_ns = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
+  end
+
+  // both resets fall before the first clock edge, as at power-on, so that the synchronizers clear from any start
+  initial begin
+    #0.05;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
   end
 
   initial begin
