@@ -15,8 +15,8 @@ VIEWER := openroad
 LEVELS := slc_data slc_tag slc_top
 PARTITIONS := slc_data slc_tag
 
-# threads per run; the whole team budget is 6, so two levels can run side by side at 3
-THREADS ?= 3
+# threads per run; the landing test and make signoff build every level at 4
+THREADS ?= 4
 
 # slow corner for synthesis, with every threshold that placement may pick
 VT_TAGS := L R SL
@@ -51,13 +51,14 @@ BLOCK_TYPICAL_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(par
 
 # content stamps: each stage has a stamp of its inputs' checksums, rewritten only when they change, so that a stage
 # is redone when the content of its inputs changes and not when only their dates do. Comment lines of settings,
-# hooks and constraints are left out of their checksums.
+# hooks and constraints are left out of their checksums. The thread count is an input too, since the tools repeat
+# a result exactly only at the same count.
 STAMPS = $(call WORK,$(1))/stamps
 define WRITE_STAMP
 	mkdir -p $$(@D)
 	{ for file in $(1); do [ -f $$$$file ] || exit 1; case $$$$file in \
 	    *.mk|*.tcl|*.sdc) echo "$$$$(sed '/^[[:space:]]*#/d' $$$$file | md5sum | cut -d' ' -f1)  $$$$file";; \
-	    *) md5sum $$$$file;; esac; done; echo '$(2)'; } > $$@.new
+	    *) md5sum $$$$file;; esac; done; echo '$(2)'; echo 'threads $(THREADS)'; } > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
