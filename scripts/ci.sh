@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${CI_THREADS:-4}
+# the layouts repeat exactly only at a fixed thread count, which make signoff uses too
+threads=4
 levels="slc_data slc_tag slc_top"
 status=0
 failed=""

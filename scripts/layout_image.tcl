@@ -14,4 +14,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.25 $image
+# microns per pixel
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $image
