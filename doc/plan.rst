@@ -594,6 +594,9 @@ both at about 10.8 um. The rows in a data partition's memory channels are only 4
 along their own rails, so a channel without an M5 strap left its memory clock buffers 1.25% down. The data
 partitions therefore take their M5 pitch from the memory columns: a fifth of the distance between channel centres
 (about 8.0 um), with one strap pair down the middle of each channel and none on the backs of the memory pairs.
+A memory narrower than two strap pitches, such as the tag partition's memories and register file, may meet a single
+M5 pair, which would carry all of its current up to M6, so such memories get M5 straps of their own every 3.24 um.
+Each memory clock buffer stands under the nearest ground strap on its pin's side.
 
 Modes
 -----

@@ -148,6 +148,24 @@ figures before and after.
      - 1
      - 0
      - 6,040 um2
+   * - r12
+     - slc_data
+     - sign-off
+     - +4.8
+     - 0
+     - +8.4
+     - 128
+     - 0
+     - 6,041 um2
+   * - r12
+     - slc_tag
+     - sign-off
+     - +8.7
+     - 0
+     - +8.9
+     - 10
+     - 0
+     - 5,217 um2
 
 Records
 -------
@@ -163,3 +181,4 @@ Records
 - r09: top routed to the end
 - r10: first whole sign-off run of the data partition
 - r11: data partition hold, typical corner and channel straps
+- r12: routed repair, memory grids and the top's trunk at every level

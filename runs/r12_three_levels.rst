@@ -68,3 +68,53 @@ Stage timing after routing, each corner in a session of its own (``make LEVEL-st
      - 0
 
 At 4 and at 6 threads the tag partition's routed DEF came out the same, byte for byte.
+
+Sign-off
+--------
+
+``signoff run signoff/LEVEL.toml --record``, one level at a time, on the layouts above:
+
+::
+
+    slc_tag   SIGNOFF PASS: 27 passed (18 minutes at -j 6)
+    slc_data  SIGNOFF OPEN: 26 passed; open: mutants (25 minutes at -j 6)
+              OPEN  mutants  all: 73.333 % (at least 85), 22 of 30 caught
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``slc_data``
+     - ``slc_tag``
+   * - Setup / hold slack, worst corner and mode
+     - +4.8 / +8.4 ps
+     - +8.7 / +8.9 ps
+   * - Clock latency / skew / slew
+     - 192 / 30.4 / 32.8 ps
+     - 180 / 19.8 / 34.4 ps
+   * - Port registers from the mean
+     - 21.9 ps
+     - 8.4 ps
+   * - IR drop
+     - 0.76%
+     - 0.98%
+   * - Placed cells / cell area
+     - 37,394 / 6,041 um2
+     - 31,827 / 5,217 um2
+   * - Utilization after repair
+     - 76.0%
+     - 66.9%
+   * - Power (typical, workload)
+     - 72.4 mW
+     - 57.5 mW
+   * - Coverage, lines / branches
+     - 100% / 98.4%
+     - 99.3% / 99.1%
+   * - Mutants caught
+     - 22 of 30
+     - 26 of 30
+
+The data partition's eight surviving mutants sit in logic whose effect the other levels never let reach the
+ports: the tag drops the sleep request for every group with work in flight (8, 20, 26), buffer line 0 never
+holds an eviction (13, 21), every line is allocated before its first fill beat (16, 24), and beat 0 always comes
+just before beat 1 (17).

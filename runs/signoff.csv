@@ -8,18 +8,18 @@ slc_data,bench_read_hit_latency_min,11
 slc_data,bench_read_hit_latency_quiet,8
 slc_data,bench_retention_light_asleep_pct,99
 slc_data,bench_workload_window_cycles,4000
-slc_data,cell_area_um2,6041.89
+slc_data,cell_area_um2,6041.43
 slc_data,core_area_um2,24741.8
 slc_data,die_area_um2,25436.2
 slc_data,excepted_endpoints,0
 slc_data,exceptions,2
-slc_data,hold_slack_ns,0.002436
+slc_data,hold_slack_ns,0.008406
 slc_data,period_ns,0.689
-slc_data,power_mw,72.4202
-slc_data,setup_slack_ns,0.003001
+slc_data,power_mw,72.3722
+slc_data,setup_slack_ns,0.004753
 slc_data,synth_cells,26448
 slc_data,timed_endpoints,37160
-slc_data,wire_length_um,458014
+slc_data,wire_length_um,458273
 slc_tag,bench_beats_per_kcycle,1000
 slc_tag,bench_cycles,8271
 slc_tag,bench_lookups_per_kcycle,1000
@@ -34,7 +34,7 @@ slc_tag,core_area_um2,12633.3
 slc_tag,die_area_um2,13124.2
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,-0.001138
+slc_tag,hold_slack_ns,0.008862
 slc_tag,period_ns,0.689
 slc_tag,power_mw,57.5303
 slc_tag,setup_slack_ns,0.008747
