@@ -54,3 +54,36 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "every register is a word at a word address, no register field lies above bit 16, and a sequential transfer is taken like a non-sequential one"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "every AHB-Lite transfer completes with an OKAY response, so hresp is tied low"
+
+# crossings between the register clock and the core clock, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.config_ack", "u_core_config.core_resetting", "u_core_config.status_req", "u_registers.config_req", "u_registers.status_ack", "u_registers.host_resetting", "u_registers.u_sync.q[0]"]
+reason = "toggles and levels of the register handshake, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.status_data"]
+reason = "status words, held while the status request toggle crosses and taken in the register clock once its synchronized copy changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.config_data"]
+reason = "configuration words, held while the configuration request toggle crosses and taken in the core clock once its synchronized copy changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_n"]
+reason = "the core reset pin, into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_host_reset.meta", "u_host_reset.rst_n"]
+reason = "the register reset pin, into its reset synchronizer"
