@@ -110,6 +110,14 @@ budget_out $fabric $fabric_scan_share [get_ports {scan_out[3]}]
 set_input_delay {*}$core -max $scan_share [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
+# with scan_en held at 0 no scan flop takes its scan input and the scan outputs carry no functional data, so in
+# functional operation the scan ports have no paths; the shift mode times them. The partitions reach theirs within
+# one period, but the top's chains cross the die.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
 # scan_en changes only while the shift clock runs, so its paths have the shift period, not the core period. In the
 # flow it is given as many core periods as fit the time that shift timing leaves it after its own input delay
 # (6000 ps), nine at 689 ps, so that repair does not build a tree for 689 ps; hold stays on the launch edge.

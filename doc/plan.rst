@@ -632,6 +632,11 @@ leaves about 6,000 ps after the pin's own input delay. Nine core periods fit in 
 ``scan_en`` made most of the flow mode's negative slack (r03, and -798 ns of TNS at the top in r05), and repair
 would build a buffer tree over its whole fanout for a requirement that never applies.
 
+In the func mode the top's scan ports are false paths. With ``scan_en`` held at 0 every scan flop takes its
+functional input, so nothing that enters at ``scan_in`` reaches a flop's output, and ``scan_out`` carries no
+functional data. The shift mode times both. Timed in the func mode, the top's chains, which cross the die to the
+far partitions, missed setup by 460 ps (r12).
+
 Scan
 ----
 

@@ -15,3 +15,20 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 931 "clock: [llength $::partition_clock_pins] partition clock pins held back for the trunk"
+
+# the buffer behind each input pin stays as placed, since a later repair rebuilt the one behind rsp_ready into
+# an OR gate at the pin, which leaves the port without a buffer (run r12)
+set kept 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set_dont_touch [get_cells [$inst getName]]
+  incr kept
+}
+utl::info FLW 936 "clock: $kept input buffers kept as placed"
