@@ -87,3 +87,9 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_host_reset.meta", "u_host_reset.rst_n"]
 reason = "the register reset pin, into its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+reason = "in functional operation scan_en holds every scan flop on its functional input, so scan_in reaches no flop's output and its paths are false; the shift mode times them"
