@@ -530,7 +530,8 @@ At the top the partitions' clock pins are taken off the tree, which then holds t
 on a trunk of ``BUFx16f`` buffers every 70 um from the pin up the west column to the middle of the spine and along
 it. A branch buffer leaves the trunk at each partition's pin, which sits on the partition's spine edge near its
 west end. Each branch is padded with small SLVT buffers (about 10 ps each) until the partition's registers, its
-pin arrival plus the insertion of its view, meet the top's mean arrival, and never past the top's 300 ps share.
+pin arrival plus the insertion of its view, meet the top's mean arrival, and never past the top's 300 ps share
+and what the partition's own tree leaves of its 250 ps (the tag partition's takes 196 ps at the slow corner).
 The balance takes the mean of the slow and fast corners, because wires take the same time at both and cells do
 not. A tree balanced at the slow corner left the partitions 26 to 40 ps early at the fast one (r05). When the
 latest partition is later than the top's registers, the top's tree root is padded instead.
