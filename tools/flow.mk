@@ -244,10 +244,13 @@ GATE_STAGE = $(call CURRENT_STAGE,$(1),3_place 4_cts 5_1_grt 5_route 6_final)
 STAGE_NAME = $(subst 3_place,place,$(subst 4_cts,cts,$(subst 5_1_grt,grt,$(subst 5_route,route,$(subst 6_final,final,$(1))))))
 LAST_STAGE = $(call RESULTS,$(1))/$(call CURRENT_STAGE,$(1),3_place 4_cts 5_route 6_final).odb
 
+# the top's views see its partitions through their views of the same corner
+PARTITION_CORNER_LIBS = $(if $(filter slc_top,$(1)),$(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_$(2).lib))
+
 # one session a corner; a database past placement has its clock tree
 VIEW_COMMAND = cd $(ROOT) && LEVEL=$(1) CORNER=$(4) CONSTRAINTS=constraints/$(1).sdc \
   CLOCK_TREE=$(if $(findstring 3_place,$(2)),0,1) EXTRACT=$(if $(filter 5_route 6_final,$(basename $(notdir $(2)))),1,0) \
-  CORNER_LIBS='$(call CORNER_CELL_LIBS,$(4)) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib)' \
+  CORNER_LIBS='$(call CORNER_CELL_LIBS,$(4)) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(call PARTITION_CORNER_LIBS,$(1),$(4))' \
   DATABASE=$(2) VIEWS=$(3)/fresh SPEF=$(3)/logs/$(1)_$(4).spef FLOW_HOME=$(FLOW_HOME) \
   $(PNR) -exit -threads $(THREADS) -no_init scripts/write_views.tcl > $(3)/logs/$(1)_$(4).log 2>&1
 
