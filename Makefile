@@ -35,5 +35,20 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# hand-off views of every level: GDS, abstract, timing views at each corner, netlist, parasitics and constraints
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow fast typical
+
+handoff: $(foreach level,$(LEVELS),$(level)-final)
+	$(MAKE) views slc_top-views
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
+	  cp $(call WORK,$(level))/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(call VIEWS,$(level))/$(level).lef $(HANDOFF)/$(level)/ && \
+	  $(foreach corner,$(HANDOFF_CORNERS),cp $(call VIEWS,$(level))/$(level)_$(corner).lib $(HANDOFF)/$(level)/ &&) \
+	  cp $(call RESULTS,$(level))/6_final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(call RESULTS,$(level))/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp constraints/$(level).sdc $(HANDOFF)/$(level)/ &&) true
+	ls -l $(HANDOFF)/*
+
 clean:
 	rm -rf build/*

@@ -26,7 +26,12 @@ set tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
 if {$tree} {
   set ::clock_tree_built 1
 }
+# the top's constraints have no such switch, so their driver lines are skipped here
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
 source $::env(CONSTRAINTS)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
