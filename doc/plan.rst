@@ -413,7 +413,7 @@ does. They are the outlines of r05.
      - 8 x ``fakeram7_128x64`` (16.72 x 21.6), 1 x ``fakeregfile_128x64`` (8.36 x 33.6), 3,170 um2
      - 28,873 (r04)
    * - ``slc_top``
-     - 500.16 x 343.98
+     - 500.16 x 359.91
      - the five partitions
      - 30,905 (r03)
 
@@ -493,15 +493,16 @@ north of the spine with its bus edge facing it and its east edge on the partitio
 ``ret_req`` registers in the north-west corner, and the clock entry in the south-west corner. The 18 um west of
 ``u_tag`` carry the west-edge nets past it. The memory-side logic sits at the east end of the spine.
 
-The top routes on M1 to M7 and the partitions on M1 to M6. M7 is vertical, so the top crosses a partition only
+The top routes signals on M2 to M7 and clocks on M4 to M7, and the partitions route on M2 to M6. M7 is vertical, so the top crosses a partition only
 from north to south, and all east to west traffic runs in the spine. The spine's height is derived from the nets
 that cross its narrowest section, with 15% to spare. In r05 global route counted 1,765 nets and 31.2 tracks per
 um of height on M2, M4 and M6, after the layer adjustments and the grid, which gives 65.1 um. At the planned 36
 um the spine overflowed by 103,000 edges (r05).
 
-The die is 2 x 1.08 + 130 + 2 x 184 = 500.16 um wide. Its height is 2 x 138.24 + 65.1 um rounded up to whole
-rows, plus the edges, 343.98 um, so the ratio is 1.45. Both figures are those of r05 and move with the partitions'
-outlines and the spine.
+The die is 2 x 1.08 + 130 + 2 x 184 = 500.16 um wide. At 65.1 um the spine still overflowed where the M5 straps
+stand, whose via stacks take M4 tracks in every row, so it takes the height that brings the die to 1.39:1 and
+never less than the nets' need. That is 81.2 um, rounded up to whole rows, and a die 359.91 um high (r12). Both
+figures move with the partitions' outlines.
 
 Request, response and acknowledge pins are on the west edge, memory-side pins on the east edge, AHB-Lite and
 ``ret_req`` on the north edge, and ``rst_n`` and the scan pins on the south edge. The response buses of the
@@ -527,7 +528,7 @@ and 28 to 42 ps after it at the slow corner (r11). With the memories' 50 ps hold
 inputs need hold padding at the fast corner, which the slow corner pays for in setup.
 
 At the top the partitions' clock pins are taken off the tree, which then holds the top's own registers, and hang
-on a trunk of ``BUFx16f`` buffers every 70 um from the pin up the west column to the middle of the spine and along
+on a trunk of ``BUFx16f`` buffers every 90 um from the pin up the west column to the middle of the spine and along
 it. A branch buffer leaves the trunk at each partition's pin, which sits on the partition's spine edge near its
 west end. Each branch is padded with small SLVT buffers (about 10 ps each) until the partition's registers, its
 pin arrival plus the insertion of its view, meet the top's mean arrival, and never past the top's 300 ps share
@@ -636,7 +637,7 @@ would build a buffer tree over its whole fanout for a requirement that never app
 In the func mode the top's scan ports are false paths. With ``scan_en`` held at 0 every scan flop takes its
 functional input, so nothing that enters at ``scan_in`` reaches a flop's output, and ``scan_out`` carries no
 functional data. The shift mode times both. Timed in the func mode, the top's chains, which cross the die to the
-far partitions, missed setup by 460 ps (r12).
+far partitions, missed setup by 460 ps in a sign-off run on the layout of r12.
 
 Scan
 ----
