@@ -77,7 +77,9 @@ LAYOUT_STAMPS = $(foreach stage,floorplan place cts grt route final,$(call STAMP
 stamp-check:
 
 # make is given -o on the stock flow's synthesis input, so that it never runs its own synthesis and takes the
-# netlist's date alone, and on the settings files, which it would otherwise follow by date.
+# netlist's date alone, and on the settings files, which it would otherwise follow by date. The GDS merge depends
+# on a phony check of its viewer, so without -o it runs at every call and writes a GDS with new date stamps, which
+# no longer matches the one that a sign-off run judged.
 # The stock flow runs serially even under make -j: its copied SDC files have no rule of their own, so a
 # parallel make asks for 2_1_floorplan.sdc before the step that writes it has run
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(ROOT)/tools/stages.mk \
@@ -89,7 +91,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(ROOT)/tool
   DONT_USE_CELLS='$(DONT_USE)' \
   BLOCK_VIEWS='$(sort $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))))' \
   SYNTH_NETLIST_FILES=$(call WORK,$(1))/synth.v \
-  -o $(call RESULTS,$(1))/1_1_yosys_canonicalize.rtlil $(foreach file,$(call FLOW_FILES,$(1)),-o $(file))
+  -o check-klayout -o $(call RESULTS,$(1))/1_1_yosys_canonicalize.rtlil $(foreach file,$(call FLOW_FILES,$(1)),-o $(file))
 
 define LEVEL_RULES
 $(call STAMPS,$(1))/synth $(call LAYOUT_STAMPS,$(1)): stamp-check
