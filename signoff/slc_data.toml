@@ -22,6 +22,11 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+[[extra_bench]]
+top = "slc_data_tb"
+files = ["macros/fakeram_256x128.sv", "macros/fakeram_256x64.sv", "tb/slc_data_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +fills=any"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -51,3 +51,26 @@ bench: bench-build
 
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "$(call bench_plusargs,$$run)"; done
+
+# the data partition's own testbench, which drives its ports as the tag and the top would
+DATA_BENCH_RUNS = seed=1 seed=2,fills=any
+DATA_BENCH_FILES = rtl/slc_pkg.sv rtl/slc_clock_gate.sv rtl/slc_sync.sv rtl/slc_reset_sync.sv rtl/slc_ecc72_encode.sv \
+  rtl/slc_ecc72_decode.sv rtl/slc_sram_data.sv rtl/slc_sram_check.sv $(sort $(wildcard rtl/slc_data_*.sv)) rtl/slc_data.sv \
+  macros/fakeram_256x128.sv macros/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/slc_data_tb.sv
+
+.PHONY: bench-data
+
+$(BENCH_BUILD)/data/Vslc_data_tb: $(DATA_BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)/data
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module slc_data_tb -Irtl \
+	  --x-initial unique --x-assign unique -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/data $(DATA_BENCH_FILES) \
+	  > $(BENCH_BUILD)/data/verilator.log 2>&1 || { tail -40 $(BENCH_BUILD)/data/verilator.log; exit 1; }
+
+bench-data: $(BENCH_BUILD)/data/Vslc_data_tb
+	@status=0; for run in $(DATA_BENCH_RUNS); do \
+	  $(BENCH_BUILD)/data/Vslc_data_tb $(call bench_plusargs,$$run) +verilator+quiet > $(BENCH_BUILD)/data/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_BUILD)/data/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/data/$$run.log; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  printf '%-22s %-5s %s\n' $$run $$verdict "$$last"; \
+	done; exit $$status
