@@ -244,7 +244,8 @@ exceptions are the request pins, which the tag's ingress flops capture straight 
    * - ``fill_*``
      - top, data
      - pulses
-     - Fill beats routed by ``mem_fill_id``.
+     - Fill beats routed by ``mem_fill_id``. The partition takes the two beats of a line in either order, with
+       gaps, and interleaved with other lines' beats. The memory side sends beat 0 first.
    * - ``rd_*``
      - data, top
      - E7, E8
