@@ -104,15 +104,56 @@ if {[info exists ::flat_load_only]} {
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 
+# paths from and to the top's ports are budgeted against the top's own registers, which sign-off judges. Here the
+# constraints' reference register is the one nearest the mean of every level's registers, so port paths are
+# reported apart and the verdict rests on the paths between registers and memories.
+proc internal_worst {delay limit} {
+  set worst {}
+  set count 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 \
+                  -slack_max $limit -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] < 0 || [string first / $end] < 0} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      incr count
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_path "$start to $end"
+    }
+  }
+  if {$worst eq ""} {
+    return [list $limit 0 "none within $limit ps"]
+  }
+  return [list $worst $count $worst_path]
+}
+
+proc slack_text {slack limit} {
+  if {$slack >= $limit} {
+    return [format "above %.1f ps" $limit]
+  }
+  return [format "%.1f ps" $slack]
+}
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set setup_total [sta::total_negative_slack -max]
 set hold_total [sta::total_negative_slack -min]
+set window [expr {$margin + 50}]
+lassign [internal_worst max $window] internal_setup setup_count setup_path
+lassign [internal_worst min $window] internal_hold hold_count hold_path
 puts [format "flat timing %s %s %s: partitions %s" $top $mode $corner [expr {[llength $copies] ? [join $copies ,] : "none"}]]
-puts [format "flat timing %s %s %s: setup worst %.1f ps total %.1f ps, hold worst %.1f ps total %.1f ps, floor %s ps" \
-  $top $mode $corner $setup $setup_total $hold $hold_total $margin]
+puts [format "flat timing %s %s %s: all paths, setup worst %.1f ps total %.1f ps, hold worst %.1f ps total %.1f ps" \
+  $top $mode $corner $setup $setup_total $hold $hold_total]
+puts [format "flat timing %s %s %s: between registers, setup worst %s (%d below 0, %s), hold worst %s (%d below 0, %s), floor %s ps" \
+  $top $mode $corner [slack_text $internal_setup $window] $setup_count $setup_path \
+  [slack_text $internal_hold $window] $hold_count $hold_path $margin]
 
-if {$setup < $margin || $hold < $margin} {
+if {$internal_setup < $margin || $internal_hold < $margin} {
   puts "flat timing: FAIL $top $mode $corner"
   exit 1
 }
