@@ -167,6 +167,43 @@ figures before and after.
      - 0
      - 5,217 um2
 
+   * - r13
+     - slc_data
+     - sign-off
+     - +4.8
+     - 0
+     - +8.4
+     - 128
+     - 0
+     - 6,041 um2
+   * - r13
+     - slc_tag
+     - sign-off
+     - +8.7
+     - 0
+     - +8.9
+     - 10
+     - 0
+     - 5,217 um2
+   * - r13
+     - slc_top
+     - sign-off
+     - +0.7
+     - 0
+     - +6.9
+     - 2
+     - 0
+     - 7,947 um2
+   * - r14
+     - slc_top
+     - route
+     - +3.0
+     - 0
+     - -15.7
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -182,3 +219,5 @@ Records
 - r10: first whole sign-off run of the data partition
 - r11: data partition hold, typical corner and channel straps
 - r12: routed repair, memory grids and the top's trunk at every level
+- r13: every level from an empty build, the data partition's own bench and the top's sign-off
+- r14: a denser top grid over the partitions (not taken)
