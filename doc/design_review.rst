@@ -107,7 +107,8 @@ models, section Results. The layout runs are named by their records in Runs.
        proposed was not taken, because two rows of partitions at 62% and the 1.4:1 outline set it.
      - Clock trees of r05: port registers within -4.6 to +28.5 ps (data), -4.1 to +21.4 ps (tag) and -11 to +15
        ps (top) of the mean, which passes. The partitions' clock pins arrive at 305 to 321 ps, 5 to 21 ps over
-       the top's share, which is open. Sign-off timing and the flat timing script have not run yet.
+       the top's share. In the sign-off runs of r13 the port registers stand within 21.9 ps (data), 8.4 ps (tag)
+       and 20.3 ps (top) of their level's mean, and flat timing finds no failing path between registers.
    * - B2
      - ``u_tag``, as tall as the spine, closed its west end, so 613 west-edge nets and the clock trunk had no way
        past it.
@@ -183,8 +184,8 @@ models, section Results. The layout runs are named by their records in Runs.
        pins. The top keeps only the write data, in a write buffer, and ANDs its slot-free flop into
        ``req_ready``.
      - ``test=workload`` (quiet read hit, first beat at 8 cycles), which passes. The tag's placement in r04 left
-       no failing path from the request pins or to ``req_ready``. Sign-off timing and the flat timing script
-       have not run yet.
+       no failing path from the request pins or to ``req_ready``. The top's sign-off run of r13 meets setup
+       (+0.7 ps) and hold (+6.9 ps) at every corner.
    * - F1
      - READ A and then WRITE B to one line both miss. After the fill, A's beats wait in the response queue and
        B's acknowledge in the ack queue. A requester that takes the acknowledge first sees B answered before the
