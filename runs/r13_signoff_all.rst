@@ -65,6 +65,8 @@ Sign-off, ``signoff run signoff/LEVEL.toml -j 12 --record``, one level at a time
     slc_top   SIGNOFF FAIL slc_top (not signed off): 28 passed; failed: ir (40 minutes)
               FAIL  ir  fail drop/VDD: 9.6173 % (at most 2), 67.3 mV at u_data3 (407.024, 289.796)
                         fail drop/VSS: 8.4931 % (at most 2), 59.5 mV at u_data1 (407.024, 69.66)
+    slc_top   SIGNOFF OPEN slc_top (not signed off): 28 passed; open: ir (the same layout again, with the
+              drop listed in the pending list, 52 minutes at -j 8 beside the landing test)
 
 .. list-table::
    :header-rows: 1

@@ -41,3 +41,25 @@ slc_tag,setup_slack_ns,0.008747
 slc_tag,synth_cells,26936
 slc_tag,timed_endpoints,33096
 slc_tag,wire_length_um,251510
+slc_top,bench_beats_per_kcycle,1000
+slc_top,bench_cycles,8271
+slc_top,bench_lookups_per_kcycle,1000
+slc_top,bench_read_hit_latency_max,11
+slc_top,bench_read_hit_latency_mean_x10,110
+slc_top,bench_read_hit_latency_min,11
+slc_top,bench_read_hit_latency_quiet,8
+slc_top,bench_retention_light_asleep_pct,99
+slc_top,bench_workload_window_cycles,4000
+slc_top,cell_area_um2,7947.22
+slc_top,core_area_um2,178155
+slc_top,die_area_um2,180013
+slc_top,excepted_endpoints,556
+slc_top,exceptions,11
+slc_top,hold_slack_ns,0.006899
+slc_top,max_delays_ns,13.189
+slc_top,period_ns,0.689
+slc_top,power_mw,365.718
+slc_top,setup_slack_ns,0.000714
+slc_top,synth_cells,23678
+slc_top,timed_endpoints,56640
+slc_top,wire_length_um,988668
