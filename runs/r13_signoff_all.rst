@@ -125,8 +125,8 @@ which is what a release run counts, they are 100% / 98.4% and 22 of 30 (73.3%), 
 The project's own checks
 ------------------------
 
-``make -k checks`` on copies of the three runs, and ``scripts/flat_timing.tcl`` again for each corner once it
-judged the paths between registers apart from the ports:
+``make -k checks`` on copies of the three runs, and ``make flat-timing`` again on the top's second run once the
+script judged the paths between registers apart from the ports:
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +135,7 @@ judged the paths between registers apart from the ports:
      - Result
    * - Flat timing, slow corner
      - PASS. Between registers, setup +6.5 ps (``u_data1`` read data to the response queue) and hold +22.3 ps.
+       Port paths read -2.0 ps of hold.
    * - Flat timing, fast corner
      - PASS. Between registers, setup above 50 ps and hold +9.2 ps (inside ``u_tag``). Port paths read -12.5 ps
        of hold at ``mem_wb_ready``, 1,054 ps in all.
