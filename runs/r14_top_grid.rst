@@ -1,5 +1,5 @@
 r14: a denser top grid over the partitions (not taken)
-=====================================================
+======================================================
 
 Run r13 left the top 9.62% short on VDD and 8.49% on VSS against its 2.0% share of the drop, with most of it
 along the partitions' M6 supply pins between the points where the check feeds their power and the top's M7
