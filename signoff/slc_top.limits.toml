@@ -73,3 +73,7 @@ min = 950
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 950
+
+[[goal]]
+figure = "die_area_um2"
+max = 180100
