@@ -423,6 +423,7 @@ set leaves that counter as it was, so a group can be marked as early as the end 
 - no READ, WRITE or fill write to group g is between its issue and its data access, unless it is known to go to
   another partition
 - partition p holds no merged row of group g that is still to be written
+- in the ECO revision, no buffer line of partition p holds a fill or an eviction for group g
 
 With the first two true, the bit rises within 8 cycles after the end of the sweep's visit of the group, which comes
 within one pass (128 x DECAY_TICK cycles). Clearing CTRL.decay_enable stops the sweep and keeps the marks, so
@@ -439,9 +440,53 @@ takes place at least one cycle after ``ret_req[4p+g]`` fell at the pin, and the 
 done. The SRAM wrappers assert this in simulation. A PROBE sends no wake and leaves ``ret_req`` unchanged. A wake
 and a sleep of one group in one cycle resolve as a wake.
 
-In the base revision a fill or eviction queued in a partition does not keep its group awake, and the fill write
-wakes the group again when it issues. In the ECO revision ``ret_req[4p+g]`` is also held low while a buffer line
-of partition p holds a fill or an eviction for group g.
+Revisions
+~~~~~~~~~
+
+The slice ships in a base revision and an ECO revision, which differ only in ``ret_req``. A miss takes one buffer
+line in the partition of its victim way for the fill, and a second one for the eviction when the victim is dirty.
+Both lines serve the miss's set, so both hold its row group. The lines are taken two edges after the miss's lookup,
+at E5 for a miss taken at E0 without contention. The fill's line is released when the fill is written into the
+data array, and the eviction's line when its write-back has been accepted. A core reset releases every line, and
+no other event takes or releases one.
+
+In the base revision the lines do not keep the group awake. The group may enter retention while the fill is
+outstanding, and the fill write wakes it again when it issues. In the ECO revision a line holds its group awake in
+its partition from the miss until its release, so memory latency and write-back back-pressure keep the group out of
+retention.
+
+The table gives bit 4p+g, where p is the partition of the victim way and g the group of the miss's set. Edges are
+those of the register that drives ``ret_req``, counted as under Latency and throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Event
+     - Base revision
+     - ECO revision
+   * - A READ or WRITE miss taken at E0 without contention
+     - Low from E3 to E5. While the fill is outstanding the bit may rise again from E6, or from E8 when the victim
+       is dirty.
+     - Low from E3 until both lines are released.
+   * - The fill written, issued at E1' of its own
+     - Low from E3'. The fill removes the group's mark in partition p, so the bit stays low until a sweep marks the
+       group again.
+     - As in the base revision.
+   * - The write-back accepted, its beat 1 taken on ``mem_wb_`` at edge X
+     - No effect.
+     - The eviction's hold ends. The bit is low up to X+2 and may rise from X+3.
+   * - The write-back waiting while ``mem_wb_ready`` is low
+     - No effect.
+     - Low for as long as the write-back waits.
+   * - A core reset
+     - Low during the reset.
+     - Low during the reset. No line is held after it.
+
+In the ECO revision, a wake of group g and the end of a line's hold in one cycle resolve as a wake, so the bit
+stays low as for the wake alone. A miss that takes a line for group g while another line of g is released keeps
+the bit low. Clearing CTRL.retention_enable drops the bit whatever the lines hold. Setting it raises the bit of a
+marked group only once no line of its partition holds that group.
 
 Registers
 ---------

@@ -193,8 +193,8 @@ partition p is between L1 and its slot. Every operation but a PROBE sends a wake
 because the hit way is not known in the tag-read cycle. A data partition sets its retention flop for a group
 while ``sleep_group`` is high and no write register or pending bank write holds a row of that group. It clears
 the flop on a wake, which wins over a sleep in the same cycle, and as soon as ``sleep_group`` falls, so clearing
-CTRL.retention_enable drops every request. The retention flops sit beside the macros with room around them, so
-the ECO can gate them with buffer occupancy.
+CTRL.retention_enable drops every request. Where the retention flops stand, and how the ECO revision gates them
+with buffer occupancy, is given in section Retention ECO.
 
 Poison
 ~~~~~~
@@ -652,3 +652,153 @@ The top passes ``scan_en`` and the chain ports to the partitions, and no chain m
 end at the scan pins. The synchronizer stages and the reset synchronizers' flops stay out of the chains. A flop
 behind a clock gate whose enable synthesis tied low is never clocked, so it also stays a plain flop outside the
 chains, since the scan input after it would be timed in no mode.
+
+Retention ECO
+-------------
+
+The slice ships in two revisions, which differ only in when a data partition may set its retention flops. In the
+base revision a row group may enter retention while the partition's fill and eviction buffer holds a line for it.
+In the ECO revision each data partition also keeps a group awake while one of its buffer lines holds a fill or an
+eviction for that group. The ECO revision is made from the base revision's layout by a functional ECO inside
+``slc_data``. Its RTL change is a patch kept beside the frozen RTL.
+
+Behaviour
+~~~~~~~~~
+
+Edges are those of the partition's own registers. C is the edge at which the partition's command register takes
+a command, which is E4 without contention. At every edge the retention flop of group g takes a new value. It is
+cleared when the wake registered for that cycle names g, or when ``sleep_group`` for the group is low. Otherwise
+it is set when nothing holds the group and kept when something does. In both revisions the group of a row is held
+by a merge between the command register and its write register, and by a write register that holds the row. The
+ECO revision adds two more terms, each for the group of bits [6:5] of its set:
+
+- an allocation command (CMD_ALLOC) in the command register, for the one cycle after C
+- a buffer line whose busy flag is set
+
+A line's busy flag is set at C+1 and cleared by the line's release. Both lines of a miss with a dirty victim take
+the miss's set, so both hold the same group. The allocation term holds the group at C+1 and the busy flag at every
+later edge up to the release, so there is no gap. The flop is already low at C, because the ``sleep_group`` that
+the partition takes at C was registered while the miss was in L2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Event
+     - Line
+     - Base revision
+     - ECO revision
+   * - Allocation command taken at C
+     - busy from C+1
+     - The flop may be set again from C+1 when the victim is clean. With a dirty victim the tag holds
+       ``sleep_group`` low for the eviction read, and the flop may be set from C+3.
+     - Held from C+1 until the release.
+   * - Fill command for the line taken at C'
+     - released at C'+1, with ``line_free`` high after C'+1
+     - The wake of the fill, issued at E1', cleared the flop at E2', and the tag holds ``sleep_group`` low for
+       the fill's slot, so the flop stays low to C'+2. The fill clears ``decayed[p][g]`` at L4, so the flop then
+       stays low until the sweep marks the group again.
+     - As in the base revision. The line's hold ends at C'+1, within the fill's own.
+   * - ``wb_done`` taken at D, which is one edge after the top's handshake of beat 1 on ``mem_wb_``
+     - released at D, with ``line_free`` high after D
+     - No effect.
+     - The hold ends. The flop may be set from D+1.
+   * - Write-back waiting for ``mem_wb_ready``
+     - busy
+     - No effect.
+     - Held for as long as the write-back waits.
+
+No line is cancelled. A miss squashed at L3 sends no allocation command and takes no line, and a fill pseudo-op
+squashed at L3 leaves its line busy until it issues again and writes. A line is released only by its fill
+command, by ``wb_done`` for its eviction, or by a core reset.
+
+A wake and a release of the same group in one cycle resolve as a wake. The flop stays low, and the wake's
+operation then holds ``sleep_group`` low until its slot, so the group may sleep only when that operation allows.
+The release of one line and the allocation command of another line for the same group in one cycle leave the group
+held.
+
+Clearing CTRL.retention_enable lowers ``sleep_group`` for every group, so every flop clears at the next edge,
+whatever the buffer holds. Once it is set again and ``sleep_group`` rises, the flop of a marked group is set at the
+first edge at which no wake names the group and nothing holds it.
+
+A core reset reaches the partition through its reset register. While that register is low, the busy flags, the
+command register's valid flag and the retention flops clear at every edge, and the top's ``ret_req`` registers
+clear from the synchronized reset one edge earlier. Memory forgets every outstanding fill and write-back with the
+reset, so every line is free when the reset ends and no group is held.
+
+Logic
+~~~~~
+
+The ECO reads only flops that the partition already has: the busy flags of the three buffer lines with bits [6:5]
+of their set fields, and the command register, whose allocation decode (valid and kind) already feeds the buffer,
+with bits [6:5] of its set. For each group it forms the OR of three line terms (busy flag and group decode) and the
+allocation term, and joins that OR to the group's existing hold input of the retention flop (``awake_groups`` of
+``slc_data_retention``). The decode and the four ORs take about 20 gates. One gate of each group's hold input
+takes an input more, or gains a 2-input OR, and up to eight buffers drive the four nets between the two places,
+about 32 cells in all.
+
+The ECO adds no flop. Every input is a flop already, and the hold must be in force at C+1, the first edge after
+the allocation command is registered. A registered copy of the buffer's occupancy would hold one edge later and
+would still need the allocation term, so it would add flops without removing a gate. The customer's estimate of
+two flops is therefore not used.
+
+In the RTL, ``slc_data_buffer`` gets an output of the groups that an allocation command or a busy line holds, and
+``slc_data`` ORs it into the hold input of ``slc_data_retention``. No port of ``slc_data`` changes.
+
+Timing and placement
+~~~~~~~~~~~~~~~~~~~~
+
+In r13 the retention flops stand in the top row along the spine edge, at x 68 to 99 um, between the wake and
+sleep pins (x 19 um) and the ``ret_req`` pins (x 104 um), not beside the macros as the first floorplan intended.
+The buffer lines' set fields and the command register stand at the west end (x 6 to 14 um, y 118 to 125 um) and
+the busy flags at x 23 to 27 um, y 134 um. The decode and the four ORs are placed beside those flops, and the
+joining gate of each group beside its retention flop, so four nets of up to 110 um cross between them instead of
+twelve. The rows within 10 um of the retention flops hold 117 um2 of filler (r13). New cells take the place of
+filler, and no existing cell moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Path
+     - Timing
+   * - Line and command flops to the retention flops
+     - New, one cycle from flop to flop over at most 110 um. The merge hold term already runs from the command
+       register to the retention flops over the same distance and meets setup by 73 to 290 ps (the routed layout of
+       r13 timed again by path, slow corner), and the new paths are of the same depth.
+   * - ``sleep_group`` and wake inputs to the retention flops
+     - Unchanged, +6.2 ps (stage timing of r13, ``ret_req[3]``). The new term therefore joins the hold side of each
+       flop's next-state logic and never adds a gate after these inputs.
+   * - Retention flops to ``ret_req``
+     - Unchanged. The flops drive the port as before and the new cells load only their data side, so the 500 ps
+       outside delay of the partition's ``ret_req`` and the top's registers with their 375 ps stay as they are.
+
+Scan, clock and what stays frozen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No flop is added, so no clock leaf gains a sink and no scan chain is stitched again. The retention flops keep their
+scan multiplexers and their places on their chains, and the new cells lie only on their functional data input,
+which the shift mode does not time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Limit
+     - ECO revision
+   * - Floorplan, macros, pins
+     - frozen
+     - unchanged, no port added
+   * - Clock tree, power grid
+     - frozen
+     - unchanged, no sink added
+   * - Cells
+     - at most 400 added or moved, all in the data partition
+     - about 32 added or replaced, none moved, all in ``slc_data``, whose one layout serves all four instances
+   * - Flops
+     - on existing clock leaves and scan chains
+     - none added
+   * - RTL and scripts
+     - unchanged
+     - the patch ``eco/retention_hold.patch`` is applied to a copy by ``make eco-rtl``
