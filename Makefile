@@ -8,6 +8,7 @@ include tools/equiv.mk
 include tb/bench.mk
 include formal/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all lint place views check ci signoff handoff clean
 

@@ -1,0 +1,28 @@
+# the ECO revision: the frozen RTL copied and patched, never changed in place
+
+ECO_BUILD := build/eco
+ECO_PATCH := eco/retention_hold.patch
+ECO_RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: eco-rtl eco-lint
+
+eco-rtl: $(ECO_BUILD)/rtl.stamp
+
+# a hunk that needs an offset or fuzz means the RTL under the patch has moved, so it fails like a rejected one
+$(ECO_BUILD)/rtl.stamp: $(ECO_PATCH) $(ECO_RTL_SOURCES)
+	rm -rf $(ECO_BUILD)/rtl $@
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch -p1 -d $(ECO_BUILD) --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) \
+	  > $(ECO_BUILD)/patch.log 2>&1 \
+	  && ! grep -E 'offset|fuzz' $(ECO_BUILD)/patch.log \
+	  || { cat $(ECO_BUILD)/patch.log; rm -rf $(ECO_BUILD)/rtl; exit 1; }
+	touch $@
+
+eco-lint: eco-rtl
+	mkdir -p $(ECO_BUILD)/lint
+	printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' \
+	  > $(ECO_BUILD)/lint/ICGx1_ASAP7_75t_R.v
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -I$(ECO_BUILD)/rtl --top-module slc_top \
+	  $(ECO_BUILD)/rtl/slc_pkg.sv $(filter-out $(ECO_BUILD)/rtl/slc_pkg.sv,$(sort $(wildcard $(ECO_BUILD)/rtl/*.sv))) \
+	  $(sort $(wildcard macros/*.sv)) $(ECO_BUILD)/lint/ICGx1_ASAP7_75t_R.v
