@@ -287,6 +287,98 @@ clock pin sits ahead of the flops it clocks, so an enable from a port has less t
 In r05 this left ``cmd_*`` to the data partition's write gate at -70 ps, and ``mem_rd_ready`` and ``rsp_ready`` at
 the top at -158 ps and -134 ps.
 
+Data partition timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The data partition's ports keep fixed distances in edges from the input that causes an output. An input is taken
+at edge n when the partition's input register samples it there. An output is given at edge n when the register
+that drives it loads there, so the other level first samples it at n+1. Every event output (``line_free``,
+``line_filled``, ``wreg_drain``, ``err_valid``) is high for one cycle per event. ``rd_*`` and ``wb_*`` are zero
+whenever their valid is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Input taken at n
+     - Output
+     - Edge
+   * - READ command
+     - ``rd_*`` beat 0, then beat 1
+     - n+3, n+4
+   * - ERROR command
+     - ``rd_*`` beats 0 and 1 with ``rd_err`` high and ``rd_data`` zero, without a bank access or error report
+     - n+3, n+4
+   * - READ or MERGE command, or ALLOC with eviction, whose row holds a corrected or uncorrectable word
+     - ``err_valid`` with ``err_fatal`` and ``err_line``, one report per row
+     - n+4
+   * - MERGE command
+     - ``wdata`` and ``wstrb`` taken
+     - n+1
+   * - MERGE command
+     - ``wreg_drain`` of its bank (``way[1]``)
+     - n+5 at the earliest
+   * - ALLOC command with eviction
+     - ``wb_req``
+     - n+5 at the earliest
+   * - FILL command
+     - ``line_free`` of its line, the row written
+     - n+1
+   * - Fill beat that completes its line (the later of the two)
+     - ``line_filled`` of the line
+     - n+1
+   * - ``wb_grant`` while ``wb_req`` is high
+     - ``wb_req`` low, then beat 0, then beat 1 (``wb_last`` high)
+     - n, n+1, n+2
+   * - ``wb_done``
+     - ``line_free`` of the line written back
+     - n
+   * - ``wb_done`` while another eviction is stored
+     - ``wb_req``
+     - n+1
+   * - ``wake_valid`` for group g, or ``sleep_group`` low for g
+     - ``ret_req[g]`` low
+     - n
+
+A merged row enters a write register of its bank at n+4. The oldest register of a bank is written into the
+macros at the first edge that no command takes for that bank's slot, which is an edge after one that took no
+READ, MERGE, eviction or FILL command for the bank, and ``wreg_drain`` is given at that edge. A register whose row
+a later FILL command rewrote is dropped instead, at the first edge at which it is the oldest, whatever the slot,
+and gives the same pulse. Every MERGE command therefore gives exactly one pulse.
+
+An eviction's row is stored in its line at n+4. ``wb_req`` rises at the next edge when no write-back of the
+partition is in progress, and otherwise at the edge after the ``wb_done`` that ends it, the lowest stored line
+first. It stays high until ``wb_grant`` is taken. A grant taken while ``wb_req`` is low is ignored. After a grant
+taken at n, the two beats leave at n+1 and n+2 whatever ``wb_grant`` does then, and the port is zero from n+3.
+
+The partition relies on these input timings, which the tag and the top keep:
+
+- ``wdata`` and ``wstrb`` of a MERGE are taken one edge after its command
+- a FILL command for a line is taken no earlier than the edge that gives ``line_filled`` for it
+- ``wb_grant`` comes only while ``wb_req`` is high, and ``wb_done`` no earlier than n+3 after the grant
+
+R is the first edge at which the partition takes ``rst_n`` low and H the first at which it takes it high again.
+The partition registers ``rst_n`` once, so its logic is cleared at every edge from R+1 to H, and the macros are
+not enabled in that time. Inputs taken from R+1 to H are ignored, and the first command, fill beat, grant or done
+that counts is taken at H+1. No ``line_free`` is given for the lines that the reset frees, because the tag
+partition clears its own record of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Outputs
+     - During a reset
+   * - ``rd_valid``, ``rd_last``, ``rd_err``, ``wb_req``, ``wb_valid``, ``wb_last``, ``wb_err``, ``line_free``,
+       ``line_filled``, ``wreg_drain``, ``err_valid``, ``err_fatal``, ``ret_req``
+     - low from R+1 to H
+   * - ``rd_id``, ``rd_data``, ``wb_line``, ``wb_data``
+     - zero from R+2 to H+1
+   * - ``err_line``
+     - not reset, and without meaning while ``err_valid`` is low
+   * - ``scan_out``
+     - zero in the RTL
+
 Port budgets
 ~~~~~~~~~~~~
 
