@@ -469,13 +469,14 @@ those of the register that drives ``ret_req``, counted as under Latency and thro
      - Low from E3 to E5. While the fill is outstanding the bit may rise again from E6, or from E8 when the victim
        is dirty.
      - Low from E3 until both lines are released.
-   * - The fill written, issued at E1' of its own
+   * - The fill written into the data array by an operation issued at E1'
      - Low from E3'. The fill removes the group's mark in partition p, so the bit stays low until a sweep marks the
        group again.
      - As in the base revision.
    * - The write-back accepted, its beat 1 taken on ``mem_wb_`` at edge X
      - No effect.
-     - The eviction's hold ends. The bit is low up to X+2 and may rise from X+3.
+     - The eviction's hold ends. When the fill's line is already released, the bit is low up to X+2 and may rise
+       from X+3.
    * - The write-back waiting while ``mem_wb_ready`` is low
      - No effect.
      - Low for as long as the write-back waits.
