@@ -841,11 +841,11 @@ Timing and placement
 ~~~~~~~~~~~~~~~~~~~~
 
 In r13 the retention flops stand in the top row along the spine edge, at x 68 to 99 um, between the wake and
-sleep pins (x 19 um) and the ``ret_req`` pins (x 104 um), not beside the macros as the first floorplan intended.
+sleep pins (x 19 um) and the ``ret_req`` pins (x 104 um), about 50 um from the macros.
 The buffer lines' set fields and the command register stand at the west end (x 6 to 14 um, y 118 to 125 um) and
 the busy flags at x 23 to 27 um, y 134 um. The decode and the four ORs are placed beside those flops, and the
 joining gate of each group beside its retention flop, so four nets of up to 110 um cross between them instead of
-twelve. The rows within 10 um of the retention flops hold 117 um2 of filler (r13). New cells take the place of
+twelve. The rows within 10 um of the retention flops (x 60 to 110 um) hold 117 um2 of filler (r13). New cells take the place of
 filler, and no existing cell moves.
 
 .. list-table::
