@@ -16,21 +16,27 @@ checks: flat-timing scan-shift clock-check xcheck
 
 checks-bad: flat-timing-bad scan-shift-bad clock-check-bad xcheck-bad
 
-# a sign-off run rewrites its outputs as it goes, so the checks read a copy taken once its report is written
+# a sign-off run rewrites its outputs as it goes, so the checks read a copy taken once its report is written. The
+# constraints as each timing session read them name the registers that its port delays count from.
 checks-snapshot:
 	@for level in slc_data slc_tag slc_top; do \
 	  run=$(CHECKS_SIGNOFF)/$$level; copy=$(CHECKS_INPUTS)/$$level; \
 	  if [ ! -f $$run/report.json ]; then \
 	    if [ -d $$copy ]; then echo "snapshot: $$level has no finished sign-off run, the last copy stays"; \
 	    else echo "snapshot: $$level has no finished sign-off run"; fi; continue; fi; \
-	  if [ -n "$$(find $$run/layout/final.v $$run/parasitics -newer $$run/report.json 2>/dev/null)" ]; then \
+	  if [ -n "$$(find $$run/layout/final.v $$run/parasitics $$run/timing -newer $$run/report.json 2>/dev/null)" ]; then \
 	    echo "snapshot: $$level is being signed off, the last copy stays"; continue; fi; \
 	  if ! python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
 	      sys.exit('parasitics' not in report['checks'] or 'parasitics' in report['not_run'])" $$run/report.json; then \
 	    echo "snapshot: the last sign-off run of $$level extracted no parasitics, the last copy stays"; continue; fi; \
-	  if cmp -s $$run/report.json $$copy/report.json; then echo "snapshot: $$level unchanged"; continue; fi; \
+	  timing=$$(cd $$run && find timing -name effective.sdc 2>/dev/null); \
+	  if [ -z "$$timing" ]; then \
+	    echo "snapshot: the last sign-off run of $$level kept no timing constraints, the last copy stays"; continue; fi; \
+	  if cmp -s $$run/report.json $$copy/report.json && [ -n "$$(find $$copy/timing -name effective.sdc 2>/dev/null)" ]; then \
+	    echo "snapshot: $$level unchanged"; continue; fi; \
 	  rm -rf $$copy.part && mkdir -p $$copy.part/layout $$copy.part/parasitics && \
 	  cp -p $$run/layout/final.v $$copy.part/layout/ && cp -p $$run/parasitics/*.spef $$copy.part/parasitics/ && \
+	  for sdc in $$timing; do mkdir -p $$copy.part/$$(dirname $$sdc) && cp -p $$run/$$sdc $$copy.part/$$sdc || exit 1; done && \
 	  cp -p $$run/report.json $$copy.part/ && rm -rf $$copy && mv $$copy.part $$copy && \
 	  echo "snapshot: $$level copied from $$run"; \
 	done
