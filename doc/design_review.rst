@@ -108,7 +108,7 @@ models, section Results. The layout runs are named by their records in Runs.
      - Clock trees of r05: port registers within -4.6 to +28.5 ps (data), -4.1 to +21.4 ps (tag) and -11 to +15
        ps (top) of the mean, which passes. The partitions' clock pins arrive at 305 to 321 ps, 5 to 21 ps over
        the top's share. In the sign-off runs of r13 the port registers stand within 21.9 ps (data), 8.4 ps (tag)
-       and 20.3 ps (top) of their level's mean, and flat timing finds no failing path between registers.
+       and 20.3 ps (top) of their level's mean, and flat timing finds no failing path, ports included.
    * - B2
      - ``u_tag``, as tall as the spine, closed its west end, so 613 west-edge nets and the clock trunk had no way
        past it.

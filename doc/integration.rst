@@ -321,6 +321,12 @@ gives ``-clock clk`` before the clock tree is built, and once ``::clock_tree_bui
 nearest the mean arrival as the reference pin at every corner. A chip flow that reads the SDC without that
 installation must provide a procedure of the same name.
 
+The top's port budgets count from the mean of the top's own registers, as its timing finds them with the
+partitions read as their views. In a flat analysis the procedure takes the mean of every level's registers
+instead, and picks a data partition register 19.3 ps (FF) to 35.3 ps (SS) earlier (r13), which moves every port
+path by as much. A flat analysis therefore gives the port delays the register that the top's own timing picks at
+the same corner.
+
 Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_L``, and every output is loaded with 5 fF. The
 chip drives each input at least that strongly and keeps each output's load within 5 fF, or times its own drivers
 and loads.

@@ -125,8 +125,9 @@ which is what a release run counts, they are 100% / 98.4% and 22 of 30 (73.3%), 
 The project's own checks
 ------------------------
 
-``make -k checks`` on copies of the three runs, and ``make flat-timing`` again on the top's second run once the
-script judged the paths between registers apart from the ports:
+``make -k checks`` on copies of the three runs. ``make flat-timing`` ran twice more on the same copies, once
+after the script judged the paths between registers apart from the ports, and again after it counted each port
+delay from the register that the level's sign-off counts it from:
 
 .. list-table::
    :header-rows: 1
@@ -134,11 +135,13 @@ script judged the paths between registers apart from the ports:
    * - Check
      - Result
    * - Flat timing, slow corner
-     - PASS. Between registers, setup +6.5 ps (``u_data1`` read data to the response queue) and hold +22.3 ps.
-       Port paths read -2.0 ps of hold.
+     - PASS. Setup +2.1 ps at a port (``req_valid`` to a clock gate's enable in ``u_tag``) and +6.5 ps between
+       registers (``u_data1`` read data to the response queue). Hold +30.1 ps at ports and +22.3 ps between
+       registers (inside ``u_data2``).
    * - Flat timing, fast corner
-     - PASS. Between registers, setup above 50 ps and hold +9.2 ps (inside ``u_tag``). Port paths read -12.5 ps
-       of hold at ``mem_wb_ready``, 1,054 ps in all.
+     - PASS. Setup +138.0 ps at a port (``ret_req[14]``) and +185.3 ps between registers (a memory of
+       ``u_data0`` to its read stage). Hold +6.9 ps at a port (``mem_wb_ready`` to
+       ``u_write_back.u_queue.out_valid``) and +9.2 ps between registers (inside ``u_tag``).
    * - Scan shift
      - PASS on every level: 4 chains and 8,351 flops in ``slc_data``, 4 and 7,744 in ``slc_tag``, 24 and 53,630
        through the top (17 minutes).
@@ -149,11 +152,41 @@ script judged the paths between registers apart from the ports:
    * - Four-state run from power-up
      - PASS, no control output unknown after reset.
 
-The port paths fail flat because the constraints' reference register is then the one nearest the mean of every
-level's registers, a data partition register at 267 ps at the fast corner, while the top's own registers sit
-at 319 to 339 ps. The top's sign-off times the same ports against its own registers and meets hold there
-(worst +6.9 ps).
-The flat script now reports port paths apart and judges the paths between registers and memories.
+The constraints count every port delay from the register nearest the mean clock arrival. The top's sign-off
+reads the partitions through their timing views and leaves the memories out, so the mean is that of the top's
+own registers, and its runs name ``u_response_queue.u_queue.g_entry[5].stored[127]`` at the slow corner and
+``u_fill_request.u_queue.g_entry[2].stored[27]`` at the fast one. Flat, the same constraints took the mean of
+every level's registers and memories and chose a data partition register 35.3 ps (SS) and 19.3 ps (FF)
+earlier. Every port path moved by as much against the register at its other end, inputs losing hold and
+outputs setup, and ``mem_wb_ready`` missed hold by 12.5 ps at the fast corner.
+
+The flat check now reads the register of each clock from the constraints as the level's sign-off run read them,
+which the snapshot copies, and times the ports from it. Its verdict covers every path, and it cannot run without
+that register. At the fast corner it meets the top's sign-off on the same paths. At the slow corner its setup on
+``req_valid`` is 1.4 ps better than the +0.7 ps that sign-off reads through the tag partition's timing view, and
+its hold of +22.3 ps is the data partition's own (r13 sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing (r13)
+     - Ports from the mean of every level
+     - Ports from the sign-off's register
+   * - ``clk`` reference, SS
+     - ``u_data2`` register at 432.2 ps
+     - top register at 467.5 ps (sign-off mean 467.5 ps)
+   * - ``clk`` reference, FF
+     - ``u_data1`` register at 288.8 ps
+     - top register at 308.1 ps (sign-off mean 308.1 ps)
+   * - Setup, SS / FF
+     - +6.5 ps / +119.0 ps
+     - +2.1 ps / +138.0 ps
+   * - Hold, SS / FF
+     - -2.0 ps / -12.5 ps (``mem_wb_ready``)
+     - +22.3 ps / +6.9 ps (``mem_wb_ready``)
+   * - Verdict on
+     - paths between registers
+     - every path
 
 Not checked
 -----------
