@@ -18,7 +18,7 @@ def read_def(path):
     units = 1000
     die = None
     cells = []
-    macros = []
+    straps = []
     section = None
     with open(path) as text:
         for line in text:
@@ -32,7 +32,9 @@ def read_def(path):
                 die = (numbers[0] / units, numbers[1] / units, numbers[2] / units, numbers[3] / units)
             elif words[0] == "COMPONENTS":
                 section = "components"
-            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
+            elif words[0] == "SPECIALNETS":
+                section = "supply"
+            elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "SPECIALNETS"):
                 section = None
             elif section == "components" and words[0] == "-":
                 match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
@@ -40,7 +42,13 @@ def read_def(path):
                     name = words[1].replace("\\", "")
                     x, y = int(match.group(1)) / units, int(match.group(2)) / units
                     cells.append((name, words[2], x, y))
-    return units, die, cells
+            elif section == "supply":
+                match = re.search(r"M5 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match and match.group(2) == match.group(4):
+                    x, width = int(match.group(2)) / units, int(match.group(1)) / units
+                    low, high = sorted((int(match.group(3)) / units, int(match.group(5)) / units))
+                    straps.append((x - width / 2, x + width / 2, low, high))
+    return units, die, cells, straps
 
 
 def read_lef_sizes(paths):
@@ -67,14 +75,16 @@ def read_congestion(path):
     with open(path) as report:
         for line in report:
             line = line.strip()
-            if line.startswith("srcs:"):
+            if line.startswith("violation type:"):
+                direction = line.split()[2]
+            elif line.startswith("srcs:"):
                 nets = re.findall(r"net:(\S+)", line)
             elif line.startswith("comment:"):
                 match = re.search(r"capacity:(\d+) usage:(\d+) congestion:(\d+)", line)
                 over = int(match.group(2)) - int(match.group(1)) if match else 0
             elif line.startswith("bbox"):
                 numbers = [float(v) for v in re.findall(r"-?\d+\.\d+", line)]
-                markers.append((numbers, over, nets))
+                markers.append((numbers, over, nets, direction))
     return markers
 
 
@@ -114,7 +124,7 @@ def main():
     parser.add_argument("--bin", type=float, default=10.0, help="bin size in um for the text summary")
     args = parser.parse_args()
 
-    units, die, cells = read_def(args.def_path)
+    units, die, cells, straps = read_def(args.def_path)
     sizes = read_lef_sizes(args.lefs)
     markers = read_congestion(args.congestion)
     if die is None:
@@ -147,8 +157,11 @@ def main():
         elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             fill(x, y, x + size[0], y + size[1], colours.get(module(name), OTHER), 0.8)
 
-    worst = max((over for _, over, _ in markers), default=1) or 1
-    for (x1, y1, x2, y2), over, _ in markers:
+    for x1, x2, low, high in straps:
+        fill(x1, low, x2, high, (0, 140, 0), 0.5)
+
+    worst = max((over for _, over, _, _ in markers), default=1) or 1
+    for (x1, y1, x2, y2), over, _, _ in markers:
         fill(x1, y1, x2, y2, (220, 0, 0), 0.35 + 0.65 * min(1.0, max(over, 0) / worst))
     write_png(args.image, width, height, pixels)
 
@@ -157,12 +170,21 @@ def main():
         print(f"module {name} cells {counts[name]} colour {colours[name]}")
     print(f"grey: unnamed logic {counts['unnamed logic']} cells and {sum(counts.values()) - counts['unnamed logic'] - sum(counts[n] for n in ranked)} others")
     bins = defaultdict(lambda: [0, 0, Counter()])
-    for (x1, y1, x2, y2), over, nets in markers:
+    for (x1, y1, x2, y2), over, nets, _ in markers:
         key = (int((x1 + x2) / 2 // args.bin), int((y1 + y2) / 2 // args.bin))
         bins[key][0] += 1
         bins[key][1] += max(over, 0)
         bins[key][2].update(re.sub(r"\[\d+\]$", "", net) for net in nets)
-    print(f"markers {len(markers)} overflow {sum(max(o, 0) for _, o, _ in markers)}")
+    print(f"markers {len(markers)} overflow {sum(max(o, 0) for _, o, _, _ in markers)}")
+
+    # a horizontal marker stands for the edge to the next gcell east, so a strap in either gcell counts
+    def on_strap(box, direction):
+        x1, y1, x2, y2 = box
+        reach = x2 + (x2 - x1) if direction == "Horizontal" else x2
+        return any(low <= y2 and y1 <= high and x1 <= (left + right) / 2 <= reach for left, right, low, high in straps)
+
+    beside = sum(1 for box, _, _, direction in markers if on_strap(box, direction))
+    print(f"markers on an M5 supply strap column {beside} of {len(markers)}")
     for key, (edges, over, groups) in sorted(bins.items(), key=lambda item: -item[1][1])[:12]:
         x, y = key[0] * args.bin, key[1] * args.bin
         top = ", ".join(f"{group} {count}" for group, count in groups.most_common(6))
