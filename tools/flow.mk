@@ -67,7 +67,9 @@ FLOW_FILES = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/$(1)/*))
 PLACE_INPUTS = $(ROOT)/flow/pins_by_placement.tcl $(ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS = $(ROOT)/flow/cts_pre.tcl $(ROOT)/flow/cts_post.tcl $(wildcard $(ROOT)/flow/$(1)/clock_pre.tcl \
   $(ROOT)/flow/$(1)/clock_trunk.tcl)
-GRT_INPUTS = $(ROOT)/flow/global_route.tcl
+# global_route.tcl is read by the floorplan step, as FASTROUTE_TCL, and its layer settings travel in the database to
+# placement and global routing, so it counts for the floorplan; global routing alone never rereads it
+GRT_INPUTS =
 ROUTE_INPUTS = $(wildcard $(ROOT)/flow/route_*.tcl)
 FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(call CTS_INPUTS,$(1)) $(GRT_INPUTS) $(ROUTE_INPUTS),$(call FLOW_FILES,$(1)))
 LAYOUT_STAMPS = $(foreach stage,floorplan place cts grt route final,$(call STAMPS,$(1))/$(stage))
@@ -171,12 +173,13 @@ $(1)-stage-image:
 	  LEFS='$(LEFS)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1))' \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -threads $(THREADS) scripts/layout_image.tcl
 
-# global routing's overflow over the cells, coloured by module, with the worst bins and their nets
+# global routing's overflow over the cells, coloured by module, with the supply straps, the worst bins and their
+# nets. The report is the stage's last one, after repair, whose overflow the gate counts.
 $(1)-congestion:
 	cd $(ROOT) && DATABASE=$(call RESULTS,$(1))/5_1_grt.odb DEF=$(call WORK,$(1))/5_1_grt.def \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/write_def.tcl
 	cd $(ROOT) && python3 scripts/congestion_map.py --def $(call WORK,$(1))/5_1_grt.def \
-	  --congestion $(call REPORTS,$(1))/congestion.rpt --image $(call WORK,$(1))/congestion.png \
+	  --congestion $(call REPORTS,$(1))/congestion_post_recover_power.rpt --image $(call WORK,$(1))/congestion.png \
 	  --lefs $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1)) | tee $(call WORK,$(1))/congestion.txt
 
 # the gate figures are written after every placement
