@@ -203,6 +203,24 @@ figures before and after.
      - -
      - -
      - -
+   * - r15
+     - slc_data
+     - grt
+     - -9.0
+     - -25
+     - -
+     - 128
+     - -
+     - 6,321 um2
+   * - r15
+     - slc_tag
+     - grt
+     - -11.0
+     - -124
+     - -
+     - 10
+     - -
+     - 5,248 um2
 
 Records
 -------
@@ -221,3 +239,4 @@ Records
 - r12: routed repair, memory grids and the top's trunk at every level
 - r13: every level from an empty build, the data partition's own bench and the top's sign-off
 - r14: a denser top grid over the partitions (not taken)
+- r15: overflow at global route along the partitions' M5 supply straps (trials only, layout unchanged)
