@@ -269,6 +269,10 @@ module slc_tb;
   longint fetch_owner[line_addr_t];
   longint wake_check_at = -1;
   int wake_check_group = 0;
+  int wake_check_holder = -1;
+  logic [15:0] wake_check_before;
+  int sleep_again_checks = 0;
+  longint last_accepted_cycle = -1;
   int wb_of_line[line_addr_t];
   longint read_latency_sum = 0;
   longint read_latency_count = 0;
@@ -386,7 +390,10 @@ module slc_tb;
     if (r.check_wake) begin
       wake_check_at = cycle;
       wake_check_group = group_of(e.line);
+      wake_check_before = ret_req;
+      wake_check_holder = (e.hit == 1) ? partition_of(e.line) : -1;
     end
+    last_accepted_cycle = cycle;
     // a READ answered with a tag error hit no other way and does not allocate; a WRITE takes effect all the same
     case (r.op)
       OP_READ: if (r.err == 1) model.probe(e.line); else model.read(e.line, e.data, e.poison);
@@ -511,16 +518,45 @@ module slc_tb;
       check_fills();
       check_write_backs();
       check_known();
-      if (wake_check_at >= 0 && (cycle == wake_check_at + 5 || cycle == wake_check_at + 6)) begin
-        for (int p = 0; p < 4; p++) begin
-          if (ret_req[4 * p + wake_check_group] !== 1'b0) begin
-            fail($sformatf("ret_req[%0d] high at E%0d of a READ or WRITE to group %0d", 4 * p + wake_check_group,
-                           cycle - wake_check_at, wake_check_group));
-          end
+      check_wake_timing();
+    end
+  end
+
+  // the partitions take the wake at E2 and the top registers ret_req again, so the group is low from E4 to E6;
+  // the hit's partition is known at L3, so every other partition that was asleep sleeps again from E7
+  function automatic void check_wake_timing();
+    longint after;
+    int g;
+    int holder;
+    if (wake_check_at < 0) begin
+      return;
+    end
+    after = cycle - wake_check_at;
+    g = wake_check_group;
+    holder = wake_check_holder;
+    if (after >= 4 && after <= 6) begin
+      for (int p = 0; p < 4; p++) begin
+        if (ret_req[4 * p + g] !== 1'b0) begin
+          fail($sformatf("ret_req[%0d] high at E%0d of a READ or WRITE to group %0d", 4 * p + g, after, g));
         end
       end
     end
-  end
+    if (after == 7) begin
+      for (int p = 0; p < 4; p++) begin
+        if (holder >= 0 && p == holder && ret_req[4 * p + g] !== 1'b0) begin
+          fail($sformatf("ret_req[%0d] high at E7 of a hit in partition %0d, group %0d", 4 * p + g, p, g));
+        end
+        if (holder >= 0 && p != holder && wake_check_before[4 * p + g] === 1'b1) begin
+          sleep_again_checks++;
+          if (ret_req[4 * p + g] !== 1'b1) begin
+            fail($sformatf("ret_req[%0d] low at E7 of a hit in partition %0d, group %0d, though asleep before it",
+                           4 * p + g, holder, g));
+          end
+        end
+      end
+      wake_check_at = -1;
+    end
+  endfunction
 
   function automatic void check_known();
     if ($isunknown({req_ready, rsp_valid, ack_valid, mem_rd_valid, mem_fill_ready, mem_wb_valid})
@@ -2105,16 +2141,54 @@ module slc_tb;
     drain();
     wait_ret(16'hFFFF, 16'hFFFF, 8000, "every group asleep again after one bank was crowded");
 
-    // a READ to each retained group wakes it in every partition by E5
+    // a READ to each retained group wakes it in every partition from E4, and the other partitions sleep again at E7
     for (int g = 0; g < 4; g++) begin
       fill_set(7 + 32 * g, 16, 12);
     end
     drain();
+    for (int g = 0; g < 4; g++) begin
+      check_partitions(7 + 32 * g, 16, 12, "retention wake lines");
+    end
     wait_ret(16'hFFFF, 16'hFFFF, 8000, "every group asleep before the READs that wake them");
     for (int g = 0; g < 4; g++) begin
       wait_ret(16'h1111 << g, 16'h1111 << g, 8000, $sformatf("group %0d asleep in every partition", g));
       read_line(line_at(7 + 32 * g, 4 * g, 12), 0, LATENCY_BOUND, 1);
       drain();
+    end
+
+    // a WRITE hit to partition 0 in another group, one to five cycles ahead of a READ hit of group g in another
+    // partition: the merge does not keep group g of partition 0 awake, which sleeps again at E7
+    for (int g = 0; g < 4; g++) begin
+      wait_ret(16'hFFFF, 16'hFFFF, 8000, $sformatf("every group asleep before WRITEs close to READs of group %0d", g));
+      for (int gap = 1; gap <= 5; gap++) begin
+        longint base;
+        longint write_at;
+        line_addr_t write_target;
+        line_addr_t read_target;
+        write_target = line_at(7 + 32 * ((g + 1 + gap % 3) % 4), gap % 4, 12);
+        read_target = line_at(7 + 32 * g, 4 * (1 + gap % 3) + gap % 4, 12);
+        base = accepted_count;
+        write_line(write_target);
+        if (gap == 1) begin
+          read_line(read_target, 0, LATENCY_BOUND, 1);
+        end
+        while (accepted_count == base) @(negedge clk);
+        write_at = last_accepted_cycle;
+        if (gap > 1) begin
+          repeat (gap - 1) @(posedge clk);
+          read_line(read_target, 0, LATENCY_BOUND, 1);
+        end
+        while (accepted_count == base + 1) @(negedge clk);
+        if (last_accepted_cycle - write_at != gap) begin
+          fail($sformatf("READ taken %0d cycles after the WRITE ahead of it, not %0d", last_accepted_cycle - write_at,
+                         gap));
+        end
+        drain();
+        wait_cycles(8);
+      end
+    end
+    if (sleep_again_checks < 40) begin
+      fail($sformatf("only %0d partitions seen to sleep again after a READ to their group", sleep_again_checks));
     end
 
     // a line hit keeps its partition's group awake for many passes: one line of each partition in each group,
