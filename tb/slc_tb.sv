@@ -875,16 +875,22 @@ module slc_tb;
     req_wstrb <= current.wstrb;
   endtask
 
+  // any due fill may go next, so that fills come back in every order
   task automatic drive_fill();
+    int due[$];
+    int pick;
     if (!fill_active && !fill_hold) begin
-      for (int i = 0; i < fills.size(); i++) begin
+      foreach (fills[i]) begin
         if (fills[i].due <= cycle) begin
-          fill_now = fills[i];
-          fills.delete(i);
-          fill_active = 1;
-          fill_beat = 0;
-          break;
+          due.push_back(i);
         end
+      end
+      if (due.size() > 0) begin
+        pick = due[(due.size() > 1) ? $urandom_range(due.size() - 1) : 0];
+        fill_now = fills[pick];
+        fills.delete(pick);
+        fill_active = 1;
+        fill_beat = 0;
       end
     end
     mem_fill_valid <= fill_active;
