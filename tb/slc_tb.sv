@@ -491,18 +491,19 @@ module slc_tb;
   logic [32+BEAT_W+1:0] hold_wb;
   longint reset_release_cycle = -1;
 
-  // a reset acts at the second edge after the first edge that samples the pin low
+  // the synchronizers clear as soon as the pin falls, so every flop resets at the first edge after it and the outputs
+  // are low from the second
   int reset_edges = 0;
   bit expect_second_beat = 0;
 
   always @(posedge clk) begin
     reset_edges <= rst_n ? 0 : reset_edges + 1;
     if (!rst_n) begin
-      if (reset_edges >= 3 && {req_ready, rsp_valid, ack_valid, mem_rd_valid, mem_wb_valid, mem_fill_ready} !== '0) begin
+      if (reset_edges >= 1 && {req_ready, rsp_valid, ack_valid, mem_rd_valid, mem_wb_valid, mem_fill_ready} !== '0) begin
         fail($sformatf("during a core reset: req_ready %b rsp_valid %b ack_valid %b mem_rd_valid %b mem_wb_valid %b mem_fill_ready %b",
                        req_ready, rsp_valid, ack_valid, mem_rd_valid, mem_wb_valid, mem_fill_ready));
       end
-      if (reset_edges >= 3 && ret_req !== '0) begin
+      if (reset_edges >= 1 && ret_req !== '0) begin
         fail($sformatf("ret_req %h during a core reset", ret_req));
       end
       expect_second_beat = 0;
