@@ -2546,8 +2546,9 @@ module slc_tb;
   endtask
 
   // a fill written into a row at the edge at which a merged row of another row of the same bank enters a write
-  // register: the rows differ in one set bit, every way of a partition, the fill at each phase against a stream of
-  // WRITEs to one line, whose length moves the write register that takes the row; neither write is lost
+  // register: the rows differ in one set bit, either way round, every way of a partition, the fill at each of four
+  // phases against a stream of WRITEs to one line, whose length moves the write register that takes the row; neither
+  // write is lost
   task automatic fill_meets_merge();
     bit used[128];
     int fill_sets[$];
@@ -2567,8 +2568,8 @@ module slc_tb;
           if (((s >> j) & 1) == 0 && !used[s] && !used[s ^ (1 << j)]) begin
             used[s] = 1;
             used[s ^ (1 << j)] = 1;
-            fill_sets.push_back(s);
-            merge_sets.push_back(s ^ (1 << j));
+            fill_sets.push_back((n % 2 == 0) ? s : s ^ (1 << j));
+            merge_sets.push_back((n % 2 == 0) ? s ^ (1 << j) : s);
             found = 1;
           end
         end
@@ -2603,9 +2604,9 @@ module slc_tb;
           write_line(merged);
         end
         while (accepted_count == base) begin
-          @(posedge clk);
+          @(negedge clk);
         end
-        wait_cycles(attempt % 3);
+        wait_cycles((i + way) % 4);
         fill_hold = 0;
         drain();
         read_line(merged, 0);
