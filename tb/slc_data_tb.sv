@@ -117,6 +117,8 @@ module slc_data_tb;
 
   // run state
   string test_name = "traffic";
+  string revision = "base";
+  bit eco = 0;
   int seed = 1;
   int errors = 0;
   int now = 0;
@@ -204,6 +206,12 @@ module slc_data_tb;
   logic [LINE_W-1:0] evict_address [3];
   int               evict_edge [3];
   bit               evict_sent [3];
+
+  // buffer lines as the partition marks them busy, from the edge after the allocation to the release
+  int               hold_from [3];
+  int               hold_until [3];
+  int               hold_group [3];
+  int               count_line_hold [3];
 
   // commands as the tag sends them
   typedef struct {
@@ -889,6 +897,10 @@ module slc_data_tb;
           count_evict++;
         end
         row_valid[key] = 0;
+        hold_line(command.line, command.group);
+        if (command.evict) begin
+          hold_line(command.evict_line, command.group);
+        end
         schedule_fill(command.line, now);
         count_alloc++;
       end
@@ -909,6 +921,7 @@ module slc_data_tb;
           end
         end
         free_due[line] = now + 6;
+        hold_until[line] = now + 1;
         bank_access[now + 1] = bank_of_key(key);
         count_fill++;
       end
@@ -939,10 +952,28 @@ module slc_data_tb;
       last_done = now;
       if (wb_buffer >= 0) begin
         free_due[wb_buffer] = now + 6;
+        hold_until[wb_buffer] = now;
       end
       wb_buffer = -1;
     end
   endtask
+
+  // an allocation taken at C holds its group from C+1, first from the command register and then from the busy
+  // flags of its lines, up to the release
+  function automatic void hold_line(logic [1:0] line, int g);
+    hold_from[line] = now + 1;
+    hold_until[line] = -1;
+    hold_group[line] = g;
+  endfunction
+
+  function automatic logic [2:0] lines_holding(int g);
+    logic [2:0] lines;
+    for (int l = 0; l < 3; l++) begin
+      lines[l] = hold_from[l] >= 0 && hold_from[l] <= now && (hold_until[l] < 0 || now <= hold_until[l])
+                 && hold_group[l] == g;
+    end
+    return lines;
+  endfunction
 
   function automatic bit group_held(int g);
     for (int b = 0; b < 2; b++) begin
@@ -990,6 +1021,14 @@ module slc_data_tb;
           count_held_sleep++;
         end
       end
+      else if (|lines_holding(g)) begin
+        logic [2:0] lines;
+        lines = lines_holding(g);
+        expected_ret[g] = eco ? ret_model[g] : 1'b1;
+        for (int l = 0; l < 3; l++) begin
+          count_line_hold[l] += int'(lines[l]);
+        end
+      end
       else begin
         expected_ret[g] = 1'b1;
       end
@@ -999,6 +1038,11 @@ module slc_data_tb;
                      sleep_group, wake_valid, wake_group));
     end
     ret_model = expected_ret;
+    if (in_reset) begin
+      for (int l = 0; l < 3; l++) begin
+        hold_from[l] = -1;
+      end
+    end
 
     if (skip) begin
       return;
@@ -1607,6 +1651,10 @@ module slc_data_tb;
       free_due[l] = -1;
       evict_sent[l] = 0;
       buffer_beats[l] = 0;
+      hold_from[l] = -1;
+      hold_until[l] = -1;
+      hold_group[l] = 0;
+      count_line_hold[l] = 0;
     end
     for (int g = 0; g < 4; g++) begin
       decayed[g] = 0;
@@ -1622,6 +1670,14 @@ module slc_data_tb;
       end
     end
     fill_any_order = $test$plusargs("fills=any");
+    void'($value$plusargs("revision=%s", revision));
+    if (revision == "eco") begin
+      eco = 1;
+    end
+    else if (revision != "base") begin
+      fail($sformatf("unknown revision %s", revision));
+      finish_run();
+    end
     cfg_inject_double = 1'b0;
     cfg_inject_bit = 7'd5;
     cfg_inject_word = 3'd0;
@@ -1676,9 +1732,9 @@ module slc_data_tb;
     traffic(2000);
     drain();
 
-    $display("%s: %0d reads, %0d merges, %0d allocations, %0d evictions, %0d fills, %0d error answers, %0d write-backs, %0d held sleeps",
-             test_name, count_read, count_merge, count_alloc, count_evict, count_fill, count_error, count_wb,
-             count_held_sleep);
+    $display("%s, %s revision: %0d reads, %0d merges, %0d allocations, %0d evictions, %0d fills, %0d error answers, %0d write-backs, %0d held sleeps, %0d/%0d/%0d line holds",
+             test_name, revision, count_read, count_merge, count_alloc, count_evict, count_fill, count_error, count_wb,
+             count_held_sleep, count_line_hold[0], count_line_hold[1], count_line_hold[2]);
     finish_run();
   end
 
