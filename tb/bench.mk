@@ -54,23 +54,50 @@ bench-list:
 
 # the data partition's own testbench, which drives its ports as the tag and the top would
 DATA_BENCH_RUNS = seed=1 seed=2,fills=any
-DATA_BENCH_FILES = rtl/slc_pkg.sv rtl/slc_clock_gate.sv rtl/slc_sync.sv rtl/slc_reset_sync.sv rtl/slc_ecc72_encode.sv \
-  rtl/slc_ecc72_decode.sv rtl/slc_sram_data.sv rtl/slc_sram_check.sv $(sort $(wildcard rtl/slc_data_*.sv)) rtl/slc_data.sv \
+data_bench_rtl = $(1)/slc_pkg.sv $(1)/slc_clock_gate.sv $(1)/slc_sync.sv $(1)/slc_reset_sync.sv \
+  $(1)/slc_ecc72_encode.sv $(1)/slc_ecc72_decode.sv $(1)/slc_sram_data.sv $(1)/slc_sram_check.sv \
+  $(addprefix $(1)/,$(notdir $(sort $(wildcard rtl/slc_data_*.sv)))) $(1)/slc_data.sv
+DATA_BENCH_FILES = $(call data_bench_rtl,rtl) \
   macros/fakeram_256x128.sv macros/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/slc_data_tb.sv
 
-.PHONY: bench-data
+# $(1) build folder, $(2) RTL folder, $(3) files
+define DATA_BENCH_BUILD
+	mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module slc_data_tb -I$(2) \
+	  --x-initial unique --x-assign unique -j $(BENCH_THREADS) --Mdir $(1) $(3) \
+	  > $(1)/verilator.log 2>&1 || { tail -40 $(1)/verilator.log; exit 1; }
+endef
+
+# $(1) binary, $(2) log folder, $(3) runs; a run passes when its last line is BENCH PASS
+define DATA_BENCH_RUN
+	@status=0; for run in $(3); do \
+	  start=$$(date +%s.%N); \
+	  $(1) $(call bench_plusargs,$$run) +verilator+quiet > $(2)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(2)/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$run.log; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  printf '%-32s %-5s %6.2f s  %s\n' $$run $$verdict $$(echo "$$end - $$start" | bc) "$$last"; \
+	done; exit $$status
+endef
+
+.PHONY: bench-data bench-data-eco
 
 $(BENCH_BUILD)/data/Vslc_data_tb: $(DATA_BENCH_FILES)
-	mkdir -p $(BENCH_BUILD)/data
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module slc_data_tb -Irtl \
-	  --x-initial unique --x-assign unique -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/data $(DATA_BENCH_FILES) \
-	  > $(BENCH_BUILD)/data/verilator.log 2>&1 || { tail -40 $(BENCH_BUILD)/data/verilator.log; exit 1; }
+	$(call DATA_BENCH_BUILD,$(BENCH_BUILD)/data,rtl,$(DATA_BENCH_FILES))
 
 bench-data: $(BENCH_BUILD)/data/Vslc_data_tb
-	@status=0; for run in $(DATA_BENCH_RUNS); do \
-	  $(BENCH_BUILD)/data/Vslc_data_tb $(call bench_plusargs,$$run) +verilator+quiet > $(BENCH_BUILD)/data/$$run.log 2>&1; \
-	  last=$$(grep -v '^- ' $(BENCH_BUILD)/data/$$run.log | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/data/$$run.log; then verdict=pass; \
-	  else verdict=FAIL; status=1; fi; \
-	  printf '%-22s %-5s %s\n' $$run $$verdict "$$last"; \
-	done; exit $$status
+	$(call DATA_BENCH_RUN,$<,$(BENCH_BUILD)/data,$(DATA_BENCH_RUNS))
+
+# the ECO revision: the same runs on the patched copy that make eco-rtl writes, with the ECO's retention rule
+DATA_ECO_RTL = build/eco/rtl
+comma := ,
+DATA_ECO_RUNS = $(addsuffix $(comma)revision=eco,$(DATA_BENCH_RUNS))
+DATA_ECO_FILES = $(call data_bench_rtl,$(DATA_ECO_RTL)) $(filter-out rtl/%,$(DATA_BENCH_FILES))
+
+$(BENCH_BUILD)/data-eco/Vslc_data_tb: $(DATA_ECO_RTL).stamp $(filter-out $(DATA_ECO_RTL)/%,$(DATA_ECO_FILES))
+	$(call DATA_BENCH_BUILD,$(BENCH_BUILD)/data-eco,$(DATA_ECO_RTL),$(DATA_ECO_FILES))
+
+bench-data-eco: $(BENCH_BUILD)/data-eco/Vslc_data_tb
+	$(call DATA_BENCH_RUN,$<,$(BENCH_BUILD)/data-eco,$(DATA_ECO_RUNS))
+
