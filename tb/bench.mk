@@ -101,3 +101,23 @@ $(BENCH_BUILD)/data-eco/Vslc_data_tb: $(DATA_ECO_RTL).stamp $(filter-out $(DATA_
 bench-data-eco: $(BENCH_BUILD)/data-eco/Vslc_data_tb
 	$(call DATA_BENCH_RUN,$<,$(BENCH_BUILD)/data-eco,$(DATA_ECO_RUNS))
 
+# each revision's check must catch the other revision's RTL: a crossed run passes only when it fails, and only on
+# ret_req
+define DATA_BENCH_CROSS
+	@mkdir -p $(2); status=0; for run in $(3); do \
+	  $(1) $(call bench_plusargs,$$run) +verilator+quiet > $(2)/$$run.log 2>&1; \
+	  summary=$$(grep -v '^- ' $(2)/$$run.log | tail -1); \
+	  errors=$$(echo "$$summary" | sed -n 's/^BENCH FAIL .*: \([0-9]*\) errors, \([0-9]*\) of them on ret_req$$/\1 \2/p'); \
+	  set -- $$errors; \
+	  if [ -n "$$errors" ] && [ "$$1" -gt 0 ] && [ "$$1" = "$$2" ]; then verdict=caught; \
+	  else verdict=MISSED; status=1; fi; \
+	  printf '%-40s %-6s %s\n' "$(4) $$run" $$verdict "$${1:-no} mismatches"; \
+	  grep -m1 '^BENCH FAIL .* ret_req ' $(2)/$$run.log | sed 's/^/    /'; \
+	done; exit $$status
+endef
+
+.PHONY: bench-data-crossed
+
+bench-data-crossed: $(BENCH_BUILD)/data/Vslc_data_tb $(BENCH_BUILD)/data-eco/Vslc_data_tb
+	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/data/Vslc_data_tb,$(BENCH_BUILD)/data/crossed,$(DATA_ECO_RUNS),base RTL)
+	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/data-eco/Vslc_data_tb,$(BENCH_BUILD)/data-eco/crossed,$(DATA_BENCH_RUNS),ECO RTL)

@@ -121,6 +121,7 @@ module slc_data_tb;
   bit eco = 0;
   int seed = 1;
   int errors = 0;
+  int ret_errors = 0;
   int now = 0;
   int fails_printed = 0;
 
@@ -1034,6 +1035,7 @@ module slc_data_tb;
       end
     end
     if (!skip && ret_req !== expected_ret) begin
+      ret_errors++;
       fail($sformatf("ret_req %b, expected %b (sleep_group %b, wake %b group %0d)", ret_req, expected_ret,
                      sleep_group, wake_valid, wake_group));
     end
@@ -1743,7 +1745,7 @@ module slc_data_tb;
       $display("BENCH PASS");
     end
     else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors, %0d of them on ret_req", test_name, errors, ret_errors);
     end
     $finish;
   endtask
