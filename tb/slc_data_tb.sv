@@ -294,6 +294,7 @@ module slc_data_tb;
 
   // retention and reset
   bit   decayed [4];
+  bit   retention_off = 0;
   logic [3:0] ret_model;
   bit   rst_sampled [int];
   int   reset_until = -1;
@@ -319,9 +320,12 @@ module slc_data_tb;
   int bank_bias = -1;
   int set_pool [$];
   int pool_offsets [$] = '{5, 4, 7, 1, 13, 21, 26};
+  int fill_delay_min = 1;
   int fill_delay_max = 12;
   bit fill_any_order = 0;
   bit grant_hold = 0;
+  int done_delay = -1;
+  int wake_forced [int];
 
   // counters
   int count_read = 0;
@@ -730,7 +734,7 @@ module slc_data_tb;
     end
     order = fill_any_order && chance(30);
     gap = fill_any_order && chance(50) ? $urandom_range(6, 1) : 1;
-    first = capture + $urandom_range(fill_delay_max, 1);
+    first = capture + $urandom_range(fill_delay_max, fill_delay_min);
     while (fill_schedule.exists(first) || fill_schedule.exists(first + gap)) begin
       first++;
     end
@@ -794,13 +798,20 @@ module slc_data_tb;
     if (wake_planned.exists(now)) begin
       wake_valid = 1'b1;
       wake_group = 2'(wake_planned[now]);
+      if (wake_forced.exists(now) && wake_forced[now] != wake_planned[now]) begin
+        fail("bench planned two wakes for one edge");
+      end
+    end
+    else if (wake_forced.exists(now)) begin
+      wake_valid = 1'b1;
+      wake_group = 2'(wake_forced[now]);
     end
     else begin
       wake_valid = 1'(chance(wake_percent));
       wake_group = 2'($urandom);
     end
     for (int g = 0; g < 4; g++) begin
-      sleep_group[g] = decayed[g] && !busy[g] && now >= quiet_from;
+      sleep_group[g] = decayed[g] && !busy[g] && now >= quiet_from && !retention_off;
     end
 
     if (fill_schedule.exists(now) && now >= quiet_from) begin
@@ -1191,7 +1202,7 @@ module slc_data_tb;
         line = wb_buffer;
         beat = 1;
         wb_phase = WB_FINISHING;
-        done_at = now + $urandom_range(6, 2);
+        done_at = now + (done_delay >= 0 ? done_delay : $urandom_range(6, 2));
         count_wb++;
       end
       else begin
@@ -1296,6 +1307,7 @@ module slc_data_tb;
     check();
     planned.delete(now - 2);
     wake_planned.delete(now);
+    wake_forced.delete(now);
     fill_schedule.delete(now);
     now++;
   endtask
@@ -1628,6 +1640,138 @@ module slc_data_tb;
     drain();
   endtask
 
+  // buffer lines holding their groups, with sleep_group high around them so that every edge of a hold shows
+  task automatic line_hold_test();
+    int set;
+    int way;
+    int line;
+    int evict_line;
+    int group;
+    int done_edge;
+    decay_toggle = 0;
+    wake_percent = 0;
+    for (int g = 0; g < 4; g++) begin
+      decayed[g] = 1;
+    end
+    drain();
+    fill_delay_min = 20;
+    fill_delay_max = 40;
+
+    // a clean miss in each slot, held while memory answers and released by its fill command
+    for (int l = 0; l < 3; l++) begin
+      command(CMD_ALLOC, 32 * l + 11, l, 0, l);
+      while (!buffer_filled[l]) begin
+        step();
+      end
+      run(5);
+      command(CMD_FILL, -1, -1, -1, l);
+
+      // the fill is taken at now + 1 and releases its line at now + 2, with a wake then or one edge later
+      if (l > 0) begin
+        wake_forced[now + l + 1] = l;
+      end
+      while (buffer_use[l] != FREE) begin
+        step();
+      end
+      run(4);
+    end
+
+    // a dirty miss with its fill in each slot and its eviction in the next, the grant held back for many cycles
+    // and beat 1 taken late, then at the release the group gets nothing, a wake, a wake one edge later, or
+    // another allocation
+    for (int round = 0; round < 12; round++) begin
+      line = round % 3;
+      evict_line = (line + 1) % 3;
+      group = round % 4;
+      set = 32 * group + 13;
+      way = round / 3;
+      if (!row_valid[row_key(7'(set), 2'(way))]) begin
+        bring_in(set, way);
+      end
+      drain();
+      grant_hold = 1;
+      done_delay = 25;
+      command(CMD_ALLOC, set, way, 1, line, evict_line);
+      while (!buffer_filled[line]) begin
+        step();
+      end
+      command(CMD_FILL, -1, -1, -1, line);
+      while (buffer_use[line] != FREE) begin
+        step();
+      end
+      run(40);
+      if (wb_req !== 1'b1 || wb_phase != WB_IDLE) begin
+        fail("bench write-back not waiting for its grant");
+      end
+      grant_hold = 0;
+      while (wb_phase != WB_FINISHING) begin
+        step();
+      end
+      done_edge = done_at;
+      done_delay = -1;
+      case (round / 3)
+        1: wake_forced[done_edge] = group;
+        2: wake_forced[done_edge + 1] = group;
+        3: begin
+          wait_until(done_edge - 2);
+          command(CMD_ALLOC, 32 * group + 19, way, 0, line, -1, 1);
+        end
+        default: ;
+      endcase
+      while (buffer_use[evict_line] != FREE) begin
+        step();
+      end
+      if (last_done != done_edge) begin
+        fail($sformatf("bench gave wb_done at edge %0d, planned for %0d", last_done, done_edge));
+      end
+      run(4);
+    end
+    drain();
+
+    // lines busy in three states: one filled and waiting for its fill command, one waiting for memory, and an
+    // eviction waiting for its grant
+    for (int core = 0; core < 2; core++) begin
+      if (!row_valid[row_key(7'(32 * 2 + 23), 2'd2)]) begin
+        bring_in(32 * 2 + 23, 2);
+      end
+      drain();
+      grant_hold = 1;
+      fill_delay_min = 1;
+      fill_delay_max = 3;
+      command(CMD_ALLOC, 32 * 0 + 23, 1, 0, 0);
+      run(2);
+      fill_delay_min = 80;
+      fill_delay_max = 90;
+      command(CMD_ALLOC, 32 * 2 + 23, 2, 1, 1, 2);
+      run(2);
+      while (!buffer_filled[0]) begin
+        step();
+      end
+      run(20);
+
+      // a register reset alone returns CTRL to retention disabled, so sleep_group falls for every group until
+      // retention is enabled again, and a core reset alone frees every line
+      if (!core) begin
+        retention_off = 1;
+        run(12);
+        retention_off = 0;
+        run(30);
+        grant_hold = 0;
+        drain();
+      end
+      else begin
+        core_reset(5);
+        grant_hold = 0;
+        run(30);
+      end
+    end
+
+    fill_delay_min = 1;
+    fill_delay_max = 12;
+    decay_toggle = 3;
+    wake_percent = 6;
+  endtask
+
   // traffic of the tag, with a few settings
   task automatic traffic(int edges);
     traffic_on = 1;
@@ -1694,6 +1838,7 @@ module slc_data_tb;
     eviction_test();
     neighbour_test();
     drop_test();
+    line_hold_test();
 
     // mixed traffic
     traffic(3000);
