@@ -96,20 +96,17 @@ proc trim_hold_buffers {margin} {
 
 # hold misses that the repair leaves, where the endpoint's own input has no setup slack to give: a delay cell goes
 # in front of the last input on the short path whose setup slack covers the cell's slow-corner delay, so that only
-# paths through that input slow down. At the top, mem_wb_ready reached a write pointer of the
-# write-back queue 12.9 ps short of hold with 65 ps of setup slack on its own branch (run r12).
+# paths through that input slow down. At the top, mem_wb_ready reached the write-back queue's output registers up
+# to 15 ps short of hold at the fast corner with about 100 ps of setup slack on their own branches (run r15).
+# Each cell's delays are the library's at a 10 ps input slew and 0.72 fF: fast, then slow, in ps. Where the cell
+# that covers the miss costs more setup than the branch has, the largest cell that fits goes in, and the next
+# round takes the rest.
 proc pad_hold_branches {margin} {
-  set cells {12 HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 35 HB3xp67_ASAP7_75t_R 50 HB4xp67_ASAP7_75t_R}
+  set cells {HB1xp67_ASAP7_75t_R 14.8 28.3 HB2xp67_ASAP7_75t_R 21.7 42.2 HB3xp67_ASAP7_75t_R 29.4 57.8
+    HB4xp67_ASAP7_75t_R 37.8 74.8}
   set padded {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     set need [expr {$margin - [get_property $end slack]}]
-    foreach {reach cell} $cells {
-      if {$need <= $reach} {
-        break
-      }
-    }
-    # each cell gives up to its reach at the fast corner and costs up to three times that at the slow corner
-    set cost [expr {3 * $reach + $::env(ROUTED_SETUP_MARGIN)}]
     foreach point [lreverse [get_property $end points]] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
@@ -119,14 +116,56 @@ proc pad_hold_branches {margin} {
       if {$name in $padded} {
         break
       }
-      if {[get_property $pin slack_max] >= $cost} {
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_branch
+      # a fifth over the library's slow delay for the wire and load the cell brings
+      set room [expr {[get_property $pin slack_max] - $::env(ROUTED_SETUP_MARGIN)}]
+      set chosen ""
+      foreach {cell fast slow} $cells {
+        if {1.2 * $slow > $room} {
+          break
+        }
+        set chosen $cell
+        if {$fast >= $need} {
+          break
+        }
+      }
+      if {$chosen ne ""} {
+        insert_buffer -buffer_cell $chosen -load_pins [list $pin] -buffer_name hold_branch
         lappend padded $name
         break
       }
     }
   }
   utl::info FLW 935 "route: [llength $padded] delay cells in front of inputs on paths that miss hold"
+}
+
+# a port path whose window between setup at the slow corner and hold at the fast one is too narrow for any delay
+# cell: the top's mem_rd_ready reached a fill request pointer 1.4 ps short of hold with 10.7 ps of setup slack, both
+# through the same gates (run r16). The gates on the endpoint's worst setup path take their SLVT flavour, which
+# is faster at the slow corner by more than at the fast one, and the next round pads the branch.
+proc widen_hold_windows {margin} {
+  set swapped 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set endpoint [get_property $end endpoint]
+    if {[get_property $endpoint slack_max] - $::env(ROUTED_SETUP_MARGIN) >= 1.2 * 28.3} {
+      continue
+    }
+    foreach path [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> stem] || [regexp {^(DFF|SDF|ICG|DHL|DLL)|xp} $stem]} {
+          continue
+        }
+        replace_cell [get_full_name $cell] ${stem}_ASAP7_75t_SL
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 936 "route: $swapped gates on the setup side of narrow hold windows take the SLVT flavour"
 }
 
 # limits, setup, then hold where setup leaves room, on the extracted wires of the round before. A second round
@@ -149,6 +188,7 @@ proc repair_round {block spef round hold trim pad} {
   }
   if {$pad} {
     pad_hold_branches $::env(ROUTED_HOLD_MARGIN)
+    widen_hold_windows $::env(ROUTED_HOLD_MARGIN)
   }
   detailed_placement
   check_placement -verbose
@@ -159,3 +199,14 @@ repair_round $block $::env(RESULTS_DIR)/5_2_route_unpadded.spef repaired 1 0 0
 repair_round $block $::env(RESULTS_DIR)/5_2_route_repaired.spef settled 1 0 0
 repair_round $block $::env(RESULTS_DIR)/5_2_route_settled.spef trimmed 0 1 1
 repair_round $block $::env(RESULTS_DIR)/5_2_route_trimmed.spef closed 0 0 1
+
+# the last round's routing can leave a port path just short again: the top's mem_rd_ready missed hold by 1.0 ps
+# at the fast corner after four rounds (run r16), so up to two rounds with padding alone follow while any hold is
+# missed
+foreach round {padded repadded} {
+  read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_$round.spef
+  if {[sta::worst_slack -min] >= 0} {
+    break
+  }
+  repair_round $block $::env(RESULTS_DIR)/5_2_route_$round.spef $round 0 0 1
+}
