@@ -73,12 +73,14 @@ export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 
 # clock tree, with the port budgets read again once the tree is built. The tree holds the top's registers; the
-# partitions hang on a trunk of their own, padded against their views' insertion.
+# partitions hang on a trunk of their own, padded against their views' insertion. Port budgets count from the
+# register at the mean arrival, and a memory-side ready input left a window of 9 ps between setup at the slow
+# corner and hold at the fast one into a register 27 ps after the mean (run r16), so the skew bound is 20 ps.
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
-  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 40
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 20
 export PARTITION_LIBERTY = $(PARTITION_SLOW_LIBS)
 export PARTITION_FAST_LIBERTY = $(PARTITION_FAST_LIBS)
 export PARTITION_TYPICAL_LIBERTY = $(PARTITION_TYPICAL_LIBS)
