@@ -153,12 +153,25 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
 7. A request to a line in the miss table is parked on its entry (two per entry, else the head waits) and the head
    moves on. A request whose line matches a write-back still in a buffer waits at the head. A fill request is sent
    only after any write-back of the same line has been accepted on ``mem_wb_``.
-8. When both beats of a fill have arrived, its pseudo-op writes the line at its slot, and the original request and
-   its parked requests are then issued again. They hit, and a WRITE miss merges there.
+8. When both beats of a fill have arrived, its pseudo-op issues and writes the line at its slot, and the original
+   request and its parked requests are then issued again in order. They hit, and a WRITE miss merges there.
+   The pseudo-op reads the set like any operation, but its L3 neither checks the syndromes nor compares. It is
+   never squashed at its own L3 and never replayed in corrected mode, whatever the tags hold, also in its own way.
+   It writes no tag, dirty bit or pseudo-LRU state. It sends the FILL command for its buffer line, which writes
+   the row and frees the line, and its L4 clears the way's decay counter and ``decayed[p][g]``. It is squashed
+   only as a younger operation behind an older one that squashes at L3, and then issues again ahead of every
+   other source.
 9. A READ takes the response port for two cycles, so no READ issues in the cycle after a READ. The tag holds 16
    response credits and 16 acknowledge credits. A READ takes two response credits and a WRITE or PROBE one
    acknowledge credit at issue, a squash returns them, and the top returns one for each entry popped. Without
    them the head waits.
+10. Because a fill pseudo-op checks no tag, an error in the filled way's own entry is met by the original request
+    when it is issued again, under rule 5. A correctable entry is corrected, and the requests then hit as in rule 8.
+    An uncorrectable entry is invalidated and counted, and the original request takes rule 5's outcome for a request
+    that hits no other way. A READ gets the error answer and does not allocate, and a WRITE is acknowledged with
+    ``err`` and allocates again. Each parked READ or WRITE after it misses and allocates again, and a parked PROBE
+    is acknowledged as a miss. This is the same in both revisions, because the ECO changes only the data partition's
+    retention hold.
 
 The protocol models settled these points, which the rules above leave open (Protocol models, section
 Decisions):
@@ -800,8 +813,10 @@ the partition takes at C was registered while the miss was in L2.
      - No effect.
      - Held for as long as the write-back waits.
 
-No line is cancelled. A miss squashed at L3 sends no allocation command and takes no line, and a fill pseudo-op
-squashed at L3 leaves its line busy until it issues again and writes. A line is released only by its fill
+No line is cancelled. A miss squashed at L3 sends no allocation command and takes no line. A fill pseudo-op is
+squashed only behind an older operation's squash, which leaves its line busy until it issues again and writes. It
+checks no tag, so it writes and frees its line also when its own way's tag entry is uncorrectable (Issue rules,
+rule 10), and the line's hold then ends at the release as in the table. A line is released only by its fill
 command, by ``wb_done`` for its eviction, or by a core reset.
 
 A wake and a release of the same group in one cycle resolve as a wake. The flop stays low, and the wake's
