@@ -770,12 +770,13 @@ eviction for that group. The ECO revision is made from the base revision's layou
 Behaviour
 ~~~~~~~~~
 
-Edges are those of the partition's own registers. C is the edge at which the partition's command register takes
-a command, which is E4 without contention. At every edge the retention flop of group g takes a new value. It is
-cleared when the wake registered for that cycle names g, or when ``sleep_group`` for the group is low. Otherwise
-it is set when nothing holds the group and kept when something does. In both revisions the group of a row is held
-by a merge between the command register and its write register, and by a write register that holds the row. The
-ECO revision adds two more terms, each for the group of bits [6:5] of its set:
+Edges are those of the partition's own registers. C is the edge at which the partition's command register takes a
+command, which is E4 without contention. At every edge the retention flop of group g takes a new value. It is
+cleared at the edge at which the partition takes a wake that names g, and at an edge at which it takes
+``sleep_group`` for the group low. Otherwise it is set when nothing holds the group and kept when something does. In
+both revisions the group of a row is held by a merge between the command register and its write register, and by a
+write register that holds the row. The ECO revision adds two more terms, each for the group of bits [6:5] of its
+set:
 
 - an allocation command (CMD_ALLOC) in the command register, for the one cycle after C
 - a buffer line whose busy flag is set
