@@ -468,7 +468,8 @@ those of the register that drives ``ret_req``, counted as under Latency and thro
    * - A READ or WRITE miss taken at E0 without contention
      - Low from E3 to E5. While the fill is outstanding the bit may rise again from E6, or from E8 when the victim
        is dirty.
-     - Low from E3 until both lines are released.
+     - Low from E3 until its line, or both lines with a dirty victim, are released, and after the last release as
+       in the rows below.
    * - The fill written into the data array by an operation issued at E1'
      - Low from E3'. The fill removes the group's mark in partition p, so the bit stays low until a sweep marks the
        group again.
