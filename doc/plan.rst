@@ -841,9 +841,11 @@ The ECO reads only flops that the partition already has: the busy flags of the t
 of their set fields, and the command register, whose allocation decode (valid and kind) already feeds the buffer,
 with bits [6:5] of its set. For each group it forms the OR of three line terms (busy flag and group decode) and the
 allocation term, and joins that OR to the group's existing hold input of the retention flop (``awake_groups`` of
-``slc_data_retention``). The decode and the four ORs take about 20 gates. One gate of each group's hold input
-takes an input more, or gains a 2-input OR, and up to eight buffers drive the four nets between the two places,
-about 32 cells in all.
+``slc_data_retention``). The new term must join the hold side of each flop's next-state logic through a 2-input OR
+of its own, placed ahead of the gate that takes the existing hold term. It never becomes an added input of a gate
+that also takes ``sleep_group`` or the wake, so those paths keep their timing. The decode and the four ORs take
+about 20 gates, the joining ORs four, and up to eight buffers drive the four nets between the two places, about 32
+cells in all.
 
 The ECO adds no flop. Every input is a flop already, and the hold must be in force at C+1, the first edge after
 the allocation command is registered. A registered copy of the buffer's occupancy would hold one edge later and
@@ -860,9 +862,11 @@ In r13 the retention flops stand in the top row along the spine edge, at x 68 to
 sleep pins (x 19 um) and the ``ret_req`` pins (x 104 um), about 50 um from the macros.
 The buffer lines' set fields and the command register stand at the west end (x 6 to 14 um, y 118 to 125 um) and
 the busy flags at x 23 to 27 um, y 134 um. The decode and the four ORs are placed beside those flops, and the
-joining gate of each group beside its retention flop, so four nets of up to 110 um cross between them instead of
-twelve. The rows within 10 um of the retention flops (x 60 to 110 um) hold 117 um2 of filler (r13). New cells take the place of
-filler, and no existing cell moves.
+joining OR of each group beside its retention flop, so four nets of up to 110 um cross between them instead of
+twelve. New cells may be placed in any free sites near their sources and sinks, in place of filler. The rows within
+10 um of the retention flops (x 60 to 110 um) hold 117 um2 of filler (r13). The free area beside the set fields and
+busy flags and along the route is not measured. No existing cell is planned to move. If one must move to make room,
+every cell moved counts with the cells added against the goal of at most 400.
 
 .. list-table::
    :header-rows: 1
@@ -873,10 +877,22 @@ filler, and no existing cell moves.
    * - Line and command flops to the retention flops
      - New, one cycle from flop to flop over at most 110 um. The merge hold term already runs from the command
        register to the retention flops over the same distance and meets setup by 73 to 290 ps (the routed layout of
-       r13 timed again by path, slow corner), and the new paths are of the same depth.
+       r13 timed again by path at the slow corner, under the partition's constraints with 5% OCV derate and 20 ps
+       of setup uncertainty). The new paths are one to three stages deeper (the decode, the four-input OR, up to
+       two buffers and the joining OR). Their slack is given by the ECO stage's sign-off run.
    * - ``sleep_group`` and wake inputs to the retention flops
-     - Unchanged, +6.2 ps (stage timing of r13, ``ret_req[3]``). The new term therefore joins the hold side of each
-       flop's next-state logic and never adds a gate after these inputs.
+     - Unchanged, +6.2 ps of setup (stage timing of r13 at the slow corner under the same constraints,
+       ``ret_req[3]``). The new term therefore joins through its own OR (section Logic) and adds no gate and no
+       gate input after these inputs.
+   * - Command register's set bits [6:5] to the data and check macros' row address bits [7:6], captured at D1
+     - Existing, and loaded in addition by the allocation term's decode. This path carries hold padding for the
+       macros' 50 ps hold at the fast corner, which the slow corner pays for in setup (section Clocking). Its setup
+       slack at the slow corner and hold slack at the fast corner, with the added load, are given by the ECO stage's
+       sign-off run.
+   * - Busy flags and set fields of the buffer lines to their existing loads
+     - Existing, and loaded in addition by the line terms' decode. The busy flags feed the write-back choice, and the
+       set fields the fill's row register and the write-back line address. Their slack with the added load is given
+       by the ECO stage's sign-off run.
    * - Retention flops to ``ret_req``
      - Unchanged. The flops drive the port as before and the new cells load only their data side, so the 500 ps
        outside delay of the partition's ``ret_req`` and the top's registers with their 375 ps stay as they are.
@@ -903,7 +919,7 @@ which the shift mode does not time.
      - unchanged, no sink added
    * - Cells
      - at most 400 added or moved, all in the data partition
-     - about 32 added or replaced, none moved, all in ``slc_data``, whose one layout serves all four instances
+     - about 32 added, none planned to move, all in ``slc_data``, whose one layout serves all four instances
    * - Flops
      - on existing clock leaves and scan chains
      - none added
