@@ -926,3 +926,36 @@ which the shift mode does not time.
    * - RTL and scripts
      - unchanged
      - the patch ``eco/retention_hold.patch`` is applied to a copy by ``make eco-rtl``
+
+Deliverables
+~~~~~~~~~~~~
+
+The base revision's RTL and layout scripts stay as they are, so that make rebuilds its routed database. The ECO
+revision is built on that database as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Content
+   * - ``make eco-rtl``
+     - Applies ``eco/retention_hold.patch`` to a copy of the RTL, and fails when a hunk does not apply exactly.
+   * - ECO stage
+     - A scripted make stage on the routed base database of ``slc_data``. It synthesizes the patched RTL, brings
+       the fan-in cones of the changed registers (the four retention flops) into the database, places the new cells
+       beside the retention logic with every unchanged cell locked, routes incrementally, adds fill, and writes the
+       GDS and the views.
+   * - Equivalence
+     - The base netlist against the base RTL, and the ECO netlist against the patched RTL.
+   * - ``signoff/slc_data_eco.toml``
+     - The partition's sign-off configuration for the ECO revision. It has the same locked limits, a [frozen] table
+       on the base database, and a goal of at most 400 cells added plus moved.
+   * - Top of the ECO revision
+     - A sign-off configuration of the top on the ECO partition's views, with the top's netlist, placement, clock
+       tree and routing frozen.
+   * - Testbench
+     - The testbench takes the revision as a parameter. For the ECO revision it has cases for a clean and a dirty
+       victim in a group near retention, an eviction held by ``mem_wb_ready`` back-pressure, a wake and a release
+       in one cycle, CTRL.retention_enable cleared and set while lines are busy, and each reset alone with lines
+       busy.
