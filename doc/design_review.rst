@@ -195,3 +195,82 @@ models, section Results. The layout runs are named by their records in Runs.
        older WRITE to its line and of no younger one, and the order between ``rsp_`` and ``ack_`` is free.
      - Message model, which checks order as each answer enters its queue, and the scoreboard of every bench run,
        which checks per-port order and data by value. All pass.
+
+Retention ECO
+-------------
+
+The retention ECO (Abbeyleix-SLC implementation specification, section Retention ECO, and the Revisions table of
+the Abbeyleix-SLC interface specification) was reviewed in the same way, by cases worked edge by edge through
+both revisions. Rows R list its findings, and the fixes are in those two sections and in issue rules 8 and 10. The
+ECO revision is not built yet, so its testbench cases and the ECO stage's runs are planned and have not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A tag injection with a double flip is stored by a miss's allocation, so the entry of the way being filled is
+       uncorrectable when the fill pseudo-op reads its set. The plan said neither whether the pseudo-op is
+       squashed, replayed or writes, nor that the reissued requests may miss. A dropped pseudo-op would leave its
+       buffer line busy for good, and in the ECO revision hold its group awake until a core reset.
+     - medium
+     - The RTL checks no tag in a fill pseudo-op and never squashes one at its own L3, so it writes the row and
+       frees its line whatever the tags hold. The reissued request meets the error under rule 5. Issue rules 8 and
+       10 now state this for both revisions.
+     - ``test=ecc`` on the base revision (a READ and a WRITE whose own allocation stores the double flip). Passes.
+       The same cases on the ECO revision are planned.
+   * - R2
+     - No test of the ECO revision was planned. A patch without the allocation term leaves the group unheld at
+       C+1, so ``ret_req`` could rise at E6 while the line is busy and no test would see it. A testbench that
+       checks the base revision's row would fail a correct ECO revision.
+     - medium
+     - The testbench takes the revision as a parameter, with cases for the ECO rows of the Revisions table
+       (Retention ECO, section Deliverables).
+     - The ECO revision's testbench cases, planned and not yet run: a clean and a dirty victim in a group near
+       retention, an eviction held by ``mem_wb_ready`` back-pressure, a wake and a release in one cycle,
+       CTRL.retention_enable cleared and set while lines are busy, and each reset alone with lines busy. An
+       allocation and a release of one group in one cycle has no case yet.
+   * - R3
+     - The plan gave only the RTL patch and ``make eco-rtl``. The layout ECO, the equivalence of each revision,
+       the ECO sign-off configuration and the top's sign-off with the ECO partition were undefined, so the end
+       condition, both revisions signed off at every level, could not be met from it.
+     - medium
+     - Section Deliverables names ``make eco-rtl``, the ECO stage on the routed base database, both equivalence
+       runs, ``signoff/slc_data_eco.toml`` and the top's configuration for the ECO revision.
+     - The ECO stage's equivalence and sign-off runs, of the partition and of the top. Planned.
+   * - R4
+     - The timing table left out paths that the ECO loads: the command register's set bits [6:5], which also
+       address the macros through hold padding paid for in setup, and the busy flags and set fields. An input
+       added to a gate that also takes ``sleep_group`` or the wake could cost more than their +6.2 ps. The new
+       path was called of the same depth as the merge term, which it is not.
+     - low
+     - The new term joins each hold input through a 2-input OR of its own. The loaded paths are listed, with their
+       slack left to the ECO stage's sign-off run rather than estimated. The depth is corrected, and the corner,
+       OCV and uncertainty of the r13 figures are given.
+     - The ECO stage's sign-off run, setup and hold at both corners. Planned.
+   * - R5
+     - Free space was quoted only beside the retention flops. The decode and ORs go at the west end beside the
+       port pins, and the buffers along the route, where no filler figure was given, so "no existing cell moves"
+       was not shown.
+     - low
+     - New cells may take free sites near their sources and sinks. No move is planned, and any cell moved counts
+       with the cells added against the goal of 400.
+     - The ECO stage's sign-off run, whose goal counts cells added plus moved. Planned.
+   * - R6
+     - "Cleared when the wake registered for that cycle names g" could be read as a wake register loaded at E2
+       that clears the flop at E3, which leaves the pin high at E3 against the interface and the partition timing
+       table.
+     - low
+     - The flop clears at the edge at which the partition takes the wake.
+     - Text fixed.
+   * - R7
+     - The ECO revision's miss row read "until both lines are released", which does not fit a clean victim's one
+       line, nor the end after a write-back, which stays low to X+2.
+     - low
+     - The row gives one line, or both with a dirty victim, and points to the release rows for the end.
+     - Text fixed.
