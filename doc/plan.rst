@@ -158,9 +158,9 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
    The pseudo-op reads the set like any operation, but its L3 neither checks the syndromes nor compares. It is
    never squashed at its own L3 and never replayed in corrected mode, whatever the tags hold, also in its own way.
    It writes no tag, dirty bit or pseudo-LRU state. It sends the FILL command for its buffer line, which writes
-   the row and frees the line, and its L4 clears the way's decay counter and ``decayed[p][g]``. It is squashed
-   only as a younger operation behind an older one that squashes at L3, and then issues again ahead of every
-   other source.
+   the row and frees the line, and its L4 clears the way's decay counter and the ``decayed`` flag of its partition
+   and group. It is squashed only as a younger operation behind an older one that squashes at L3, and then issues
+   again ahead of every other source.
 9. A READ takes the response port for two cycles, so no READ issues in the cycle after a READ. The tag holds 16
    response credits and 16 acknowledge credits. A READ takes two response credits and a WRITE or PROBE one
    acknowledge credit at issue, a squash returns them, and the top returns one for each entry popped. Without
