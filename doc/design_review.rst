@@ -199,10 +199,11 @@ models, section Results. The layout runs are named by their records in Runs.
 Retention ECO
 -------------
 
-The retention ECO (Abbeyleix-SLC implementation specification, section Retention ECO, and the Revisions table of
-the Abbeyleix-SLC interface specification) was reviewed in the same way, by cases worked edge by edge through
-both revisions. Rows R list its findings, and the fixes are in those two sections and in issue rules 8 and 10. The
-ECO revision is not built yet, so its testbench cases and the ECO stage's runs are planned and have not run.
+The retention ECO (Abbeyleix-SLC implementation specification, section Retention ECO, and the Revisions table of the
+Abbeyleix-SLC interface specification) was reviewed in the same way, by cases worked edge by edge through both
+revisions. Rows R1 to R7 list its findings, whose fixes are in those two sections and in issue rules 8 and 10. Row
+R8 is a fault of the RTL found while R1 was checked against it, and it is open. The ECO revision is not built yet,
+so its testbench cases and the ECO stage's runs are planned and have not run.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +275,13 @@ ECO revision is not built yet, so its testbench cases and the ECO stage's runs a
      - low
      - The row gives one line, or both with a dirty victim, and points to the release rows for the end.
      - Text fixed.
+   * - R8
+     - Found while checking R1 against the RTL. A WRITE's own allocation stores a double tag flip in way 0 of an
+       empty set, and two READ misses to other empty sets take the other two lines of partition 0. The WRITE's
+       fill arrives first, and its reissue invalidates the entry and must allocate again in partition 0, where no
+       line is free, so it waits. When the READs' fills arrive, each freed line reissues the WRITE first, as the
+       lowest entry, and it waits again. The READs are never reissued, so their lines are never offered again and
+       all three requests stay unanswered.
+     - serious
+     - Open. The RTL is not changed yet. Issue rule 10 states the behaviour.
+     - No testbench case yet.

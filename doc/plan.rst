@@ -170,8 +170,13 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
     An uncorrectable entry is invalidated and counted, and the original request takes rule 5's outcome for a request
     that hits no other way. A READ gets the error answer and does not allocate, and a WRITE is acknowledged with
     ``err`` and allocates again. Each parked READ or WRITE after it misses and allocates again, and a parked PROBE
-    is acknowledged as a miss. This is the same in both revisions, because the ECO changes only the data partition's
-    retention hold.
+    is acknowledged as a miss. Such an allocation needs free lines in the victim's partition like any miss, and the
+    entry's own line is not offered to a new miss until all its requests have passed L3. Completed misses are
+    reissued lowest entry first, and a reissue that waits for a line stops every reissue until a line is freed or a
+    completed miss ends. So when the other lines of that partition are held only by completed misses with higher
+    entries, none of these lines is offered again and their requests are never answered (Abbeyleix-SLC design
+    review, row R8). This is the same in both revisions, because the ECO changes only the data partition's retention
+    hold.
 
 The protocol models settled these points, which the rules above leave open (Protocol models, section
 Decisions):
