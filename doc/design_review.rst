@@ -202,8 +202,8 @@ Retention ECO
 The retention ECO (Abbeyleix-SLC implementation specification, section Retention ECO, and the Revisions table of the
 Abbeyleix-SLC interface specification) was reviewed in the same way, by cases worked edge by edge through both
 revisions. Rows R1 to R7 list its findings, whose fixes are in those two sections and in issue rules 8 and 10. Row
-R8 is a fault of the RTL found while R1 was checked against it, and it is open. The ECO revision is not built yet,
-so its testbench cases and the ECO stage's runs are planned and have not run.
+R8 is a fault of the RTL found while R1 was checked against it, and it is open. The data partition's testbench runs
+on the ECO revision's RTL copy. The ECO stage, its equivalence and its sign-off runs are planned and have not run.
 
 .. list-table::
    :header-rows: 1
@@ -223,19 +223,21 @@ so its testbench cases and the ECO stage's runs are planned and have not run.
      - The RTL checks no tag in a fill pseudo-op and never squashes one at its own L3, so it writes the row and
        frees its line whatever the tags hold. The reissued request meets the error under rule 5. Issue rules 8 and
        10 now state this for both revisions.
-     - ``test=ecc`` on the base revision (a READ and a WRITE whose own allocation stores the double flip). Passes.
-       The same cases on the ECO revision are planned.
+     - ``test=ecc`` on the base revision (a READ and a WRITE whose own allocation stores the double flip, and one
+       more such entry). Passes. On the ECO revision, ``make bench-data-eco`` checks that each FILL command ends
+       its line's hold, and passes. The top-level testbench has no ECO run.
    * - R2
      - No test of the ECO revision was planned. A patch without the allocation term leaves the group unheld at
        C+1, so ``ret_req`` could rise at E6 while the line is busy and no test would see it. A testbench that
        checks the base revision's row would fail a correct ECO revision.
      - medium
-     - The testbench takes the revision as a parameter, with cases for the ECO rows of the Revisions table
-       (Retention ECO, section Deliverables).
-     - The ECO revision's testbench cases, planned and not yet run: a clean and a dirty victim in a group near
-       retention, an eviction held by ``mem_wb_ready`` back-pressure, a wake and a release in one cycle,
-       CTRL.retention_enable cleared and set while lines are busy, and each reset alone with lines busy. An
-       allocation and a release of one group in one cycle has no case yet.
+     - The data partition's testbench takes the revision as a parameter and checks ``ret_req`` by the rule of
+       that revision, with cases for the ECO rows (Retention ECO, section Deliverables).
+     - ``make bench-data-eco``, seeds 1 and 2, passes: a clean and a dirty miss in each buffer line near
+       retention, a write-back held back as under ``mem_wb_ready`` back-pressure, a wake at and one edge after a
+       release, an allocation in the cycle of a release, CTRL.retention_enable cleared and set again, and each
+       reset alone with lines busy. ``make bench-data-crossed`` passes, so each revision's check fails on the
+       other revision's RTL.
    * - R3
      - The plan gave only the RTL patch and ``make eco-rtl``. The layout ECO, the equivalence of each revision,
        the ECO sign-off configuration and the top's sign-off with the ECO partition were undefined, so the end

@@ -960,7 +960,10 @@ revision is built on that database as follows.
      - A sign-off configuration of the top on the ECO partition's views, with the top's netlist, placement, clock
        tree and routing frozen.
    * - Testbench
-     - The testbench takes the revision as a parameter. For the ECO revision it has cases for a clean and a dirty
-       victim in a group near retention, an eviction held by ``mem_wb_ready`` back-pressure, a wake and a release
-       in one cycle, CTRL.retention_enable cleared and set while lines are busy, and each reset alone with lines
-       busy.
+     - The data partition's testbench takes the revision as ``+revision=base`` or ``eco``. ``make bench-data-eco``
+       runs it on the patched copy, and ``make bench-data-crossed`` passes only when each revision's ``ret_req``
+       check fails on the other revision's RTL. Its ECO cases drive, at the partition's pins and with
+       ``sleep_group`` high, a clean and a dirty miss in each buffer line, a write-back whose grant is held back
+       and whose ``wb_done`` comes late (as under ``mem_wb_ready`` back-pressure), a wake at and one edge after a
+       release, an allocation in the cycle of a release, and a register reset and a core reset alone with three
+       lines busy. The register reset clears CTRL.retention_enable until it is written again.
