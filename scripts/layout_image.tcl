@@ -5,9 +5,10 @@ foreach lef $::env(LEFS) {
 }
 read_def $def
 
-# supply wires are dropped in this session only, so that the cells show through the rails
+# supply wires are dropped in this session only, so that the cells show through the rails, unless the picture
+# is of the grid
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] && ![info exists ::env(KEEP_SUPPLY)]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
     }
