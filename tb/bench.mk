@@ -52,8 +52,10 @@ bench: bench-build
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "$(call bench_plusargs,$$run)"; done
 
-# the data partition's own testbench, which drives its ports as the tag and the top would
-DATA_BENCH_RUNS = seed=1 seed=2,fills=any
+# the data partition's own testbench, which drives its ports as the tag and the top would; it is the partition's
+# bench of record, and its workload run gives the partition's power
+DATA_SEED_RUNS = seed=1 seed=2,fills=any
+DATA_BENCH_RUNS = test=workload $(DATA_SEED_RUNS)
 data_bench_rtl = $(1)/slc_pkg.sv $(1)/slc_clock_gate.sv $(1)/slc_sync.sv $(1)/slc_reset_sync.sv \
   $(1)/slc_ecc72_encode.sv $(1)/slc_ecc72_decode.sv $(1)/slc_sram_data.sv $(1)/slc_sram_check.sv \
   $(addprefix $(1)/,$(notdir $(sort $(wildcard rtl/slc_data_*.sv)))) $(1)/slc_data.sv
@@ -102,7 +104,7 @@ bench-data-eco: $(BENCH_BUILD)/data-eco/Vslc_data_tb
 	$(call DATA_BENCH_RUN,$<,$(BENCH_BUILD)/data-eco,$(DATA_ECO_RUNS))
 
 # each revision's check must catch the other revision's RTL: a crossed run passes only when it fails, and only on
-# ret_req
+# ret_req; the workload run keeps retention off, so only the seed runs are crossed
 define DATA_BENCH_CROSS
 	@mkdir -p $(2); status=0; for run in $(3); do \
 	  $(1) $(call bench_plusargs,$$run) +verilator+quiet > $(2)/$$run.log 2>&1; \
@@ -118,6 +120,8 @@ endef
 
 .PHONY: bench-data-crossed
 
+DATA_CROSSED_RUNS = $(addsuffix $(comma)revision=eco,$(DATA_SEED_RUNS))
+
 bench-data-crossed: $(BENCH_BUILD)/data/Vslc_data_tb $(BENCH_BUILD)/data-eco/Vslc_data_tb
-	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/data/Vslc_data_tb,$(BENCH_BUILD)/data/crossed,$(DATA_ECO_RUNS),base RTL)
-	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/data-eco/Vslc_data_tb,$(BENCH_BUILD)/data-eco/crossed,$(DATA_BENCH_RUNS),ECO RTL)
+	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/data/Vslc_data_tb,$(BENCH_BUILD)/data/crossed,$(DATA_CROSSED_RUNS),base RTL)
+	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/data-eco/Vslc_data_tb,$(BENCH_BUILD)/data-eco/crossed,$(DATA_SEED_RUNS),ECO RTL)

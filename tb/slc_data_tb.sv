@@ -327,6 +327,22 @@ module slc_data_tb;
   int done_delay = -1;
   int wake_forced [int];
 
+  // the top's sustained workload as this partition sees it: one lookup an edge over sixteen lines in each of eight
+  // sets, half of them reads and never two reads in a row, the rest writes and probes, no set twice within four
+  // lookups, and a quarter of them to this partition's ways; the others pass on the shared command bus with
+  // cmd_valid low, and line k of a set has tag k + 1 as in the top's run
+  bit               workload_on = 0;
+  bit               stream_on = 0;
+  int               workload_sets [8] = '{3, 20, 40, 61, 70, 93, 104, 127};
+  int               workload_lookups = 6000;
+  int               recent_sets [$];
+  int               lookup_count = 0;
+  int               lookup_stalls = 0;
+  command_t         bus_planned [int];
+  command_t         bus_last;
+  int               lookup_group [int];
+  bit               lookup_wake [int];
+
   // counters
   int count_read = 0;
   int count_merge = 0;
@@ -336,6 +352,16 @@ module slc_data_tb;
   int count_error = 0;
   int count_wb = 0;
   int count_held_sleep = 0;
+
+  // pin tallies of the workload: over the run from the reset's release, and over the sustained window
+  int window_from = -1;
+  int window_to = -1;
+  int tally_edges [2];
+  int tally_kind [2][8];
+  int tally_fill_beats [2];
+  int tally_wb_beats [2];
+  int tally_wakes [2];
+  int tally_sleep [2];
 
   // injection settings, held while an injecting command is in flight
   int inject_busy_until = -1;
@@ -412,6 +438,17 @@ module slc_data_tb;
       strobes = $urandom;
     end
     return strobes;
+  endfunction
+
+  // the top's write strobes: a whole beat, one whole word, or random and never empty
+  function automatic logic [31:0] workload_strobes();
+    logic [31:0] strobes;
+    case ($urandom_range(3))
+      0: strobes = '1;
+      1: strobes = 32'h0000_00FF << (8 * $urandom_range(3));
+      default: strobes = $urandom;
+    endcase
+    return strobes == '0 ? 32'h1 : strobes;
   endfunction
 
   // merge of a write beat into a stored line; a bad word stays bad unless all its bytes are written
@@ -566,7 +603,7 @@ module slc_data_tb;
     command.way = 2'(way);
     command.tag = row_tag[key];
     command.wdata = random_beat();
-    command.wstrb = random_strobes();
+    command.wstrb = workload_on ? workload_strobes() : random_strobes();
     command.group = set / 32;
     if (now > inject_busy_until && chance(inject_percent)) begin
       logic [511:0] data;
@@ -632,6 +669,9 @@ module slc_data_tb;
     command.evict = 1'(evict);
     command.evict_line = evict ? 2'(evict_line) : 2'($urandom);
     command.new_tag = 25'($urandom);
+    if (workload_on) begin
+      command.new_tag = 25'(way + 1);
+    end
     command.group = set / 32;
     row_reserved[key] = 1;
     buffer_use[line] = FILLING;
@@ -761,11 +801,16 @@ module slc_data_tb;
       command = planned[now];
       cmd_valid = 1'b1;
     end
+    else if (workload_on) begin
+      command = bus_planned.exists(now) ? bus_planned[now] : bus_last;
+      cmd_valid = 1'b0;
+    end
     else begin
       command = blank_command();
       cmd_valid = 1'b0;
       command.inject = 1'($urandom);
     end
+    bus_last = command;
     cmd_kind = command.kind;
     cmd_set = command.set;
     cmd_way = command.way;
@@ -780,6 +825,13 @@ module slc_data_tb;
     if (planned.exists(now - 1) && planned[now - 1].kind == CMD_MERGE) begin
       wdata = planned[now - 1].wdata;
       wstrb = planned[now - 1].wstrb;
+    end
+    else if (workload_on) begin
+      // the shared write data change only for a write to another partition
+      if (bus_planned.exists(now - 1) && bus_planned[now - 1].kind == CMD_MERGE) begin
+        wdata = bus_planned[now - 1].wdata;
+        wstrb = bus_planned[now - 1].wstrb;
+      end
     end
     else begin
       wdata = random_beat();
@@ -806,6 +858,13 @@ module slc_data_tb;
       wake_valid = 1'b1;
       wake_group = 2'(wake_forced[now]);
     end
+    else if (workload_on) begin
+      // reads and writes of the other partitions wake their group, and a probe wakes none
+      wake_valid = 1'(lookup_wake.exists(now));
+      if (lookup_group.exists(now)) begin
+        wake_group = 2'(lookup_group[now]);
+      end
+    end
     else begin
       wake_valid = 1'(chance(wake_percent));
       wake_group = 2'($urandom);
@@ -820,6 +879,9 @@ module slc_data_tb;
       fill_last = fill_schedule[now].last;
       fill_data = fill_schedule[now].data;
       fill_err = fill_schedule[now].err;
+    end
+    else if (workload_on) begin
+      fill_valid = 1'b0;
     end
     else begin
       fill_valid = 1'b0;
@@ -1277,6 +1339,66 @@ module slc_data_tb;
     endcase
   endfunction
 
+  // one lookup of the workload; a command of this partition that the issue rules hold back is counted as a stall
+  function automatic void lookup();
+    command_t command;
+    int set;
+    int index;
+    bit read;
+    bit write;
+    do begin
+      set = workload_sets[$urandom_range(7)];
+    end while (set inside {recent_sets});
+    recent_sets.push_back(set);
+    if (recent_sets.size() > 3) begin
+      void'(recent_sets.pop_front());
+    end
+    read = lookup_count % 2 == 0;
+    write = !read && $urandom_range(1) == 0;
+    index = $urandom_range(15);
+    lookup_count++;
+    lookup_group[now] = set / 32;
+
+    if (index < 4 && (read || write)) begin
+      if (read ? try_read(set, index) : try_merge(set, index)) begin
+        return;
+      end
+      lookup_stalls++;
+    end
+
+    // a lookup of another partition, or a probe, which reaches the data partitions as a fill code
+    command = blank_command();
+    command.kind = read ? CMD_READ : (write ? CMD_MERGE : CMD_FILL);
+    command.set = 7'(set);
+    command.way = 2'(index);
+    command.tag = 25'(index + 1);
+    command.evict = bus_last.evict;
+    command.evict_line = bus_last.evict_line;
+    command.wstrb = workload_strobes();
+    bus_planned[now + 2] = command;
+    if (read || write) begin
+      lookup_wake[now] = 1;
+    end
+  endfunction
+
+  // pins at this edge, index 0 for the run and 1 for the sustained window
+  task automatic tally();
+    for (int w = 0; w < 2; w++) begin
+      if (now < reset_until || (w == 1 && (window_from < 0 || now < window_from || (window_to >= 0 && now > window_to))))
+      begin
+        continue;
+      end
+      tally_edges[w]++;
+      if (cmd_valid) begin
+        tally_kind[w][cmd_kind]++;
+      end
+      tally_fill_beats[w] += int'(fill_valid);
+      tally_wb_beats[w] += int'(wb_valid === 1'b1);
+      tally_wakes[w] += int'(wake_valid);
+      tally_sleep[w] += int'(|sleep_group);
+    end
+  endtask
+
   // one edge: choose, drive, then judge the outputs after it
   event stepped;
 
@@ -1286,6 +1408,9 @@ module slc_data_tb;
     end
     else if (traffic_on && now + 2 >= quiet_from) begin
       random_issue();
+    end
+    else if (stream_on) begin
+      lookup();
     end
     if (auto_fill && !planned.exists(now + 2)) begin
       void'(try_fill());
@@ -1305,7 +1430,13 @@ module slc_data_tb;
     end
     capture_ports();
     check();
+    if (workload_on) begin
+      tally();
+    end
     planned.delete(now - 2);
+    bus_planned.delete(now - 2);
+    lookup_group.delete(now);
+    lookup_wake.delete(now);
     wake_planned.delete(now);
     wake_forced.delete(now);
     fill_schedule.delete(now);
@@ -1780,6 +1911,71 @@ module slc_data_tb;
     grant_hold = 0;
   endtask
 
+  function automatic int per_kcycle_x10(int count, int edges);
+    return edges == 0 ? 0 : int'(longint'(count) * 10000 / edges);
+  endfunction
+
+  function automatic string per_kcycle(int count, int edges);
+    int rate;
+    rate = per_kcycle_x10(count, edges);
+    return $sformatf("%0d.%0d", rate / 10, rate % 10);
+  endfunction
+
+  // a rate of the window outside its band fails the run, because the power check takes this run
+  function automatic void expect_rate(string what, int count, int low, int high);
+    int rate;
+    rate = per_kcycle_x10(count, tally_edges[1]);
+    $display("FIGURE %s_per_kcycle_x10 %0d", what, rate);
+    if (rate < low || rate > high) begin
+      fail($sformatf("workload %s %s per kcycle, outside %s to %s", what, per_kcycle(count, tally_edges[1]),
+                     per_kcycle(low, 10000), per_kcycle(high, 10000)));
+    end
+  endfunction
+
+  // sustained workload: the partition's ways of the eight sets filled from memory, then the lookup stream, with
+  // retention off as in the top's run
+  task automatic workload_test();
+    workload_on = 1;
+    retention_off = 1;
+    decay_toggle = 0;
+    inject_percent = 0;
+    poison_percent = 0;
+    cfg_change_percent = 0;
+    auto_fill = 1;
+    foreach (workload_sets[s]) begin
+      for (int way = 0; way < 4; way++) begin
+        command(CMD_ALLOC, workload_sets[s], way, 0);
+      end
+    end
+    drain();
+
+    window_from = now + 2;
+    stream_on = 1;
+    while (lookup_count < workload_lookups) begin
+      step();
+    end
+    stream_on = 0;
+    window_to = now + 1;
+    drain();
+
+    $display("FIGURE workload_window_cycles %0d", tally_edges[1]);
+    expect_rate("reads", tally_kind[1][CMD_READ], 1050, 1450);
+    expect_rate("merges", tally_kind[1][CMD_MERGE], 490, 750);
+    expect_rate("wakes", tally_wakes[1], 7200, 7800);
+    if (tally_kind[1][CMD_FILL] + tally_kind[1][CMD_ALLOC] + tally_kind[1][CMD_ERROR] + tally_fill_beats[1]
+        + tally_wb_beats[1] + tally_sleep[1] != 0 || lookup_stalls > workload_lookups / 100) begin
+      fail($sformatf("workload window: %0d fills, %0d allocations, %0d error answers, %0d fill beats, %0d write-back beats, %0d sleeping edges, %0d stalls",
+                     tally_kind[1][CMD_FILL], tally_kind[1][CMD_ALLOC], tally_kind[1][CMD_ERROR], tally_fill_beats[1],
+                     tally_wb_beats[1], tally_sleep[1], lookup_stalls));
+    end
+    $display("workload run of %0d edges, per kcycle: %s reads, %s merges, %s fills, %s allocations, %s fill beats, %s write-back beats, %s wakes; %0d lookups, %0d stalls",
+             tally_edges[0], per_kcycle(tally_kind[0][CMD_READ], tally_edges[0]),
+             per_kcycle(tally_kind[0][CMD_MERGE], tally_edges[0]), per_kcycle(tally_kind[0][CMD_FILL], tally_edges[0]),
+             per_kcycle(tally_kind[0][CMD_ALLOC], tally_edges[0]), per_kcycle(tally_fill_beats[0], tally_edges[0]),
+             per_kcycle(tally_wb_beats[0], tally_edges[0]), per_kcycle(tally_wakes[0], tally_edges[0]), lookup_count,
+             lookup_stalls);
+  endtask
+
   initial begin
     for (int k = 0; k < 512; k++) begin
       row_valid[k] = 0;
@@ -1831,6 +2027,17 @@ module slc_data_tb;
     reset_until = 12;
     quiet_from = 16;
     wait_until(quiet_from);
+
+    if (test_name == "workload") begin
+      workload_test();
+      $display("%s, %s revision: %0d reads, %0d merges, %0d allocations, %0d fills", test_name, revision, count_read,
+               count_merge, count_alloc, count_fill);
+      finish_run();
+    end
+    else if (test_name != "traffic") begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
 
     // directed cases
     guard_test(0);
@@ -1886,6 +2093,7 @@ module slc_data_tb;
   end
 
   task automatic finish_run();
+    $display("FIGURE cycles %0d", now);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
