@@ -28,40 +28,20 @@
     "sync": true
   },
   "bench": {
-    "top": "slc_tb",
+    "top": "slc_data_tb",
     "files": [
-      "rtl/slc_ecc32_encode.sv",
-      "rtl/slc_ecc32_decode.sv",
-      "rtl/slc_sram_tag.sv",
-      "rtl/slc_regfile_decay.sv",
-      "rtl/slc_tag_*.sv",
-      "rtl/slc_tag.sv",
-      "rtl/slc_top_*.sv",
-      "rtl/slc_top.sv",
       "macros/fakeram_256x128.sv",
       "macros/fakeram_256x64.sv",
-      "macros/fakeram7_128x64.sv",
-      "macros/fakeregfile_128x64.sv",
-      "model/slc_model.sv",
-      "tb/slc_tb.sv"
+      "tb/slc_data_tb.sv"
     ],
-    "inc": [
-      "rtl"
-    ],
+    "inc": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=misses +seed=1",
-      "+test=misses +seed=2",
-      "+test=ecc",
-      "+test=retention",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=registers",
-      "+test=review"
+      "+seed=1",
+      "+seed=2 +fills=any"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_data0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/slc_model.sv",

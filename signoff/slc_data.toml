@@ -23,9 +23,36 @@ name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
 [[extra_bench]]
-top = "slc_data_tb"
-files = ["macros/fakeram_256x128.sv", "macros/fakeram_256x64.sv", "tb/slc_data_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +fills=any"]
+top = "slc_tb"
+files = [
+  "rtl/slc_ecc32_encode.sv",
+  "rtl/slc_ecc32_decode.sv",
+  "rtl/slc_sram_tag.sv",
+  "rtl/slc_regfile_decay.sv",
+  "rtl/slc_tag_*.sv",
+  "rtl/slc_tag.sv",
+  "rtl/slc_top_*.sv",
+  "rtl/slc_top.sv",
+  "macros/fakeram_256x128.sv",
+  "macros/fakeram_256x64.sv",
+  "macros/fakeram7_128x64.sv",
+  "macros/fakeregfile_128x64.sv",
+  "model/slc_model.sv",
+  "tb/slc_tb.sv"
+]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=misses +seed=1",
+  "+test=misses +seed=2",
+  "+test=ecc",
+  "+test=retention",
+  "+test=reset_core",
+  "+test=reset_fabric",
+  "+test=registers",
+  "+test=review"
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
