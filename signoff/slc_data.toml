@@ -22,6 +22,9 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+[power]
+workload = "test=workload"
+
 [[extra_bench]]
 top = "slc_tb"
 files = [
