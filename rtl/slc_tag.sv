@@ -245,7 +245,7 @@ module slc_tag
   logic [1:0]       wreg_count [PARTS*2];
   logic             read_last;
   logic             head_wait;
-  logic             reissue_wait;
+  logic [PARTS*BUF_LINES-1:0] reissue_wait;
   logic             inject_used;
 
   // the operation in l1 takes its credits one edge later, so its share is left out here,
@@ -908,6 +908,7 @@ module slc_tag
   logic [1:0] ack_return;
   logic       wait_event;
   logic       wait_event_q;
+  logic [PARTS*BUF_LINES-1:0] reissue_wait_entry;
 
   assign rsp_take = p1_valid && p1.op == OP_READ;
   assign ack_take = p1_valid && (p1.op == OP_WRITE || p1.op == OP_PROBE);
@@ -921,6 +922,9 @@ module slc_tag
   // the write-back match is taken in l2, so an event one cycle before the squash also ends the wait
   assign wait_event = |line_free_q || release_event;
 
+  // a reissue that waits holds back only its own entry
+  assign reissue_wait_entry = (PARTS*BUF_LINES)'(set_wait && p2.src == SRC_REISSUE) << (3 * p2.index[3:2] + p2.index[1:0]);
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       rsp_credits <= 5'(RSP_DEPTH);
@@ -933,7 +937,7 @@ module slc_tag
       ack_return <= '0;
       read_last <= 1'b0;
       head_wait <= 1'b0;
-      reissue_wait <= 1'b0;
+      reissue_wait <= '0;
       inject_used <= 1'b0;
       wait_event_q <= 1'b0;
       for (int k = 0; k < PARTS*2; k++) begin
@@ -953,7 +957,7 @@ module slc_tag
                 || (p1_valid && p1.corrected && p1.op == OP_READ);
       wait_event_q <= wait_event;
       head_wait <= (head_wait || (set_wait && p2.src == SRC_HEAD)) && !wait_event && !wait_event_q;
-      reissue_wait <= (reissue_wait || (set_wait && p2.src == SRC_REISSUE)) && !wait_event && !wait_event_q;
+      reissue_wait <= (reissue_wait | reissue_wait_entry) & ~{PARTS*BUF_LINES{wait_event || wait_event_q}};
       if (!inject_arm) begin
         inject_used <= 1'b0;
       end

@@ -74,7 +74,7 @@ module slc_tag_miss
   input  logic                       rsp_ok,
   input  logic                       ack_ok,
   input  logic                       read_block,
-  input  logic                       reissue_wait,
+  input  logic [PARTS*BUF_LINES-1:0] reissue_wait,
   output logic                       fill_cand_valid,
   output logic [3:0]                 fill_cand_entry,
   output logic [SET_W-1:0]           fill_cand_set,
@@ -310,6 +310,7 @@ module slc_tag_miss
   end
 
   // candidates, lowest entry first
+  // an entry that waits for a buffer line is passed over, so the completed misses that hold the lines still end
   always_comb begin
     fill_cand_valid = 1'b0;
     fill_cand_entry = '0;
@@ -331,7 +332,7 @@ module slc_tag_miss
           fill_cand_set = entry_set[p][b];
           fill_cand_way = {2'(p), entry_way[p][b]};
         end
-        if (state[p][b] == REISSUE && !in_flight[p][b] && !reissue_wait && credit) begin
+        if (state[p][b] == REISSUE && !in_flight[p][b] && !reissue_wait[3*p+b] && credit) begin
           reissue_cand_valid = 1'b1;
           reissue_cand_entry = {2'(p), 2'(b)};
           reissue_cand_set = entry_set[p][b];
