@@ -202,8 +202,9 @@ Retention ECO
 The retention ECO (Abbeyleix-SLC implementation specification, section Retention ECO, and the Revisions table of the
 Abbeyleix-SLC interface specification) was reviewed in the same way, by cases worked edge by edge through both
 revisions. Rows R1 to R7 list its findings, whose fixes are in those two sections and in issue rules 8 and 10. Row
-R8 is a fault of the RTL found while R1 was checked against it, and it is open. The data partition's testbench runs
-on the ECO revision's RTL copy. The ECO stage, its equivalence and its sign-off runs are planned and have not run.
+R8 is a fault of the RTL found while R1 was checked against it, and it is fixed in the RTL. The data partition's
+testbench runs on the ECO revision's RTL copy. The ECO stage, its equivalence and its sign-off runs are planned and
+have not run.
 
 .. list-table::
    :header-rows: 1
@@ -285,5 +286,11 @@ on the ECO revision's RTL copy. The ECO stage, its equivalence and its sign-off 
        lowest entry, and it waits again. The READs are never reissued, so their lines are never offered again and
        all three requests stay unanswered.
      - serious
-     - Open. The RTL is not changed yet. Issue rule 10 states the behaviour.
-     - No testbench case yet.
+     - Each completed miss has a wait flag of its own, set when its reissue is squashed for want of a line and
+       cleared when any line is freed or any completed miss ends. Reissue takes the lowest entry whose flag is
+       clear, so the READs are reissued while the WRITE waits, and the WRITE then allocates a freed line (issue
+       rule 10). Entries that wait on lines held by each other still hang, which needs two uncorrectable entries
+       in one partition at once.
+     - ``test=reissue``, this case with the READs' fills 200 cycles behind the WRITE's, is being added. A directed
+       run of the same case on a copy of the testbench answers all three requests, which stayed outstanding
+       before the fix.

@@ -172,11 +172,14 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
     ``err`` and allocates again. Each parked READ or WRITE after it misses and allocates again, and a parked PROBE
     is acknowledged as a miss. Such an allocation needs free lines in the victim's partition like any miss, and the
     entry's own line is not offered to a new miss until all its requests have passed L3. Completed misses are
-    reissued lowest entry first, and a reissue that waits for a line stops every reissue until a line is freed or a
-    completed miss ends. So when the other lines of that partition are held only by completed misses with higher
-    entries, none of these lines is offered again and their requests are never answered (Abbeyleix-SLC design
-    review, row R8). This is the same in both revisions, because the ECO changes only the data partition's retention
-    hold.
+    reissued lowest entry first. A reissue that is squashed to wait for a line holds back only its own entry, and
+    the other completed misses are reissued meanwhile, so those that hold the partition's other lines end and free
+    them. The entry is offered again, ahead of higher entries, once any line is freed or any completed miss ends.
+    Entries hold different lines, so this reorders only requests to different lines, whose order is free. Waiting
+    entries can still hold each other back for ever when every line they wait for is held by a waiting entry. This
+    needs two or more entries of one partition to meet an uncorrectable entry at the same time (Abbeyleix-SLC design
+    review, row R8).
+    This is the same in both revisions, because the ECO changes only the data partition's retention hold.
 
 The protocol models settled these points, which the rules above leave open (Protocol models, section
 Decisions):
