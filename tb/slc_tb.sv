@@ -2776,6 +2776,125 @@ module slc_tb;
     final_sweep();
   endtask
 
+  // reissue after an uncorrectable tag in a full partition (R8)
+  // The bound counts from the last beat of the held fills. Each request takes its fill's pseudo-op, three cycles
+  // behind it on the set, one squash and corrected-mode pass (five cycles) and eight cycles to its first beat or
+  // four to its acknowledge, within 20 cycles, and the three go in turn. The WRITE is acknowledged at its merge,
+  // so its second fetch and memory delay come on top.
+  localparam int REISSUE_CYCLES = 20;
+  localparam int REISSUE_AFTER_CYCLES = 400;
+
+  function automatic string waiting_list();
+    string text;
+    text = "";
+    foreach (outstanding[id]) begin
+      text = {text, $sformatf(" %s id %0d line %h accepted at cycle %0d;", outstanding[id].op == OP_READ ? "READ" :
+              outstanding[id].op == OP_WRITE ? "WRITE" : "PROBE", id, outstanding[id].line, outstanding[id].accepted)};
+    end
+    return text;
+  endfunction
+
+  task automatic await_answers(int limit, string what, output bit answered);
+    longint start;
+    start = cycle;
+    answered = 1;
+    while (pending.size() > 0 || current_valid || outstanding.size() > 0) begin
+      if (cycle - start >= limit) begin
+        fail($sformatf("%s: %0d requests not answered within %0d cycles:%s", what,
+                       outstanding.size() + pending.size() + current_valid, limit, waiting_list()));
+        answered = 0;
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // way 0 of three empty sets, so the WRITE takes line 0 of data partition 0 and the READs lines 1 and 2
+  task automatic reissue_case(bit write_fill_first, int first_set, string label);
+    line_addr_t lines[3];
+    bit returned[3];
+    longint start;
+    longint last_fill;
+    longint fills_before;
+    int bound;
+    bit answered;
+
+    for (int k = 0; k < 3; k++) begin
+      lines[k] = line_at(first_set + k, 0, 13);
+    end
+    ecc_inject(0, 1, 0, 0, 3);
+    fill_hold = 1;
+    issue(OP_WRITE, {lines[0], 1'b0}, random_beat(), random_strobes(), 1);
+    read_line(lines[1], 0);
+    read_line(lines[2], 1);
+    start = cycle;
+    while (fills.size() < 3 && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    ecc_wait_used(label);
+    foreach (fills[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        if (fills[i].line == lines[k] && fills[i].id != k) begin
+          fail($sformatf("%s: fill request of line %h has id %0d, expected partition 0 line %0d", label, lines[k],
+                         fills[i].id, k));
+        end
+      end
+    end
+    if (fills.size() != 3) begin
+      fail($sformatf("%s: %0d fill requests, expected 3", label, fills.size()));
+    end
+
+    // the WRITE's fill first and the others 200 cycles later, or all three at once
+    fills_before = fill_request_count;
+    foreach (fills[i]) begin
+      fills[i].due = (fills[i].line == lines[0] || !write_fill_first) ? cycle : cycle + 200;
+    end
+    fill_hold = 0;
+    start = cycle;
+    returned = '{0, 0, 0};
+    while (!(returned[0] && returned[1] && returned[2]) && cycle - start < 400) begin
+      @(posedge clk);
+      for (int k = 0; k < 3; k++) begin
+        returned[k] |= !fill_outstanding(lines[k]);
+      end
+    end
+    last_fill = cycle;
+
+    bound = 3 * REISSUE_CYCLES + fill_delay_max + 2 + REISSUE_CYCLES;
+    await_answers(bound, $sformatf("%s, after the last held fill", label), answered);
+    if (answered) begin
+      $display("reissue: %s, all answered %0d cycles after the last held fill", label, cycle - last_fill);
+      if (fill_request_count != fills_before + 1) begin
+        fail($sformatf("%s: %0d fill requests after the held fills, expected 1 for the WRITE's new allocation",
+                       label, fill_request_count - fills_before));
+      end
+      ecc_count_at_least(0, 1, label);
+      reg_wait(REG_ECC_ADDR, lines[0], 32'hFFFF_FFFF, 20, $sformatf("%s: ECC_ADDR", label));
+
+      // the slice goes on serving: the three lines, and new misses that take every line of partition 0 again
+      read_line(lines[0], 1);
+      read_line(lines[1], 0);
+      probe_line(lines[2]);
+      for (int k = 3; k < 6; k++) begin
+        read_line(line_at(first_set + k, 0, 13), 0);
+      end
+      write_line(line_at(first_set + 6, 0, 13));
+      probe_line(line_at(first_set + 7, 0, 13));
+      await_answers(REISSUE_AFTER_CYCLES, $sformatf("%s, requests after it", label), answered);
+    end
+
+    // a reset clears whatever is left for the next case
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
+  task automatic test_reissue();
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    reissue_case(1, 20, "WRITE's fill first, READs' fills held 200 cycles");
+    reissue_case(0, 40, "all three fills together");
+  endtask
+
   initial begin
     #0.2;
     start_up();
@@ -2788,6 +2907,7 @@ module slc_tb;
       "reset_fabric": test_reset_fabric();
       "registers": test_registers();
       "review": test_review();
+      "reissue": test_reissue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
