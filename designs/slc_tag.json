@@ -58,7 +58,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=reissue"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tag"
