@@ -54,7 +54,8 @@ plusargs = [
   "+test=reset_core",
   "+test=reset_fabric",
   "+test=registers",
-  "+test=review"
+  "+test=review",
+  "+test=reissue"
 ]
 
 [[inserted]]

@@ -10,7 +10,7 @@ BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_R.sv model/slc_model.sv $(sort $(wildcard
 
 # one entry per run, words joined by commas
 BENCH_RUNS = test=workload test=misses,seed=1 test=misses,seed=2 test=ecc test=retention test=reset_core \
-             test=reset_fabric test=registers test=review
+             test=reset_fabric test=registers test=review test=reissue
 
 # shell text that turns $$run into its plusargs
 bench_plusargs = +$$(echo $(1) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)
