@@ -291,6 +291,6 @@ have not run.
        clear, so the READs are reissued while the WRITE waits, and the WRITE then allocates a freed line (issue
        rule 10). Entries that wait on lines held by each other still hang, which needs two uncorrectable entries
        in one partition at once.
-     - ``test=reissue``, this case with the READs' fills 200 cycles behind the WRITE's, is being added. A directed
-       run of the same case on a copy of the testbench answers all three requests, which stayed outstanding
-       before the fix.
+     - ``test=reissue`` of the top-level testbench: this case with the READs' fills 200 cycles behind the WRITE's,
+       and with all three fills together. It left three requests unanswered on the RTL before the fix and passes
+       after it. The remaining case of two waiting entries has no test and stays open.
