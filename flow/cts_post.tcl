@@ -75,7 +75,11 @@ foreach pin $::memory_clock_pins {
   set side [expr {$px - [$box xMin] < [$box xMax] - $px ? -1 : 1}]
   set bx [expr {$px + $side * 1500}]
   set by [expr {round($py + 0.25 * ($ly - $py))}]
-  set nearest 4000
+  set reach_limit 4000
+  if {[info exists ::env(MEMORY_BUFFER_STRAP_REACH)]} {
+    set reach_limit [ord::microns_to_dbu $::env(MEMORY_BUFFER_STRAP_REACH)]
+  }
+  set nearest $reach_limit
   foreach strap $straps {
     lassign $strap x bottom top
     set reach [expr {$side * ($x - $px)}]
@@ -84,7 +88,7 @@ foreach pin $::memory_clock_pins {
       set strap_x $x
     }
   }
-  if {$nearest < 4000} {
+  if {$nearest < $reach_limit} {
     set bx $strap_x
   }
   $buffer setLocation $bx $by

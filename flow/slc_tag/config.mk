@@ -68,6 +68,9 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL 
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 40
 # the memory clock buffer drives the wire from its leaf to the memory pin (25 fF)
 export MEMORY_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+# the tag's channels are 10.8 um wide with no strap of their own, so a buffer 1.5 um off a memory's pins can
+# stand 4.6 um from the nearest ground strap; 4 um of reach left one off every strap, at 1.40% of drop (run r17)
+export MEMORY_BUFFER_STRAP_REACH = 6.0
 # hold is repaired to 8 ps over the SDC's uncertainty, for the 4 to 6 ps by which flat timing reads hold inside a
 # partition worse than the partition alone; at 15 ps nearly every scan input took a buffer
 export HOLD_SLACK_MARGIN = 8
