@@ -255,4 +255,298 @@ package slc_model;
     endfunction
   endclass
 
+  // the slice's two revisions, which differ only in ret_req
+  typedef enum int {
+    REVISION_BASE,
+    REVISION_ECO
+  } revision_t;
+
+  function automatic bit revision_of(string name, output revision_t revision);
+    revision = REVISION_BASE;
+    if (name == "eco") begin
+      revision = REVISION_ECO;
+    end
+    return name == "base" || name == "eco";
+  endfunction
+
+  typedef enum int {
+    WINDOW_LOW,
+    WINDOW_FREE,
+    WINDOW_FILL,
+    WINDOW_EVICTION
+  } window_kind_t;
+
+  typedef enum int {
+    DECIDED_LOW,
+    DECIDED_HELD,
+    DECIDED_HIGH,
+    DECIDED_UNHELD,
+    DECIDED_FREE
+  } decided_t;
+
+  typedef struct {
+    window_kind_t kind;
+    logic [15:0] bits;
+    longint from;
+    longint last;
+    line_addr_t line;
+    int part;
+    int buffer_line;
+  } ret_window_t;
+
+  typedef struct {
+    line_addr_t line;
+    longint accepted;
+    bit dirty_victim;
+  } ret_miss_t;
+
+  // ret_req at the ports, for each bit and sampled edge: 1, 0, or UNKNOWN where the specification leaves it open.
+  // A value driven at edge n is first sampled at n+1, and requests are taken without contention. A fill's
+  // pseudo-op and the reissue after it do not show at the ports, so their group is left open until the answer.
+  class retention_ref;
+    revision_t revision;
+    longint marked_from[16];
+    longint remark_cycles;
+    bit enabled;
+    bit enabled_before;
+    longint enabled_from;
+    longint switching_from;
+    ret_window_t windows[$];
+    ret_miss_t misses[$];
+
+    function new();
+      revision = REVISION_BASE;
+      remark_cycles = -1;
+      enabled = 0;
+      enabled_before = 0;
+      enabled_from = 0;
+      switching_from = 0;
+      foreach (marked_from[b]) begin
+        marked_from[b] = -1;
+      end
+    endfunction
+
+    function void add(window_kind_t kind, logic [15:0] bits, longint from, longint last, line_addr_t line = '0,
+                      int part = -1, int buffer_line = -1);
+      ret_window_t w;
+      w.kind = kind;
+      w.bits = bits;
+      w.from = from;
+      w.last = last;
+      w.line = line;
+      w.part = part;
+      w.buffer_line = buffer_line;
+      prune(from);
+      windows.push_back(w);
+    endfunction
+
+    function void prune(longint now);
+      for (int i = windows.size() - 1; i >= 0; i--) begin
+        if (windows[i].last >= 0 && windows[i].last < now - 1) begin
+          windows.delete(i);
+        end
+      end
+      for (int i = misses.size() - 1; i >= 0; i--) begin
+        if (misses[i].accepted < now - 2000) begin
+          misses.delete(i);
+        end
+      end
+    endfunction
+
+    function bit covers(int i, int b, longint now);
+      return windows[i].bits[b] && now >= windows[i].from && (windows[i].last < 0 || now <= windows[i].last);
+    endfunction
+
+    // a group seen requesting retention stays marked until a hit or fill in it
+    function void marked(logic [15:0] bits, longint from);
+      for (int b = 0; b < 16; b++) begin
+        if (bits[b]) begin
+          marked_from[b] = from;
+        end
+      end
+    endfunction
+
+    // the sweep marks the group again within remark_cycles, at an edge the ports do not show
+    function void unmark(int b, longint from);
+      longint again;
+      again = (remark_cycles < 0) ? -1 : from + remark_cycles;
+      if (marked_from[b] >= 0 && (again < 0 || marked_from[b] < again)) begin
+        marked_from[b] = again;
+      end
+    endfunction
+
+    // a CTRL value that reaches the core between from and settled
+    function void retention_enable(bit on, longint from, longint settled);
+      enabled_before = (from >= enabled_from) ? enabled : enabled_before;
+      enabled = on;
+      switching_from = from;
+      enabled_from = settled;
+    endfunction
+
+    // a READ or WRITE taken at E0 wakes its group in every partition from E4 to E6, and a hit's partition also
+    // at E7
+    function void access(line_addr_t line, longint accepted, int holder, bit miss, bit dirty_victim);
+      int g;
+      g = group_of(line);
+      add(WINDOW_LOW, 16'h1111 << g, accepted + 4, accepted + 6);
+      if (holder >= 0) begin
+        add(WINDOW_LOW, 16'(1) << (4 * holder + g), accepted + 4, accepted + 7);
+        unmark(4 * holder + g, accepted + 4);
+      end
+      else if (miss) begin
+        ret_miss_t m;
+        m.line = line;
+        m.accepted = accepted;
+        m.dirty_victim = dirty_victim;
+        misses.push_back(m);
+      end
+      else begin
+        add(WINDOW_FREE, 16'h1111 << g, accepted + 4, accepted + 8);
+        for (int p = 0; p < 4; p++) begin
+          unmark(4 * p + g, accepted + 4);
+        end
+      end
+    endfunction
+
+    // the fill request names the victim's partition and buffer line. Both lines of a miss hold its group from E4,
+    // and the tag keeps the group asleep to E6 in both revisions, or to E8 while it reads a dirty victim.
+    function void fill_requested(line_addr_t line, int part, int buffer_line, longint now);
+      int b;
+      longint from;
+      bit dirty;
+      b = 4 * part + group_of(line);
+      from = now;
+      dirty = 0;
+      foreach (misses[i]) begin
+        if (misses[i].line == line) begin
+          from = misses[i].accepted + 4;
+          dirty = misses[i].dirty_victim;
+          add(WINDOW_LOW, 16'(1) << b, from, misses[i].accepted + (dirty ? 8 : 6));
+          misses.delete(i);
+          break;
+        end
+      end
+      add(WINDOW_FILL, 16'(1) << b, from, -1, line, part, buffer_line);
+      if (dirty) begin
+        add(WINDOW_EVICTION, 16'(1) << b, from, -1, line, part);
+      end
+    endfunction
+
+    // beat 1 of the fill taken at edge now
+    function void fill_arrived(line_addr_t line, longint now);
+      int g;
+      int part;
+      g = group_of(line);
+      part = -1;
+      foreach (windows[i]) begin
+        if (windows[i].kind == WINDOW_FILL && windows[i].last < 0 && windows[i].line == line) begin
+          windows[i].last = now;
+          part = windows[i].part;
+        end
+      end
+      add(WINDOW_FREE, 16'h1111 << g, now + 1, -1, line, part);
+      if (part >= 0) begin
+        unmark(4 * part + g, now);
+      end
+    endfunction
+
+    // the request that waited for the fill answered, with its group open up to last
+    function void answered(line_addr_t line, longint last);
+      foreach (windows[i]) begin
+        if (windows[i].kind == WINDOW_FREE && windows[i].last < 0 && windows[i].line == line) begin
+          windows[i].last = last;
+        end
+      end
+    endfunction
+
+    // beat 1 of a write-back taken at edge now releases the oldest eviction of its set, driven low up to now+2
+    function void written_back(line_addr_t line, longint now);
+      foreach (windows[i]) begin
+        if (windows[i].kind == WINDOW_EVICTION && windows[i].last < 0 && set_of(windows[i].line) == set_of(line)) begin
+          windows[i].last = now + 3;
+          break;
+        end
+      end
+    endfunction
+
+    // a core reset releases every line and clears every mark
+    function void core_reset();
+      windows.delete();
+      misses.delete();
+      foreach (marked_from[b]) begin
+        marked_from[b] = -1;
+      end
+    endfunction
+
+    // bit b sampled at edge now, with the buffer line of a fill that holds it (-2 for an eviction)
+    function int expected(int b, longint now, output decided_t decided, output int held_line);
+      bit low;
+      bit free;
+      bit hold;
+      bit on;
+      int value;
+      low = 0;
+      free = 0;
+      hold = 0;
+      held_line = -1;
+      foreach (windows[i]) begin
+        if (covers(i, b, now)) begin
+          case (windows[i].kind)
+            WINDOW_LOW: low = 1;
+            WINDOW_FREE: free = 1;
+            default: begin
+              hold = 1;
+              if (held_line == -1) begin
+                held_line = (windows[i].kind == WINDOW_FILL) ? windows[i].buffer_line : -2;
+              end
+            end
+          endcase
+        end
+      end
+      on = (now >= enabled_from) ? enabled : enabled_before;
+      if (low) begin
+        decided = DECIDED_LOW;
+        value = 0;
+      end
+      else if (hold && revision == REVISION_ECO) begin
+        decided = DECIDED_HELD;
+        value = 0;
+      end
+      else if (now >= switching_from && now < enabled_from) begin
+        decided = DECIDED_FREE;
+        value = UNKNOWN;
+      end
+      else if (!on) begin
+        decided = DECIDED_LOW;
+        value = 0;
+      end
+      else if (free || marked_from[b] < 0 || now < marked_from[b]) begin
+        decided = DECIDED_FREE;
+        value = UNKNOWN;
+      end
+      else begin
+        decided = hold ? DECIDED_UNHELD : DECIDED_HIGH;
+        value = 1;
+      end
+      return value;
+    endfunction
+
+    // a buffer line holds bit b in this revision, UNKNOWN until a fill's release is certain
+    function int line_hold(int b, longint now);
+      int held;
+      held = 0;
+      foreach (windows[i]) begin
+        if (revision == REVISION_ECO && covers(i, b, now)) begin
+          if (windows[i].kind == WINDOW_FILL || windows[i].kind == WINDOW_EVICTION) begin
+            held = 1;
+          end
+          else if (windows[i].kind == WINDOW_FREE && windows[i].part == b / 4 && held == 0) begin
+            held = UNKNOWN;
+          end
+        end
+      end
+      return held;
+    endfunction
+  endclass
+
 endpackage
