@@ -130,11 +130,16 @@ module slc_tb;
   assign hready = hreadyout && !hready_stall;
 
   slc_ref model = new();
+  retention_ref ret_model = new();
 
   string test_name = "workload";
+  string revision_name = "base";
+  revision_t revision;
   int seed = 1;
   bit trace = 0;
   int errors = 0;
+  int ret_errors = 0;
+  bit finished = 0;
   longint cycle = 0;
   longint hcycle = 0;
 
@@ -153,10 +158,25 @@ module slc_tb;
     return kind;
   endfunction
 
+  function automatic bit names_ret_req(string message);
+    for (int i = 0; i + 7 <= message.len(); i++) begin
+      if (message.substr(i, i + 6) == "ret_req") begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void fail(string message);
     string kind;
+    if (finished) begin
+      return;
+    end
     kind = kind_of(message);
     errors++;
+    if (names_ret_req(message)) begin
+      ret_errors++;
+    end
     if (!errors_of_kind.exists(kind)) begin
       errors_of_kind[kind] = 0;
       first_of_kind[kind] = message;
@@ -167,7 +187,7 @@ module slc_tb;
     end
     if (errors >= 1000) begin
       $display("BENCH FAIL too many errors");
-      $finish;
+      finish_run();
     end
   endfunction
 
@@ -176,6 +196,12 @@ module slc_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("revision=%s", revision_name));
+    if (!revision_of(revision_name, revision)) begin
+      fail($sformatf("unknown revision %s", revision_name));
+      finish_run();
+    end
+    ret_model.revision = revision;
     void'($urandom(seed));
     $timeformat(-9, 3, " ns", 0);
     clk_high_ns = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
@@ -223,6 +249,17 @@ module slc_tb;
   int fill_delay_max = 20;
   int req_gap_pct = 0;
   bit fill_hold = 0;
+  bit fill_held[line_addr_t];
+
+  // ret_req against the retention reference, edge by edge, in the tests that keep their requests apart
+  bit ret_checking = 0;
+  string ret_phase = "";
+  bit ret_mismatch[16];
+  bit next_miss_dirty = 0;
+  longint ret_decided[decided_t];
+  longint fill_hold_checks[4][3];
+  longint eviction_hold_checks[4];
+  longint group_hold_checks[16];
 
   // requester
   typedef struct {
@@ -387,6 +424,10 @@ module slc_tb;
     end
     e.hit = (r.hit != FROM_MODEL) ? r.hit : hit;
     e.dirty = (r.dirty != FROM_MODEL) ? r.dirty : dirty;
+    if (ret_checking && r.op != OP_PROBE) begin
+      ret_model.access(e.line, cycle, (e.hit == 1) ? partition_of(e.line) : -1, e.hit == 0, next_miss_dirty);
+      next_miss_dirty = 0;
+    end
     if (r.check_wake) begin
       wake_check_at = cycle;
       wake_check_group = group_of(e.line);
@@ -520,15 +561,63 @@ module slc_tb;
       check_write_backs();
       check_known();
       check_wake_timing();
+      if (ret_checking) begin
+        check_retention();
+      end
     end
   end
 
+  function automatic string decided_name(decided_t decided);
+    string name;
+    name = decided.name();
+    return name.substr(8, name.len() - 1).tolower();
+  endfunction
+
+  // every bit at every edge against the retention reference, each mismatch reported at the edge where it starts
+  function automatic void check_retention();
+    int value;
+    decided_t decided;
+    int held_line;
+    ret_model.prune(cycle);
+    if (trace && ret_req !== ret_prev) begin
+      $display("TRACE %0d ret_req %h", cycle, ret_req);
+    end
+    for (int b = 0; b < 16; b++) begin
+      value = ret_model.expected(b, cycle, decided, held_line);
+      if (!ret_decided.exists(decided)) begin
+        ret_decided[decided] = 0;
+      end
+      ret_decided[decided]++;
+      if (value != UNKNOWN && held_line >= 0) begin
+        fill_hold_checks[b / 4][held_line]++;
+      end
+      if (value != UNKNOWN && held_line == -2) begin
+        eviction_hold_checks[b / 4]++;
+      end
+      if (value != UNKNOWN && held_line != -1) begin
+        group_hold_checks[b]++;
+      end
+      if (value != UNKNOWN && ret_req[b] !== 1'(value)) begin
+        if (!ret_mismatch[b]) begin
+          fail($sformatf("%s: ret_req %h, bit %0d expected %0d from here (%s revision, %s)", ret_phase, ret_req, b,
+                         value, revision_name, decided_name(decided)));
+        end
+        ret_mismatch[b] = 1;
+      end
+      else begin
+        ret_mismatch[b] = 0;
+      end
+    end
+  endfunction
+
   // the partitions take the wake at E2 and the top registers ret_req again, so the group is low from E4 to E6;
-  // the hit's partition is known at L3, so every other partition that was asleep sleeps again from E7
+  // the hit's partition is known at L3, so every other partition that was asleep sleeps again from E7, unless a
+  // buffer line holds the group there in the ECO revision
   function automatic void check_wake_timing();
     longint after;
     int g;
     int holder;
+    int held;
     if (wake_check_at < 0) begin
       return;
     end
@@ -548,9 +637,16 @@ module slc_tb;
           fail($sformatf("ret_req[%0d] high at E7 of a hit in partition %0d, group %0d", 4 * p + g, p, g));
         end
         if (holder >= 0 && p != holder && wake_check_before[4 * p + g] === 1'b1) begin
-          sleep_again_checks++;
-          if (ret_req[4 * p + g] !== 1'b1) begin
-            fail($sformatf("ret_req[%0d] low at E7 of a hit in partition %0d, group %0d, though asleep before it",
+          held = ret_model.line_hold(4 * p + g, cycle);
+          if (held == 0) begin
+            sleep_again_checks++;
+            if (ret_req[4 * p + g] !== 1'b1) begin
+              fail($sformatf("ret_req[%0d] low at E7 of a hit in partition %0d, group %0d, though asleep before it",
+                             4 * p + g, holder, g));
+            end
+          end
+          else if (held == 1 && ret_req[4 * p + g] !== 1'b0) begin
+            fail($sformatf("ret_req[%0d] high at E7 of a hit in partition %0d, group %0d, though a buffer line holds it",
                            4 * p + g, holder, g));
           end
         end
@@ -646,6 +742,7 @@ module slc_tb;
         fail($sformatf("READ id %0d of line %h answered after a younger READ of the same line", id, e.line));
       end
       rsp_seq_of_line[e.line] = e.seq;
+      ret_model.answered(e.line, cycle - 1);
       latency = int'(e.first_seen - e.accepted - 1);
       if (e.max_latency > 0 && latency > e.max_latency) begin
         fail($sformatf("READ id %0d of line %h: first beat after %0d cycles, expected at most %0d",
@@ -723,6 +820,7 @@ module slc_tb;
                      e.op == OP_WRITE ? "WRITE" : "PROBE", id, e.line));
     end
     ack_seq_of_line[e.line] = e.seq;
+    ret_model.answered(e.line, cycle + 2);
     if (owns_fetch(e)) begin
       fetch_owner.delete(e.line);
     end
@@ -794,6 +892,7 @@ module slc_tb;
     model.memory_read(line, f.data, f.err);
     fills.push_back(f);
     line_partition[line] = int'(mem_rd_id[3:2]);
+    ret_model.fill_requested(line, int'(mem_rd_id[3:2]), int'(mem_rd_id[1:0]), cycle);
     fill_request_count++;
     last_progress = cycle;
   endfunction
@@ -803,6 +902,7 @@ module slc_tb;
       fill_beat++;
       last_progress = cycle;
       if (fill_beat == 2) begin
+        ret_model.fill_arrived(fill_now.line, cycle);
         fill_active = 0;
         fill_beat = 0;
       end
@@ -839,6 +939,7 @@ module slc_tb;
       if (message != "") begin
         fail(message);
       end
+      ret_model.written_back(wb_line, cycle);
       wb_beat = 0;
       wb_count++;
       wb_of_line[wb_line] = written_back(wb_line) + 1;
@@ -882,7 +983,7 @@ module slc_tb;
     int pick;
     if (!fill_active && !fill_hold) begin
       foreach (fills[i]) begin
-        if (fills[i].due <= cycle) begin
+        if (fills[i].due <= cycle && !fill_held.exists(fills[i].line)) begin
           due.push_back(i);
         end
       end
@@ -918,6 +1019,8 @@ module slc_tb;
     ack_seq_of_line.delete();
     line_partition.delete();
     model.core_reset();
+    ret_model.core_reset();
+    fill_held.delete();
     if (request_at_release) begin
       read_line(line_of(5, 25'h1A5A5), 0);
       current = pending.pop_front();
@@ -1135,11 +1238,38 @@ module slc_tb;
     wait_ready();
   endtask
 
-  task automatic finish_run();
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
     $display("FIGURE cycles %0d", cycle);
+    foreach (ret_decided[decided]) begin
+      $display("FIGURE ret_req_bits_%s %0d", decided_name(decided), ret_decided[decided]);
+    end
+    if (ret_decided.size() > 0) begin
+      int lines;
+      int groups;
+      lines = 0;
+      groups = 0;
+      foreach (fill_hold_checks[p, l]) begin
+        lines += int'(fill_hold_checks[p][l] > 0);
+      end
+      foreach (group_hold_checks[b]) begin
+        groups += int'(group_hold_checks[b] > 0);
+      end
+      $display("FIGURE ret_req_held_buffer_lines %0d", lines);
+      $display("FIGURE ret_req_held_groups %0d", groups);
+    end
     if (errors == 0) begin
-      $display("%s: %0d requests, %0d fills, %0d write-backs", test_name, accepted_count, fill_request_count,
-               wb_count);
+      if (revision == REVISION_ECO) begin
+        $display("%s, ECO revision: %0d requests, %0d fills, %0d write-backs", test_name, accepted_count,
+                 fill_request_count, wb_count);
+      end
+      else begin
+        $display("%s: %0d requests, %0d fills, %0d write-backs", test_name, accepted_count, fill_request_count,
+                 wb_count);
+      end
       $display("BENCH PASS");
     end else begin
       foreach (errors_of_kind[kind]) begin
@@ -1147,10 +1277,10 @@ module slc_tb;
           $display("BENCH FAIL %0d times in all, the first: %s", errors_of_kind[kind], first_of_kind[kind]);
         end
       end
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors, %0d of them on ret_req", test_name, errors, ret_errors);
     end
     $finish;
-  endtask
+  endfunction
 
   // watchdog
   real watchdog_ns = 60000.0;
