@@ -2906,6 +2906,304 @@ module slc_tb;
     final_sweep();
   endtask
 
+  // buffer-line holds of the retention ECO, with ret_req checked at every edge against the retention reference
+
+  // from a hit or fill to the sweep's next mark of the group: fifteen passes, the rest of the group's visit and the
+  // 8 cycles to the pin, with a pass to spare
+  function automatic longint remark_bound(int tick);
+    return 17 * 128 * tick + 64;
+  endfunction
+
+  task automatic wait_marked(logic [15:0] mask, int limit, string what);
+    wait_ret(mask, mask, limit, what);
+    ret_model.marked(mask, cycle);
+  endtask
+
+  task automatic wait_answered(line_addr_t line, string what, int limit = 2000);
+    bit waiting;
+    for (int i = 0; i < limit; i++) begin
+      waiting = 0;
+      foreach (outstanding[id]) begin
+        if (outstanding[id].line == line) begin
+          waiting = 1;
+        end
+      end
+      if (!waiting) begin
+        return;
+      end
+      @(posedge clk);
+    end
+    fail($sformatf("%s: line %h not answered within %0d cycles", what, line, limit));
+  endtask
+
+  // one request on its own, so that its edges are those without contention
+  task automatic request_alone(logic [1:0] op, line_addr_t line, bit dirty_victim = 0, bit check_wake = 0,
+                               bit wait_answer = 0);
+    longint base;
+    base = accepted_count;
+    next_miss_dirty = dirty_victim;
+    if (op == OP_READ) begin
+      read_line(line, 0, 0, check_wake);
+    end
+    else begin
+      write_line(line, 0);
+    end
+    while (accepted_count == base) begin
+      @(negedge clk);
+    end
+    if (wait_answer) begin
+      wait_answered(line, "request on its own");
+    end
+    wait_cycles(12);
+  endtask
+
+  // sixteen dirty lines in a set, then hits that point pseudo-LRU at way 4p: partition p first, then its
+  // neighbour, then the other half
+  task automatic dirty_set(int set, int p, int region);
+    for (int k = 0; k < 16; k++) begin
+      write_line(line_at(set, k, region), k % 2);
+    end
+    for (int k = 0; k < 4; k++) begin
+      read_line(line_at(set, 4 * p + k, region), 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      read_line(line_at(set, 4 * (p ^ 1) + k, region), 0);
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_line(line_at(set, 8 * (1 - p / 2) + k, region), 0);
+    end
+  endtask
+
+  task automatic expect_partition(line_addr_t line, int p, string what);
+    if (partition_of(line) != p) begin
+      fail($sformatf("%s: line %h fetched into partition %0d, expected %0d", what, line, partition_of(line), p));
+    end
+  endtask
+
+  task automatic check_hold_coverage(bit fills, bit evictions);
+    for (int p = 0; p < 4; p++) begin
+      for (int l = 0; l < 3 && fills; l++) begin
+        if (fill_hold_checks[p][l] == 0) begin
+          fail($sformatf("ret_req never checked while buffer line %0d of partition %0d held a fill", l, p));
+        end
+      end
+      if (evictions && eviction_hold_checks[p] == 0) begin
+        fail($sformatf("ret_req never checked while partition %0d held an eviction", p));
+      end
+    end
+    for (int b = 0; b < 16 && fills; b++) begin
+      if (group_hold_checks[b] == 0) begin
+        fail($sformatf("ret_req bit %0d never checked while a buffer line held its group", b));
+      end
+    end
+  endtask
+
+  // fills held in every partition and group and in every buffer line, then write-backs held by mem_wb_ready
+  task automatic test_line_holds();
+    line_addr_t held[$];
+    line_addr_t line;
+    longint base;
+    int g;
+
+    watchdog_ns = 200000.0;
+    ret_model.remark_cycles = remark_bound(1);
+    reg_write(REG_DECAY_TICK, 32'd1);
+    reg_write(REG_CTRL, 32'h3);
+    ret_model.retention_enable(1, cycle, cycle + 200);
+
+    // set 32g+1+p holds 4p lines, so that its misses go to partition p, and set 32g+8 holds sixteen
+    for (g = 0; g < 4; g++) begin
+      for (int p = 1; p < 4; p++) begin
+        fill_set(32 * g + 1 + p, 4 * p, 20);
+      end
+      fill_set(32 * g + 8, 16, 20);
+    end
+    drain();
+    for (g = 0; g < 4; g++) begin
+      check_partitions(32 * g + 8, 16, 20, "line holds, wake set");
+    end
+
+    // each round takes all three lines of every partition for three of its groups, holds the fills, and releases
+    // them one at a time in an order that changes with the round
+    for (int round = 0; round < 4; round++) begin
+      wait_marked(16'hFFFF, 4000, $sformatf("every group asleep before fill round %0d", round));
+      ret_phase = $sformatf("fill round %0d", round);
+      ret_checking = 1;
+      held.delete();
+      for (int k = 0; k < 3; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          g = (round + p + 1 + k) % 4;
+          line = line_at(32 * g + 1 + p, 100 + round, 20);
+          fill_held[line] = 1;
+          held.push_back(line);
+          request_alone(OP_READ, line);
+        end
+      end
+      wait_cycles(200);
+      foreach (held[i]) begin
+        expect_partition(held[i], i % 4, $sformatf("fill round %0d", round));
+      end
+      if (round % 2 == 1) begin
+        held.reverse();
+      end
+      if (round >= 2) begin
+        held.shuffle();
+      end
+      foreach (held[i]) begin
+        fill_held.delete(held[i]);
+        wait_answered(held[i], $sformatf("fill round %0d", round));
+        wait_cycles(20);
+      end
+      drain();
+    end
+
+    // each round holds the write-back of a dirty victim in every partition, each in another group, until the
+    // sweep has marked the groups again after their fills. A READ hit in another partition then wakes each group.
+    for (int round = 0; round < 4; round++) begin
+      ret_checking = 0;
+      for (int p = 0; p < 4; p++) begin
+        g = (p + round) % 4;
+        dirty_set(32 * g + 12 + round, p, 21);
+      end
+      drain();
+      wait_marked(16'hFFFF, 4000, $sformatf("every group asleep before eviction round %0d", round));
+      ret_phase = $sformatf("eviction round %0d", round);
+      ret_checking = 1;
+      mem_wb_ready_pct = 0;
+      for (int p = 0; p < 4; p++) begin
+        g = (p + round) % 4;
+        line = line_at(32 * g + 12 + round, 16, 21);
+        request_alone(OP_READ, line, 1, 0, 1);
+        expect_partition(line, p, $sformatf("eviction round %0d", round));
+      end
+      wait_cycles(int'(ret_model.remark_cycles) + 100);
+      if (mem_wb_valid !== 1'b1) begin
+        fail($sformatf("eviction round %0d: no write-back offered while mem_wb_ready is low", round));
+      end
+      for (int p = 0; p < 4; p++) begin
+        g = (p + round) % 4;
+        request_alone(OP_READ, line_at(32 * g + 8, 4 * ((p + 1 + round % 3) % 4) + round, 20), 0, 1, 1);
+      end
+      wait_cycles(40);
+      base = wb_count;
+      mem_wb_ready_pct = 100;
+      for (int i = 0; i < 400 && wb_count < base + 4; i++) begin
+        @(posedge clk);
+      end
+      if (wb_count != base + 4) begin
+        fail($sformatf("eviction round %0d: %0d of 4 write-backs accepted", round, wb_count - base));
+      end
+      drain();
+      wait_cycles(10);
+    end
+    ret_checking = 0;
+    check_hold_coverage(1, 1);
+    final_sweep();
+  endtask
+
+  // a fabric reset and then a core reset, each alone, while fills and a write-back hold buffer lines
+  task automatic test_line_resets();
+    line_addr_t held[$];
+    line_addr_t evicting;
+    line_addr_t line;
+    longint start;
+    int fetched;
+
+    watchdog_ns = 200000.0;
+    ret_model.remark_cycles = remark_bound(1);
+    reg_write(REG_DECAY_TICK, 32'd1);
+    reg_write(REG_CTRL, 32'h3);
+    ret_model.retention_enable(1, cycle, cycle + 200);
+
+    // fills held in partition 0 for groups 0 and 1 and in partition 3 for group 3, and a write-back held in
+    // partition 2 for group 2
+    fill_set(32 * 3 + 4, 12, 22);
+    dirty_set(32 * 2 + 12, 2, 22);
+    drain();
+    wait_marked(16'hFFFF, 4000, "every group asleep before the lines are taken");
+    ret_phase = "lines taken";
+    ret_checking = 1;
+    mem_wb_ready_pct = 0;
+    evicting = line_at(32 * 2 + 12, 16, 22);
+    request_alone(OP_READ, evicting, 1, 0, 1);
+    expect_partition(evicting, 2, "held write-back");
+    held.push_back(line_at(1, 100, 22));
+    held.push_back(line_at(32 + 1, 100, 22));
+    held.push_back(line_at(32 * 3 + 4, 100, 22));
+    foreach (held[i]) begin
+      fill_held[held[i]] = 1;
+      request_alone(OP_READ, held[i]);
+    end
+    expect_partition(held[0], 0, "held fill");
+    expect_partition(held[1], 0, "held fill");
+    expect_partition(held[2], 3, "held fill");
+    wait_cycles(int'(ret_model.remark_cycles) + 100);
+
+    // the registers return to their reset values and the first transfer after the reset enables retention again,
+    // while the lines stay busy. Whether the core sees the reset value in between is left open.
+    start = cycle;
+    ret_phase = "fabric reset";
+    ret_model.retention_enable(1, start, start + 1000000);
+    fabric_reset(6);
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_DECAY_TICK, 32'd1);
+    reg_expect(REG_CTRL, 32'h3, "CTRL written in the first cycle after a fabric reset");
+    repeat (20) @(posedge hclk);
+    wait_cycles(10);
+    ret_model.retention_enable(1, start, cycle);
+    wait_cycles(300);
+    fill_held.delete(held[0]);
+    wait_answered(held[0], "fill released after a fabric reset");
+    wait_cycles(300);
+    if (mem_wb_valid !== 1'b1) begin
+      fail("no write-back offered before the core reset");
+    end
+
+    // a core reset with two fills and a write-back outstanding, then a request at its end that misses into line 0
+    // of partition 0, whose fill is held too
+    start = cycle;
+    ret_phase = "core reset";
+    core_reset(12);
+    mem_wb_ready_pct = 100;
+    line = line_of(5, 25'h1A5A5);
+    fill_held[line] = 1;
+    ret_model.retention_enable(1, start, reset_release_cycle + 120);
+    ret_model.marked(16'hFFFF, reset_release_cycle + 600);
+    wait_ready();
+    wait_cycles(800);
+    wait_ret(16'hFFFE, 16'hFFFE, 10, "every group but the held miss's asleep after a core reset");
+    fill_held.delete(line);
+    wait_answered(line, "fill held after a core reset");
+    drain();
+
+    // every line of partition 0 is free after the reset: three misses in other groups take lines 0 to 2
+    wait_marked(16'hFFFF, 4000, "every group asleep after the first miss after a core reset");
+    ret_phase = "three lines after a core reset";
+    held.delete();
+    for (int g = 1; g < 4; g++) begin
+      held.push_back(line_at(32 * g + 9, 0, 22));
+    end
+    foreach (held[i]) begin
+      fill_held[held[i]] = 1;
+      request_alone(OP_READ, held[i]);
+    end
+    wait_cycles(100);
+    fetched = 0;
+    foreach (fills[i]) begin
+      if (fills[i].id >> 2 == 0) begin
+        fetched |= 1 << (fills[i].id & 3);
+      end
+    end
+    if (fetched != 7) begin
+      fail($sformatf("three misses after a core reset fetched into buffer lines %b of partition 0, not all three",
+                     3'(fetched)));
+    end
+    fill_held.delete();
+    drain();
+    ret_checking = 0;
+    final_sweep();
+  endtask
+
   initial begin
     #0.2;
     start_up();
@@ -2918,6 +3216,8 @@ module slc_tb;
       "reset_fabric": test_reset_fabric();
       "registers": test_registers();
       "review": test_review();
+      "line_holds": test_line_holds();
+      "line_resets": test_line_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
