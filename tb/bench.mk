@@ -12,6 +12,9 @@ BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_R.sv model/slc_model.sv $(sort $(wildcard
 BENCH_RUNS = test=workload test=misses,seed=1 test=misses,seed=2 test=ecc test=retention test=reset_core \
              test=reset_fabric test=registers test=review
 
+# buffer lines holding row groups, which the two revisions treat apart
+BENCH_HOLD_RUNS = test=line_holds test=line_resets
+
 # shell text that turns $$run into its plusargs
 bench_plusargs = +$$(echo $(1) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)
 
@@ -21,33 +24,44 @@ $(BENCH_BUILD)/files.f: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_BUILD)
 	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@
 
-# gcc spends many minutes optimizing the root's largest file, so it is compiled with the slow-path files
-$(BENCH_BUILD)/verilator/Vslc_tb: $(BENCH_BUILD)/files.f
+# $(1) build folder holding files.f; gcc spends many minutes optimizing the root's largest file, so it is compiled
+# with the slow-path files
+define BENCH_VERILATE
 	verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style --top-module slc_tb \
 	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
-	  --Mdir $(BENCH_BUILD)/verilator -f $(BENCH_BUILD)/files.f > $(BENCH_BUILD)/verilator.log 2>&1 \
-	  || { tail -40 $(BENCH_BUILD)/verilator.log; exit 1; }
-	big=$$(ls -S $(BENCH_BUILD)/verilator/Vslc_tb___024root__*.cpp | grep -v Slow | head -1 | xargs basename | sed 's/\.cpp$$//'); \
-	  sed -i "/^  $$big \\\\$$/d; s/^VM_CLASSES_SLOW += \\\\$$/&\n  $$big \\\\/" $(BENCH_BUILD)/verilator/Vslc_tb_classes.mk
-	$(MAKE) -s -C $(BENCH_BUILD)/verilator -f Vslc_tb.mk -j $(BENCH_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
-	  >> $(BENCH_BUILD)/verilator.log 2>&1 || { tail -40 $(BENCH_BUILD)/verilator.log; exit 1; }
+	  --Mdir $(1)/verilator -f $(1)/files.f > $(1)/verilator.log 2>&1 \
+	  || { tail -40 $(1)/verilator.log; exit 1; }
+	big=$$(ls -S $(1)/verilator/Vslc_tb___024root__*.cpp | grep -v Slow | head -1 | xargs basename | sed 's/\.cpp$$//'); \
+	  sed -i "/^  $$big \\\\$$/d; s/^VM_CLASSES_SLOW += \\\\$$/&\n  $$big \\\\/" $(1)/verilator/Vslc_tb_classes.mk
+	$(MAKE) -s -C $(1)/verilator -f Vslc_tb.mk -j $(BENCH_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(1)/verilator.log 2>&1 || { tail -40 $(1)/verilator.log; exit 1; }
+endef
+
+# $(1) binary, $(2) log folder, $(3) runs, $(4) width of the run column; a run passes when its last line is
+# BENCH PASS
+define BENCH_RUN
+	mkdir -p $(2)
+	@status=0; for run in $(3); do \
+	  start=$$(date +%s.%N); \
+	  $(1) $(call bench_plusargs,$$run) +verilator+quiet > $(2)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(2)/$$run.log | tail -1); \
+	  summary=$$(grep -v '^- ' $(2)/$$run.log | tail -2 | head -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$run.log; then \
+	    verdict=pass; else verdict=FAIL; status=1; summary="$$last"; fi; \
+	  printf '%-$(4)s %-5s %6.2f s  %s\n' $$run $$verdict $$(echo "$$end - $$start" | bc) "$$summary"; \
+	  grep -h '^FIGURE' $(2)/$$run.log | grep -v ' cycles ' | sed 's/^/    /'; \
+	done; exit $$status
+endef
+
+$(BENCH_BUILD)/verilator/Vslc_tb: $(BENCH_BUILD)/files.f
+	$(call BENCH_VERILATE,$(BENCH_BUILD))
 
 bench-build: $(BENCH_BUILD)/verilator/Vslc_tb
 
-# every run, then a summary; a run passes when its last line is BENCH PASS
+# every run, then a summary
 bench: bench-build
-	mkdir -p $(BENCH_BUILD)/logs
-	@status=0; for run in $(BENCH_RUNS); do \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/verilator/Vslc_tb $(call bench_plusargs,$$run) +verilator+quiet > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  last=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -1); \
-	  summary=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -2 | head -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/logs/$$run.log; then \
-	    verdict=pass; else verdict=FAIL; status=1; summary="$$last"; fi; \
-	  printf '%-22s %-5s %6.2f s  %s\n' $$run $$verdict $$(echo "$$end - $$start" | bc) "$$summary"; \
-	  grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | grep -v ' cycles ' | sed 's/^/    /'; \
-	done; exit $$status
+	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,$(BENCH_RUNS) $(BENCH_HOLD_RUNS),22)
 
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "$(call bench_plusargs,$$run)"; done
@@ -121,3 +135,25 @@ endef
 bench-data-crossed: $(BENCH_BUILD)/data/Vslc_data_tb $(BENCH_BUILD)/data-eco/Vslc_data_tb
 	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/data/Vslc_data_tb,$(BENCH_BUILD)/data/crossed,$(DATA_ECO_RUNS),base RTL)
 	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/data-eco/Vslc_data_tb,$(BENCH_BUILD)/data-eco/crossed,$(DATA_BENCH_RUNS),ECO RTL)
+
+# the top-level testbench on the ECO revision: every run on the patched copy that make eco-rtl writes, with the
+# ECO's retention rule
+BENCH_ECO_BUILD = $(BENCH_BUILD)/eco
+BENCH_ECO_RUNS = $(addsuffix $(comma)revision=eco,$(BENCH_RUNS) $(BENCH_HOLD_RUNS))
+
+.PHONY: bench-eco bench-crossed
+
+$(BENCH_ECO_BUILD)/files.f: $(DATA_ECO_RTL).stamp $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_ECO_BUILD)
+	printf '%s\n' $(patsubst rtl/%,$(DATA_ECO_RTL)/%,$(RTL_FILES)) $(BENCH_FILES) > $@
+
+$(BENCH_ECO_BUILD)/verilator/Vslc_tb: $(BENCH_ECO_BUILD)/files.f
+	$(call BENCH_VERILATE,$(BENCH_ECO_BUILD))
+
+bench-eco: $(BENCH_ECO_BUILD)/verilator/Vslc_tb
+	$(call BENCH_RUN,$<,$(BENCH_ECO_BUILD)/logs,$(BENCH_ECO_RUNS),36)
+
+# each revision's hold checks must catch the other revision's RTL, on ret_req alone
+bench-crossed: $(BENCH_BUILD)/verilator/Vslc_tb $(BENCH_ECO_BUILD)/verilator/Vslc_tb
+	$(call DATA_BENCH_CROSS,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/crossed,$(addsuffix $(comma)revision=eco,$(BENCH_HOLD_RUNS)),base RTL)
+	$(call DATA_BENCH_CROSS,$(BENCH_ECO_BUILD)/verilator/Vslc_tb,$(BENCH_ECO_BUILD)/crossed,$(BENCH_HOLD_RUNS),ECO RTL)
