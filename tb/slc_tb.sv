@@ -196,14 +196,14 @@ module slc_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("revision=%s", revision_name));
     if (!revision_of(revision_name, revision)) begin
       fail($sformatf("unknown revision %s", revision_name));
       finish_run();
     end
     ret_model.revision = revision;
-    void'($urandom(seed));
-    $timeformat(-9, 3, " ns", 0);
     clk_high_ns = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
   end
