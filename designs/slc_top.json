@@ -64,7 +64,9 @@
       "+test=reset_fabric",
       "+test=registers",
       "+test=review",
-      "+test=reissue"
+      "+test=reissue",
+      "+test=line_holds",
+      "+test=line_resets"
     ],
     "timescale": "1ns/1ps"
   },

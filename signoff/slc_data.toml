@@ -55,7 +55,9 @@ plusargs = [
   "+test=reset_fabric",
   "+test=registers",
   "+test=review",
-  "+test=reissue"
+  "+test=reissue",
+  "+test=line_holds",
+  "+test=line_resets"
 ]
 
 [[inserted]]
