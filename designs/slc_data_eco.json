@@ -1,0 +1,87 @@
+{
+  "top": "slc_data",
+  "files": [
+    "build/eco/rtl/slc_pkg.sv",
+    "build/eco/rtl/slc_clock_gate.sv",
+    "build/eco/rtl/slc_sync.sv",
+    "build/eco/rtl/slc_reset_sync.sv",
+    "build/eco/rtl/slc_ecc72_encode.sv",
+    "build/eco/rtl/slc_ecc72_decode.sv",
+    "build/eco/rtl/slc_sram_data.sv",
+    "build/eco/rtl/slc_sram_check.sv",
+    "build/eco/rtl/slc_data_*.sv",
+    "build/eco/rtl/slc_data.sv"
+  ],
+  "inc": [
+    "build/eco/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.689,
+      "target_ns": 0.689
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "slc_tb",
+    "files": [
+      "build/eco/rtl/slc_ecc32_encode.sv",
+      "build/eco/rtl/slc_ecc32_decode.sv",
+      "build/eco/rtl/slc_sram_tag.sv",
+      "build/eco/rtl/slc_regfile_decay.sv",
+      "build/eco/rtl/slc_tag_*.sv",
+      "build/eco/rtl/slc_tag.sv",
+      "build/eco/rtl/slc_top_*.sv",
+      "build/eco/rtl/slc_top.sv",
+      "macros/fakeram_256x128.sv",
+      "macros/fakeram_256x64.sv",
+      "macros/fakeram7_128x64.sv",
+      "macros/fakeregfile_128x64.sv",
+      "model/slc_model.sv",
+      "tb/slc_tb.sv"
+    ],
+    "inc": [
+      "build/eco/rtl"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=misses +seed=1",
+      "+test=misses +seed=2",
+      "+test=ecc",
+      "+test=retention",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=registers",
+      "+test=review"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_data0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/slc_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slc_data/config.mk",
+    "sdc": [
+      "constraints/slc_data.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
