@@ -5,6 +5,7 @@ LEVELS := slc_data slc_tag slc_top
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/eco.mk
 include tb/bench.mk
 include formal/model.mk
 include scripts/checks.mk
