@@ -158,44 +158,81 @@ foreach inst $added {
 utl::info FLW 945 [format "eco: new cells legalised at most %.1f um from their targets" [ord::dbu_to_microns $moved]]
 global_connect
 
-# timing repair on the new cells, the gates that drive the nets they read, and those nets; every other cell and
-# net is held with dont_touch, so that paths the change did not reach stay as signed off
-proc hold_others {block masters loaded value} {
-  set drivers {}
+# timing repair on the touched paths: the new cells, the gates that drive the nets they read, the gates from a
+# mended pin to its endpoint, and the nets these drive. Every other cell and net is held with dont_touch, so that
+# paths the change did not reach stay as signed off.
+proc hold_others {block masters loaded path value} {
+  set free {}
+  foreach name $path {
+    dict set free $name 1
+  }
   foreach name $loaded {
     foreach iterm [[$block findNet $name] getITerms] {
       if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
-        lappend drivers [[$iterm getInst] getName]
+        dict set free [[$iterm getInst] getName] 1
       }
     }
   }
   foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] && [lsearch -exact $drivers [$inst getName]] < 0} {
+    if {[dict exists $masters [$inst getName]] && ![dict exists $free [$inst getName]]} {
       $inst setDoNotTouch $value
     }
   }
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [lsearch -exact $loaded [$net getName]] < 0} {
-      set own 1
-      foreach iterm [$net getITerms] {
-        if {![dict exists $masters [[$iterm getInst] getName]]} {
-          set own 0
-          break
-        }
+    if {[$net getSigType] in {POWER GROUND} || [lsearch -exact $loaded [$net getName]] >= 0} {
+      continue
+    }
+    set held 1
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $masters $name] || ([$iterm isOutputSignal] && [dict exists $free $name])} {
+        set held 0
+        break
       }
-      if {$own} {
-        $net setDoNotTouch $value
-      }
+    }
+    if {$held} {
+      $net setDoNotTouch $value
     }
   }
 }
 
-proc repair {block masters loaded} {
-  hold_others $block $masters $loaded 1
+# the touched endpoints get their margin as extra clock uncertainty at their registers' clock pins, and repair aims
+# at zero slack: it works from the worst endpoint, and base endpoints inside a margin, which it may not change,
+# stopped it short of one. The clock's own uncertainty is read from the slack that a pin value of zero gives.
+proc tighten {endpoints margin} {
+  set clocks {}
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {[llength $clock] == 0 || [lsearch -exact $clocks [get_full_name $clock]] >= 0} {
+      continue
+    }
+    set before [get_property $pin slack_max]
+    set_clock_uncertainty -setup 0 $clock
+    set own [expr {[get_property $pin slack_max] - $before}]
+    set_clock_uncertainty -setup [expr {$own + $margin}] $clock
+    lappend clocks [get_full_name $clock] $own
+  }
+  return $clocks
+}
+
+proc release {clocks} {
+  foreach {name own} $clocks {
+    set_clock_uncertainty -setup $own [get_pins $name]
+  }
+}
+
+proc repair {block masters loaded path endpoints} {
+  hold_others $block $masters $loaded $path 1
+  set clocks [tighten $endpoints $::env(SETUP_MARGIN)]
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  release $clocks
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  hold_others $block $masters $loaded 0
+  hold_others $block $masters $loaded $path 0
 }
 
 # the router can stop on a pin without access (DRT-1231) on nets that the edit did not touch; their wires are
@@ -270,7 +307,7 @@ for {set round 1} {$round <= $::env(ROUTED_ROUNDS)} {incr round} {
   report_worst_slack -min
   set before [net_pins $block]
   global_route -start_incremental
-  repair $block $masters $eco_loaded_nets
+  repair $block $masters $eco_loaded_nets $eco_path_cells $eco_endpoints
   legalise $block $masters
   global_connect
   if {[route_again $block $before "routed repair $round"] == 0} {

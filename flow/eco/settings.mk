@@ -10,10 +10,9 @@ ECO_ROUTING_LAYERS := $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK
 ECO_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
   $(cell)_ASAP7_75t_$(vt)))
 
-# setup is repaired to the base flow's routed margin and hold to its hold margin, on the new cells alone. Base
-# paths inside the setup margin are held with dont_touch, and the repair still reached the margin on the new
-# paths (the wake and sleep paths keep their 6.2 ps).
-ECO_SETUP_MARGIN := 5
+# setup margin of the touched endpoints alone, and the base flow's hold margin. The router's extraction read a new
+# path from the command register 15 ps better than sign-off did, which failed it by 10 ps at a margin of 5.
+ECO_SETUP_MARGIN := 20
 ECO_HOLD_MARGIN := 8
 ECO_ROUTED_ROUNDS := 2
 

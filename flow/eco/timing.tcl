@@ -6,9 +6,12 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(DATABASE)
 source $::env(CHANGES)
 
+# extracted here, or a sign-off run's parasitics of the same database (EXTRACT=0)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF)
+if {$::env(EXTRACT)} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(SPEF)
+}
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS)
