@@ -119,7 +119,7 @@ $(ECO_WORK)/timing_%.txt: $(ECO_DATABASE) $(ECO_FLOW)/timing.tcl
 	  database=$$$$([ $$$$which = base ] && echo $(ECO_START) || echo $(ECO_DATABASE)) && \
 	  libs=$$$$([ $$$$corner = slow ] && echo '$(call ECO_CORNER_LIBS,slow)' || echo '$(call ECO_CORNER_LIBS,fast)') && \
 	  CORNER=$$$$corner CORNER_LIBS="$$$$libs" DATABASE=$$$$database CHANGES=$(ECO_WORK)/changes.tcl \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(ECO_WORK)/timing_$$*.spef CONSTRAINTS=constraints/$(ECO_LEVEL).sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT=1 SPEF=$(ECO_WORK)/timing_$$*.spef CONSTRAINTS=constraints/$(ECO_LEVEL).sdc \
 	  $(PNR) -exit -no_init -threads $(THREADS) flow/eco/timing.tcl > $$@.tmp 2>&1
 	mv $$@.tmp $$@
 
