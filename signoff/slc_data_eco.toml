@@ -1,0 +1,116 @@
+include = "signoff/slc_data.limits.toml"
+# the patched RTL, with the top's bench on it; the ECO revision's plusarg goes into that bench's runs
+design = "designs/slc_data_eco.json"
+
+# the base's routed layout with the changed cones brought in (make slc_data-eco)
+[files]
+synth = "build/slc_data_eco/synth.v"
+def = "build/slc_data_eco/final.def"
+gds = "build/slc_data_eco/final.gds"
+
+# placement keeps the macros and every base cell where they stand
+[frozen]
+start = "build/slc_data/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_45564_", "_45575_"]
+reason = "the two gates of the old hold logic that the mended retention inputs no longer read are removed"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_data.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_data.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[extra_bench]]
+top = "slc_data_tb"
+files = ["macros/fakeram_256x128.sv", "macros/fakeram_256x64.sv", "tb/slc_data_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +fills=any"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# port budgets of the partition
+[[timing.port]]
+name = ["cmd_*", "wake_*", "sleep_group*"]
+modes = ["func"]
+input_ns = [0.01, 0.45]
+
+[[timing.port]]
+name = ["wdata*", "wstrb*"]
+modes = ["func"]
+input_ns = [0.01, 0.49]
+
+[[timing.port]]
+name = ["line_free*", "line_filled*", "wreg_drain*", "err_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["fill_*", "wb_grant", "wb_done"]
+modes = ["func"]
+input_ns = [0.01, 0.45]
+
+[[timing.port]]
+name = ["wb_req", "wb_valid", "wb_line*", "wb_data*", "wb_err", "wb_last"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = ["ret_req*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.01, 0.45]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.01, 0.4]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# inputs from flops keep their 10 ps early limit while the chains shift
+[[timing.port]]
+name = ["cmd_*", "wake_*", "sleep_group*", "wdata*", "wstrb*", "fill_*", "wb_grant", "wb_done", "cfg_*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.1, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400
