@@ -109,9 +109,13 @@ $(ECO_WORK)/scan_order.txt: $(ECO_DATABASE) $(ECO_FLOW)/scan_order.tcl
 	  $(PNR) -exit -no_init -threads 1 flow/eco/scan_order.tcl > $(ECO_WORK)/logs/scan_order.log 2>&1
 	grep -h 'FLW-096' $(ECO_WORK)/logs/scan_order.log
 
-slc_data-eco-scan: $(ECO_WORK)/scan_order.txt $(ECO_WORK)/final.v
-	cd $(ROOT) && scripts/scan_shift --top $(ECO_LEVEL) --inputs $(ECO_WORK) \
-	  --netlist $(ECO_LEVEL)=$(ECO_WORK)/final.v --out $(ECO_WORK)/scan | tee $(ECO_WORK)/scan_shift.txt
+$(ECO_WORK)/scan_shift.txt: $(ECO_WORK)/final.v $(ROOT)/scripts/scan_shift
+	cd $(ROOT) && status=0; scripts/scan_shift --top $(ECO_LEVEL) --inputs $(ECO_WORK) \
+	  --netlist $(ECO_LEVEL)=$(ECO_WORK)/final.v --out $(ECO_WORK)/scan > $$@.tmp 2>&1 || status=$$$$?; \
+	  cat $$@.tmp; test $$$$status -eq 0
+	mv $$@.tmp $$@
+
+slc_data-eco-scan: $(ECO_WORK)/scan_order.txt $(ECO_WORK)/scan_shift.txt
 
 # the touched paths before and after, one session a corner, as sign-off times them
 $(ECO_WORK)/timing_%.txt: $(ECO_DATABASE) $(ECO_FLOW)/timing.tcl
