@@ -50,15 +50,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=misses +seed=1",
-      "+test=misses +seed=2",
-      "+test=ecc",
-      "+test=retention",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=registers",
-      "+test=review"
+      "+test=workload +revision=eco",
+      "+test=misses +seed=1 +revision=eco",
+      "+test=misses +seed=2 +revision=eco",
+      "+test=ecc +revision=eco",
+      "+test=retention +revision=eco",
+      "+test=reset_core +revision=eco",
+      "+test=reset_fabric +revision=eco",
+      "+test=registers +revision=eco",
+      "+test=review +revision=eco",
+      "+test=reissue +revision=eco",
+      "+test=line_holds +revision=eco",
+      "+test=line_resets +revision=eco"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_data0"

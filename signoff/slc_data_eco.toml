@@ -1,5 +1,5 @@
 include = "signoff/slc_data.limits.toml"
-# the patched RTL, with the top's bench on it; the ECO revision's plusarg goes into that bench's runs
+# the patched RTL, with the top's bench on it in the ECO revision (+revision=eco)
 design = "designs/slc_data_eco.json"
 
 # the base's routed layout with the changed cones brought in (make slc_data-eco)
@@ -31,10 +31,15 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+[power]
+workload = "test=workload"
+
+# the partition's own testbench in the ECO revision
 [[extra_bench]]
 top = "slc_data_tb"
 files = ["macros/fakeram_256x128.sv", "macros/fakeram_256x64.sv", "tb/slc_data_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +fills=any"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +revision=eco", "+seed=1 +revision=eco", "+seed=2 +fills=any +revision=eco"]
 
 [[inserted]]
 hold = { scan_en = 0 }
