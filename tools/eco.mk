@@ -29,8 +29,7 @@ ECO_CORNER_LIBS = $(call CORNER_CELL_LIBS,$(1)) $(foreach m,$(MACROS_$(ECO_LEVEL
 define ECO_RULES
 # the patched RTL is made first, in a make of its own, since the sources are listed when a make starts
 slc_data-eco:
-	if [ -f $(ROOT)/eco/eco.mk ]; then $(MAKE) --no-print-directory -C $(ROOT) eco-rtl; fi
-	test -d $(ECO_RTL) || { echo "slc_data-eco: no patched RTL in $(ECO_RTL) (make eco-rtl)"; exit 1; }
+	$(MAKE) --no-print-directory -C $(ROOT) eco-rtl
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/eco.mk slc_data-eco-layout slc_data-eco-scan slc_data-eco-timing
 	$(call WRITE_VIEWS,$(ECO_LEVEL),$(ECO_DATABASE),$(ECO_WORK)/views)
 
