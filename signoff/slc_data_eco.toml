@@ -34,12 +34,41 @@ model = ["macros/fakeram_256x64.sv"]
 [power]
 workload = "test=workload"
 
-# the partition's own testbench in the ECO revision
+# the top-level testbench on the patched RTL, in the ECO revision
 [[extra_bench]]
-top = "slc_data_tb"
-files = ["macros/fakeram_256x128.sv", "macros/fakeram_256x64.sv", "tb/slc_data_tb.sv"]
+top = "slc_tb"
+files = [
+  "build/eco/rtl/slc_ecc32_encode.sv",
+  "build/eco/rtl/slc_ecc32_decode.sv",
+  "build/eco/rtl/slc_sram_tag.sv",
+  "build/eco/rtl/slc_regfile_decay.sv",
+  "build/eco/rtl/slc_tag_*.sv",
+  "build/eco/rtl/slc_tag.sv",
+  "build/eco/rtl/slc_top_*.sv",
+  "build/eco/rtl/slc_top.sv",
+  "macros/fakeram_256x128.sv",
+  "macros/fakeram_256x64.sv",
+  "macros/fakeram7_128x64.sv",
+  "macros/fakeregfile_128x64.sv",
+  "model/slc_model.sv",
+  "tb/slc_tb.sv"
+]
+inc = ["build/eco/rtl"]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload +revision=eco", "+seed=1 +revision=eco", "+seed=2 +fills=any +revision=eco"]
+plusargs = [
+  "+test=workload +revision=eco",
+  "+test=misses +seed=1 +revision=eco",
+  "+test=misses +seed=2 +revision=eco",
+  "+test=ecc +revision=eco",
+  "+test=retention +revision=eco",
+  "+test=reset_core +revision=eco",
+  "+test=reset_fabric +revision=eco",
+  "+test=registers +revision=eco",
+  "+test=review +revision=eco",
+  "+test=reissue +revision=eco",
+  "+test=line_holds +revision=eco",
+  "+test=line_resets +revision=eco"
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
