@@ -26,3 +26,20 @@ eco-lint: eco-rtl
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -I$(ECO_BUILD)/rtl --top-module slc_top \
 	  $(ECO_BUILD)/rtl/slc_pkg.sv $(filter-out $(ECO_BUILD)/rtl/slc_pkg.sv,$(sort $(wildcard $(ECO_BUILD)/rtl/*.sv))) \
 	  $(sort $(wildcard macros/*.sv)) $(ECO_BUILD)/lint/ICGx1_ASAP7_75t_R.v
+
+# the top's ECO GDS: the base top with the data partition's cell tree taken from the ECO layout. The top's own
+# netlist, placement and routing stay the base's, so only the partition's GDS is merged again.
+TOP_ECO_BUILD := build/slc_top_eco
+GDS_PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: slc_top-eco-gds
+
+slc_top-eco-gds: $(TOP_ECO_BUILD)/final.gds
+
+$(TOP_ECO_BUILD)/final.gds: build/slc_top/final.gds build/slc_data_eco/final.gds flow/eco/top_gds.py
+	mkdir -p $(TOP_ECO_BUILD)
+	$(GDS_PYTHON) flow/eco/top_gds.py --top build/slc_top/final.gds --block build/slc_data_eco/final.gds \
+	  --cell slc_data --out $(TOP_ECO_BUILD)/final.tmp.gds > $(TOP_ECO_BUILD)/gds.txt 2>&1 \
+	  || { cat $(TOP_ECO_BUILD)/gds.txt; exit 1; }
+	mv $(TOP_ECO_BUILD)/final.tmp.gds $@
+	cat $(TOP_ECO_BUILD)/gds.txt
