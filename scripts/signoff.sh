@@ -16,5 +16,14 @@ for level in slc_data slc_tag slc_top; do
   signoff run signoff/$level.toml -j $threads || status=1
 done
 
+# the ECO revision: the data partition's ECO layout, the top's GDS with it, then the partition before the top
+if make slc_data-eco THREADS=4 && make slc_top-eco-gds; then
+  for config in slc_data_eco slc_top_eco; do
+    signoff run signoff/$config.toml -j $threads || status=1
+  done
+else
+  status=1
+fi
+
 make checks || status=1
 exit $status
