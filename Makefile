@@ -50,7 +50,46 @@ handoff: $(foreach level,$(LEVELS),$(level)-final)
 	  cp $(call RESULTS,$(level))/6_final.v $(HANDOFF)/$(level)/$(level).v && \
 	  cp $(call RESULTS,$(level))/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
 	  cp constraints/$(level).sdc $(HANDOFF)/$(level)/ &&) true
+	$(MAKE) handoff-eco
 	ls -l $(HANDOFF)/*
+
+# the ECO revision: the data partition from its ECO layout, and the top with the ECO GDS and with views that see
+# the ECO partition's; the top's own database is only read
+DATA_ECO := build/slc_data_eco
+TOP_ECO := build/slc_top_eco
+TOP_ECO_PARTITIONS := $(TOP_ECO)/partitions
+
+.PHONY: handoff-eco slc_top-eco-views slc_top-eco-views-write
+
+handoff-eco:
+	$(MAKE) slc_data-eco
+	$(MAKE) slc_top-eco-gds slc_top-eco-views
+	mkdir -p $(HANDOFF)/slc_data_eco $(HANDOFF)/slc_top_eco
+	cp $(DATA_ECO)/final.gds $(HANDOFF)/slc_data_eco/slc_data.gds
+	cp $(DATA_ECO)/views/slc_data.lef $(foreach corner,$(HANDOFF_CORNERS),$(DATA_ECO)/views/slc_data_$(corner).lib) \
+	  $(HANDOFF)/slc_data_eco/
+	cp $(DATA_ECO)/final.v $(HANDOFF)/slc_data_eco/slc_data.v
+	cp $(DATA_ECO)/views/logs/slc_data_typical.spef $(HANDOFF)/slc_data_eco/slc_data.spef
+	cp constraints/slc_data.sdc $(HANDOFF)/slc_data_eco/
+	cp $(TOP_ECO)/final.gds $(HANDOFF)/slc_top_eco/slc_top.gds
+	cp $(TOP_ECO)/views/slc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ECO)/views/slc_top_$(corner).lib) \
+	  $(HANDOFF)/slc_top_eco/
+	cp $(call RESULTS,slc_top)/6_final.v $(HANDOFF)/slc_top_eco/slc_top.v
+	cp $(call RESULTS,slc_top)/6_final.spef $(HANDOFF)/slc_top_eco/slc_top.spef
+	cp constraints/slc_top.sdc $(HANDOFF)/slc_top_eco/
+
+# the partitions' views gathered in one folder, which the top's views then read in place of each partition's own
+slc_top-eco-views:
+	mkdir -p $(TOP_ECO_PARTITIONS)
+	cp $(DATA_ECO)/views/slc_data.lef $(DATA_ECO)/views/slc_data_*.lib $(TOP_ECO_PARTITIONS)/
+	cp $(call VIEWS,slc_tag)/slc_tag.lef $(call VIEWS,slc_tag)/slc_tag_*.lib $(TOP_ECO_PARTITIONS)/
+	$(MAKE) slc_top-eco-views-write PARTITION_VIEWS=$(TOP_ECO_PARTITIONS)
+
+define TOP_ECO_VIEWS
+slc_top-eco-views-write:
+	$(call WRITE_VIEWS,slc_top,$(call RESULTS,slc_top)/6_final.odb,$(ROOT)/$(TOP_ECO)/views)
+endef
+$(eval $(TOP_ECO_VIEWS))
 
 clean:
 	rm -rf build/*
