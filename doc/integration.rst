@@ -5,14 +5,17 @@ Abbeyleix-SLC integration notes
 1.45 GHz. It is delivered as one hard block that contains a tag partition ``slc_tag`` (instance ``u_tag``) and four
 data partitions ``slc_data`` (``u_data0`` to ``u_data3``), with 49 SRAM macros in all. Its ports and registers are
 given in the Abbeyleix-SLC interface specification and its construction in the Abbeyleix-SLC implementation
-specification. The block is not signed off yet, and the README, section Status, lists what is still open.
+specification. The block ships in two revisions, base and ECO, which differ only in the data partitions' retention requests
+(section Revisions). The block is not signed off yet, and the README, section Status, lists what is still open.
 
 Hand-off views
 --------------
 
 ``make handoff`` takes every level to its routed layout, writes the views of the partitions and then those of the
 top, and copies one set of files for each level into ``build/handoff/LEVEL/`` (``slc_data``, ``slc_tag`` and
-``slc_top``).
+``slc_top``). The ECO revision's files go to ``build/handoff/slc_data_eco/`` and ``build/handoff/slc_top_eco/``.
+The ECO top has the base top's netlist, SPEF and abstract, and its GDS and timing models take the ECO data
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -132,12 +135,14 @@ Power
 -----
 
 The block has one voltage domain with the supplies ``VDD`` and ``VSS``. Each partition's grid ends in M6 supply
-pins, which the top's M7 straps meet through vias. The top's grid is given below, and its supply pins are the M9
+pins across the partition's full width. Over each partition the top lays a grid of its own, placed from that
+partition's pins: four M7 straps on its centre line, an M8 pair against each pair of its supply pins, and a pair of
+wide M9 straps on the centre line. Elsewhere the top's grid is given below, and its supply pins are all of its M9
 straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 20 20 20
+   :widths: 22 20 16 18 24
 
    * - Layer
      - Direction
@@ -164,16 +169,31 @@ straps.
      - 0.544
      - 1.0
      - 21.6
+   * - M7 over a partition
+     - north to south
+     - 0.544
+     - 0.256
+     - four straps at 0.8 on the centre line
    * - M8
      - east to west
      - 1.6
      - 2.0
-     - 43.2
+     - 21.6
+   * - M8 over a partition
+     - east to west
+     - 1.6
+     - 1.0
+     - 10.8, against the pin pairs
    * - M9
      - north to south
+     - 0.96
+     - 0.5
+     - 21.6
+   * - M9 on a partition's centre line
+     - north to south
      - 1.6
-     - 2.0
-     - 43.2
+     - 1.0
+     - one pair a column of partitions
 
 The top's sign-off configuration names no source points, so the drop analysis feeds each supply net over the
 block's pins on their highest layer, which is the whole length of every M9 strap. The block's drop figures
@@ -183,8 +203,9 @@ own drop down to M9 comes on top of the block's budget. Each partition is judged
 The static IR drop limit of 3% of the supply is split as 2.0% in the top and 1.0% inside each partition. Sign-off
 judges it at the typical corner, at the power of the workload run. The macros are counted at 2.5 mW per
 ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per ``fakeram7_128x64`` or ``fakeregfile_128x64``,
-101 mW for the die. In run r12 the data partition drew 72.4 mW with a static drop of 0.76%, and the tag partition
-57.5 mW with 0.98%.
+101 mW for the die. In run r17 each data partition drew 73.3 mW in its own workload run with a static drop of 0.76%,
+and the tag partition 57.6 mW with 1.00%, just over its 1.0%. The top's own drop with every partition at its own
+run's power was 1.57% on ``VDD`` and 1.62% on ``VSS`` on the first layout of the present grid (run r16).
 
 Clocks
 ------
@@ -504,3 +525,28 @@ fell at the pin, and keeps the bit low until the access is done, so the controll
 access within that cycle. A READ hit to a group in retention takes at most 9 cycles, against 8 when awake. The
 conditions under which a bit rises and falls, and the effect of CTRL.decay_enable and CTRL.retention_enable, are
 given in the Abbeyleix-SLC interface specification, section Retention.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Revision
+     - Retention requests
+   * - base
+     - A row group's bit rises when its retention window expires, as the interface specification gives it.
+   * - ECO
+     - A data partition also holds a group's bit low from the cycle after a fill or eviction line is allocated
+       for that group until the line is released, including while its write-back waits on ``mem_wb_ready``.
+
+The timing of each bit against a line's allocation and release is in the Abbeyleix-SLC interface specification,
+section Revisions. The ECO revision is the base layout of the data partition with the changed cones brought in:
+42 cells added, 2 removed and 14 resized in place, no cell moved and no flop added (run r18). The pins, their
+order, the outline, the macros, the power grid and the clock tree are those of the base, and so are the top's
+netlist, placement, clock tree and routing. At the pins the two revisions differ only in when ``ret_req`` rises,
+and the same port budgets and timing models apply to both within the slacks given in the README. A chip that
+takes the ECO revision must expect a group to stay awake for as long as a write-back to it is refused by
+``mem_wb_ready``.
+
