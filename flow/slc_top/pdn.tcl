@@ -37,6 +37,26 @@ foreach centre [lsort -unique -real [lmap inst $partitions {centre_x $inst}]] {
     -offset [expr {$centre - 1.3 - $core_west}]
 }
 
+# the strip between the spine and u_tag ends against the north-west data partition: its upper rows reach no M6
+# row, and their east end stood 7 um from the nearest M5 strap, where a clock buffer dropped 2.9% (run r17). A
+# strap of each layer from M5 to M8 is added there, placed from the tag partition's outline.
+foreach inst $partitions {
+  if {[[$inst getMaster] getName] ne "slc_tag"} {
+    continue
+  }
+  set tag_south [ord::dbu_to_microns [[$inst getBBox] yMin]]
+  set tag_east [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -number_of_straps 1 -starts_with POWER \
+    -offset [expr {$tag_east - 1.0 - $core_west}]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.0 -number_of_straps 1 -starts_with POWER \
+    -offset [expr {$tag_south - 2.0 - $core_south}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 1.6 -number_of_straps 2 -starts_with GROUND \
+    -offset [expr {$tag_east - 3.0 - $core_west}]
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -number_of_straps 1 -starts_with POWER \
+    -offset [expr {$tag_south - 5.3 - $core_south}]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
