@@ -14,6 +14,9 @@ Each completed miss now has a wait flag of its own, and reissue passes over the 
 again at 4 threads. The data partition's layout is unchanged (the same DEF as r13), and the top was laid out again
 on the new tag's views.
 
+.. image:: img/slc_top_final_r17.png
+   :width: 480
+
 Tag partition IR drop
 ---------------------
 
