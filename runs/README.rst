@@ -221,6 +221,60 @@ figures before and after.
      - 10
      - -
      - 5,248 um2
+   * - r16
+     - slc_top
+     - sign-off, slack only
+     - +4.4
+     - 0
+     - +5.8
+     - 3
+     - 0
+     - -
+   * - r17
+     - slc_data
+     - sign-off
+     - +4.8
+     - 0
+     - +8.4
+     - 128
+     - 0
+     - 6,041 um2
+   * - r17
+     - slc_tag
+     - sign-off
+     - +6.4
+     - 0
+     - +9.9
+     - 5
+     - 0
+     - 5,251 um2
+   * - r17
+     - slc_top
+     - sign-off, stopped
+     - -
+     - -
+     - -
+     - 5
+     - 0
+     - -
+   * - r18
+     - slc_data_eco
+     - sign-off
+     - +2.8
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 6,046 um2
+   * - r18
+     - slc_top_eco
+     - sign-off
+     - +6.9
+     - 0
+     - +11.8
+     - 5
+     - 0
+     - -
 
 Records
 -------
@@ -240,3 +294,6 @@ Records
 - r13: every level from an empty build, the data partition's own bench and the top's sign-off
 - r14: a denser top grid over the partitions (not taken)
 - r15: overflow at global route along the partitions' M5 supply straps (trials only, layout unchanged)
+- r16: a grid over each partition from its own pins, and the top's port hold
+- r17: the tag partition's reissue fix, its IR drop, and whole sign-off runs of the base revision
+- r18: the retention ECO on the routed data partition

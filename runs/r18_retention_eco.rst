@@ -115,6 +115,20 @@ names outside the partition match the base's (279 and 279), with 240 cells under
 frozen check refuses a start that is the final layout itself, so the top's ECO configuration has no ``[frozen]``
 table; its netlist and DEF are the base top's files.
 
+The top's ECO revision
+----------------------
+
+``signoff run signoff/slc_top_eco.toml --record`` judges the top's final layout of run r17 (with the straps of the
+strip between the spine and the tag) with the ECO data partitions. Its timing and drop::
+
+    setup/func/SS   +6.9 ps at u_response_queue.u_queue.out_data[203]
+    hold/func/FF   +11.8 ps at u_write_back.u_queue.out_data[11]
+    ir             VDD 1.21 %, VSS 1.26 % (at most 2)
+
+Lock, size, structure, placement, design, equivalence, grid, rtl, parasitics, electrical, slack, corners,
+crossings, LVS, clocks, constrained, sdc, bench (16 runs with +revision=eco), power, routing, IR and gate-level
+simulation passed; the verdict lines of the remaining checks are in the run table's record once the run ends.
+
 Not checked
 -----------
 

@@ -1,13 +1,9 @@
 name,figure,value
-slc_data,bench_beats_per_kcycle,1000
-slc_data,bench_cycles,8271
-slc_data,bench_lookups_per_kcycle,1000
-slc_data,bench_read_hit_latency_max,11
-slc_data,bench_read_hit_latency_mean_x10,110
-slc_data,bench_read_hit_latency_min,11
-slc_data,bench_read_hit_latency_quiet,8
-slc_data,bench_retention_light_asleep_pct,99
-slc_data,bench_workload_window_cycles,4000
+slc_data,bench_cycles,6255
+slc_data,bench_merges_per_kcycle_x10,626
+slc_data,bench_reads_per_kcycle_x10,1258
+slc_data,bench_wakes_per_kcycle_x10,7498
+slc_data,bench_workload_window_cycles,6000
 slc_data,cell_area_um2,6041.43
 slc_data,core_area_um2,24741.8
 slc_data,die_area_um2,25436.2
@@ -15,11 +11,29 @@ slc_data,excepted_endpoints,0
 slc_data,exceptions,2
 slc_data,hold_slack_ns,0.008406
 slc_data,period_ns,0.689
-slc_data,power_mw,72.3722
+slc_data,power_mw,73.2987
 slc_data,setup_slack_ns,0.004753
 slc_data,synth_cells,26448
 slc_data,timed_endpoints,37160
 slc_data,wire_length_um,458273
+slc_data_eco,bench_cycles,6255
+slc_data_eco,bench_merges_per_kcycle_x10,626
+slc_data_eco,bench_reads_per_kcycle_x10,1258
+slc_data_eco,bench_wakes_per_kcycle_x10,7498
+slc_data_eco,bench_workload_window_cycles,6000
+slc_data_eco,cell_area_um2,6045.66
+slc_data_eco,core_area_um2,24741.8
+slc_data_eco,die_area_um2,25436.2
+slc_data_eco,eco_cells,42
+slc_data_eco,excepted_endpoints,0
+slc_data_eco,exceptions,2
+slc_data_eco,hold_slack_ns,0.008423
+slc_data_eco,period_ns,0.689
+slc_data_eco,power_mw,73.305
+slc_data_eco,setup_slack_ns,0.002774
+slc_data_eco,synth_cells,26452
+slc_data_eco,timed_endpoints,37160
+slc_data_eco,wire_length_um,458662
 slc_tag,bench_beats_per_kcycle,1000
 slc_tag,bench_cycles,8271
 slc_tag,bench_lookups_per_kcycle,1000
@@ -27,20 +41,26 @@ slc_tag,bench_read_hit_latency_max,11
 slc_tag,bench_read_hit_latency_mean_x10,110
 slc_tag,bench_read_hit_latency_min,11
 slc_tag,bench_read_hit_latency_quiet,8
+slc_tag,bench_ret_req_bits_free,73656
+slc_tag,bench_ret_req_bits_high,151539
+slc_tag,bench_ret_req_bits_low,1008
+slc_tag,bench_ret_req_bits_unheld,29077
+slc_tag,bench_ret_req_held_buffer_lines,12
+slc_tag,bench_ret_req_held_groups,16
 slc_tag,bench_retention_light_asleep_pct,99
 slc_tag,bench_workload_window_cycles,4000
-slc_tag,cell_area_um2,5216.72
+slc_tag,cell_area_um2,5251.07
 slc_tag,core_area_um2,12633.3
 slc_tag,die_area_um2,13124.2
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,0.008862
+slc_tag,hold_slack_ns,0.009892
 slc_tag,period_ns,0.689
-slc_tag,power_mw,57.5303
-slc_tag,setup_slack_ns,0.008747
-slc_tag,synth_cells,26936
-slc_tag,timed_endpoints,33096
-slc_tag,wire_length_um,251510
+slc_tag,power_mw,57.5716
+slc_tag,setup_slack_ns,0.006373
+slc_tag,synth_cells,26986
+slc_tag,timed_endpoints,33140
+slc_tag,wire_length_um,251329
 slc_top,bench_beats_per_kcycle,1000
 slc_top,bench_cycles,8271
 slc_top,bench_lookups_per_kcycle,1000
