@@ -126,8 +126,9 @@ strip between the spine and the tag) with the ECO data partitions. Its timing an
     ir             VDD 1.21 %, VSS 1.26 % (at most 2)
 
 Lock, size, structure, placement, design, equivalence, grid, rtl, parasitics, electrical, slack, corners,
-crossings, LVS, clocks, constrained, sdc, bench (16 runs with +revision=eco), power, routing, IR and gate-level
-simulation passed; the verdict lines of the remaining checks are in the run table's record once the run ends.
+crossings, LVS, clocks, constrained, sdc, bench (16 runs with +revision=eco), power, routing, IR, gate-level
+simulation and mutants passed. DRC had not ended when this record was written, and the levels check cannot pass
+while the tag partition's own run fails on its drop.
 
 Not checked
 -----------
