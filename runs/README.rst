@@ -268,7 +268,7 @@ figures before and after.
      - 6,046 um2
    * - r18
      - slc_top_eco
-     - sign-off
+     - sign-off, OPEN on levels
      - +6.9
      - 0
      - +11.8

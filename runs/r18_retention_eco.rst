@@ -127,8 +127,13 @@ strip between the spine and the tag) with the ECO data partitions. Its timing an
 
 Lock, size, structure, placement, design, equivalence, grid, rtl, parasitics, electrical, slack, corners,
 crossings, LVS, clocks, constrained, sdc, bench (16 runs with +revision=eco), power, routing, IR, gate-level
-simulation and mutants passed. DRC had not ended when this record was written, and the levels check cannot pass
-while the tag partition's own run fails on its drop.
+simulation, mutants and DRC passed::
+
+    PASS  drc          3 of 3 items passed, 5573 s
+    OPEN  levels       1 of 2 items passed, 0 s
+    SIGNOFF OPEN slc_top_eco (not signed off): 28 passed; open: levels
+
+The levels check stays open while the tag partition's own run fails on its drop (slc_tag:ir).
 
 Not checked
 -----------
