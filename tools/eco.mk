@@ -98,7 +98,7 @@ $(ECO_WORK)/final.gds: $(ECO_WORK)/final.def
 	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(ECO_LEVEL)/config.mk \
 	  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) do-gds \
 	  > $(ECO_WORK)/logs/gds.log 2>&1 || { tail -20 $(ECO_WORK)/logs/gds.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.gds $$@
+	cd $(ROOT) && python3 scripts/gds_fixed_dates.py $(ECO_RESULTS)/6_final.gds $$@
 
 slc_data-eco-layout: $(ECO_WORK)/final.def $(ECO_WORK)/final.gds $(ECO_WORK)/final.v
 

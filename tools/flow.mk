@@ -156,14 +156,17 @@ $(1)-floorplan $(1)-cts $(1)-grt $(1)-route: $(1)-%: $(call RESULTS,$(1))/1_2_yo
 $(1)-clean-layout:
 	rm -f $(call RESULTS,$(1))/[2-6]_* $(call WORK,$(1))/logs/asap7/$(1)/base/[2-6]_*
 
-# the routed layout as DEF and GDS, for sign-off and for the level above. The GDS is copied only when it changed,
-# since the top's merge follows its partitions' GDS by date.
+# the routed layout as DEF and GDS, for sign-off and for the level above. The GDS is written without dates and
+# copied only when it changed, since the top's merge follows its partitions' GDS by date and the top's levels
+# check compares each partition's GDS with the one its own run judged.
 $(1)-final: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc $(call LAYOUT_STAMPS,$(1))
 	$(call ORFS,$(1)) finish
 	cd $(ROOT) && DATABASE=$(call RESULTS,$(1))/6_final.odb DEF=$(call WORK,$(1))/final.def \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/write_def.tcl
-	cmp -s $(call RESULTS,$(1))/6_final.gds $(call WORK,$(1))/final.gds || \
-	  cp $(call RESULTS,$(1))/6_final.gds $(call WORK,$(1))/final.gds
+	cd $(ROOT) && python3 scripts/gds_fixed_dates.py $(call RESULTS,$(1))/6_final.gds $(call WORK,$(1))/final.tmp.gds
+	cmp -s $(call WORK,$(1))/final.tmp.gds $(call WORK,$(1))/final.gds || \
+	  cp $(call WORK,$(1))/final.tmp.gds $(call WORK,$(1))/final.gds
+	rm $(call WORK,$(1))/final.tmp.gds
 
 # a picture of the last stage that exists (STAGE: 4_cts, 5_1_grt, 5_route or 6_final)
 $(1)-stage-image:
