@@ -91,7 +91,10 @@ for index, mapped in mapping.items():
         else:
             cell.insert(array)
 
-top.write(args.out)
+# no dates in the stream, so that the same inputs give the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+top.write(args.out, options)
 
 # the written file: the same cells as the base outside the block, the new block's cells within it
 merged_outside, merged_inside = split(read(args.out), args.cell)
