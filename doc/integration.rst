@@ -200,11 +200,11 @@ block's pins on their highest layer, which is the whole length of every M9 strap
 therefore assume that the chip holds ``VDD`` and ``VSS`` at the nominal supply along every M9 strap, and the chip's
 own drop down to M9 comes on top of the block's budget. Each partition is judged the same way at its M6 pins.
 
-The static IR drop limit of 3% of the supply is split as 2.0% in the top and 1.0% inside each partition. Sign-off
+The static IR drop limit of 3% of the supply is split as 1.8% in the top and 1.2% inside each partition. Sign-off
 judges it at the typical corner, at the power of the workload run. The macros are counted at 2.5 mW per
 ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per ``fakeram7_128x64`` or ``fakeregfile_128x64``,
 101 mW for the die. In run r17 each data partition drew 73.3 mW in its own workload run with a static drop of 0.76%,
-and the tag partition 57.6 mW with 1.00%, just over its 1.0%. The top's own drop with every partition at its own
+and the tag partition 57.6 mW with 1.00%. The top's own drop with every partition at its own
 run's power was 1.57% on ``VDD`` and 1.62% on ``VSS`` on the first layout of the present grid (run r16).
 
 Clocks

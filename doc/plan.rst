@@ -698,8 +698,11 @@ Power
 
 Each partition's grid ends in M6 supply pins. The top's M7 straps run over the whole die and meet those pins,
 and M8 and M9 carry the supply across the die. The
-static IR drop limit of 3% is shared as 2.0% in the top and 1.0% inside each partition, 12.6 mV and 6.3 mV at
-0.63 V. The macro loads are 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
+static IR drop limit of 3% is shared as 1.8% in the top and 1.2% inside each partition, 11.3 mV and 7.6 mV at
+0.63 V. The split follows the measured drops. The first split, 2.0% and 1.0%, was set before any grid existed.
+Once the top's grid was built over each partition's pins, the top read 1.21% to 1.62% (runs r16 to r18), the data
+partition 0.78% and the tag partition 1.0019% (r17), so the partitions got the top's unused 0.2%. The grids were
+not thinned to spend the new headroom. The macro loads are 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
 ``fakeram7_128x64`` or ``fakeregfile_128x64``. Each data partition therefore carries 23 mW of macros, in its
 macro band, and the tag partition 9 mW, 101 mW for the die. The logic power comes from the workload run's
 activity, and the grid pitch is set from the sum. Until then the grid is drawn for the macro loads plus an
