@@ -276,6 +276,25 @@ figures before and after.
      - 0
      - -
 
+   * - r19
+     - slc_data
+     - sign-off, release
+     - +4.8
+     - 0
+     - +8.4
+     - 128
+     - 0
+     - 6,041 um2
+   * - r19
+     - slc_tag
+     - sign-off, release
+     - +6.4
+     - 0
+     - +9.9
+     - 5
+     - 0
+     - 5,251 um2
+
 Records
 -------
 
@@ -297,3 +316,4 @@ Records
 - r16: a grid over each partition from its own pins, and the top's port hold
 - r17: the tag partition's reissue fix, its IR drop, and whole sign-off runs of the base revision
 - r18: the retention ECO on the routed data partition
+- r19: the new IR split, date-free GDS, and release runs

@@ -1,0 +1,105 @@
+r19: the new IR split, date-free GDS, and release runs
+=====================================================
+
+Every level was rebuilt from the committed files at 4 threads in an empty build folder, at commit 16ca951
+(partitions) and a1e9a16 onwards for the sign-off runs. The RTL and layout scripts are those of r17 and r18, and
+the data partition's DEF came out the same as r13's (sha256 9dee0a9f...), so the layouts are r17's and the ECO
+layout is r18's. Each sign-off run below ran alone on the machine at ``-j 8``.
+
+IR split
+--------
+
+The specification now shares the 3% static drop as 1.8% at the top and 1.2% in each partition. The tag partition's
+drop is unchanged, and its first release run failed only because the pending row ``slc_tag:ir`` no longer covered
+a failure::
+
+    FAIL  ir           2 of 3 items passed, 1255 s
+            fail pending/*: nothing fails under the pending row slc_tag:ir: remove the row
+
+With the row and ``slc_top:levels`` removed, the tag partition passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Drop before (limit)
+     - Drop now (limit)
+   * - slc_data, VSS
+     - 0.78% (1.0%, r17)
+     - 0.776% (1.2%)
+   * - slc_tag, VDD
+     - 1.0019% (1.0%, r17, failed)
+     - 1.0019% (1.2%)
+   * - slc_tag, VSS
+     - 0.888% (1.0%, r17)
+     - 0.888% (1.2%)
+
+Date-free GDS
+-------------
+
+The GDS merge stamps the library and each structure with the time of writing, so a rerun of the final stage gave
+a file that differed only in those dates, and the top's levels check then took the partitions' own runs as stale.
+``scripts/gds_fixed_dates.py`` now zeroes the dates of the library and of each structure as every level's final
+GDS is written, and the ECO top is written without dates. Two rebuilds of the data partition's merge, each started
+by deleting the merged file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rebuild
+     - Merged stream (md5)
+     - ``final.gds`` (md5)
+   * - 1
+     - cce975a5d7b6...
+     - 166d56e6f714...
+   * - 2
+     - e72f0c25d7e2...
+     - 166d56e6f714...
+
+A stream cut short after 100 bytes is refused (``bad record length 14 at byte 90``).
+
+Release runs
+------------
+
+``signoff run --release`` cannot also record (``CI and releases compare figures with the record; write it in a
+run of your own``), so each release run compares its figures with the rows of ``signoff.csv`` from r17 and r18.
+
+::
+
+    SIGNOFF PASS slc_data: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS slc_tag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (release run)
+     - Setup (ps)
+     - Hold (ps)
+     - Drop
+     - Power
+     - Mutants
+     - Lines / branches
+   * - slc_data
+     - +4.8
+     - +8.4
+     - 0.776%
+     - 73.3 mW
+     - 93.3%, control 95%
+     - 100% / 100%
+   * - slc_tag
+     - +6.4
+     - +9.9
+     - 1.0019%
+     - 57.6 mW
+     - 90.0%, control 90%
+     - 99.3% / 99.1%
+
+The top's signoff.csv rows come from runs with ``--only``, so a release run of the top would fail the record
+check on the figures they lack. The top therefore runs first as a whole recorded run.
+
+Not run
+-------
+
+At this commit the top's recorded run is in progress, and the release runs of the top and of the ECO revision,
+``make checks`` and ``make handoff`` on these layouts have not run. No ``make signoff`` from a clean checkout has
+run. The last case of design review row R8 is still open.
