@@ -294,6 +294,15 @@ figures before and after.
      - 5
      - 0
      - 5,251 um2
+   * - r19
+     - slc_top
+     - sign-off, recorded
+     - +6.9
+     - 0
+     - +11.8
+     - 5
+     - 0
+     - -
 
 Records
 -------

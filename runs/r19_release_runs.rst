@@ -94,12 +94,56 @@ run of your own``), so each release run compares its figures with the rows of ``
      - 90.0%, control 90%
      - 99.3% / 99.1%
 
-The top's signoff.csv rows come from runs with ``--only``, so a release run of the top would fail the record
-check on the figures they lack. The top therefore runs first as a whole recorded run.
+The top's signoff.csv rows came from runs with ``--only``, so a release run of the top would fail the record
+check on the figures they lack. The top therefore ran first as a whole recorded run, alone on the machine, which
+renewed its rows of ``signoff.csv``. It took 70 minutes at ``-j 8``, with a peak of 26.9 GB in use on the machine
+and 20.3 GB in its largest process::
+
+    PASS  ir           2 of 2 items passed, 2181 s
+    PASS  drc          3 of 3 items passed, 4215 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS slc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slc_top (recorded run)
+   * - Setup at SS
+     - +6.9 ps
+   * - Hold at FF
+     - +11.8 ps
+   * - Static drop
+     - 1.21% on VDD at clkbuf_0__15145_, 1.26% on VSS at clkbuf_pad_6 (limit 1.8%)
+   * - Skew at the port registers
+     - within 11.0 ps of the mean arrival (bound 34.5 ps)
+   * - Power
+     - 369.7 mW
+   * - Mutants, lines, branches
+     - 100% (control 85%), 99.7%, 99.2%
+
+Summed static drop per rail, the top's worst drop taken as the drop at each partition's pins (an upper bound,
+since the top's worst point is one clock buffer) plus the partition's own worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - VDD
+     - VSS
+     - Limit
+   * - slc_data
+     - 1.21% + 0.75% = 1.96%
+     - 1.26% + 0.78% = 2.04%
+     - 3%
+   * - slc_tag
+     - 1.21% + 1.00% = 2.21%
+     - 1.26% + 0.89% = 2.15%
+     - 3%
 
 Not run
 -------
 
-At this commit the top's recorded run is in progress, and the release runs of the top and of the ECO revision,
-``make checks`` and ``make handoff`` on these layouts have not run. No ``make signoff`` from a clean checkout has
+The release runs of the top (after its recorded run) and of the top's ECO revision, ``make checks`` and
+``make handoff`` on these layouts have not finished at this commit. No ``make signoff`` from a clean checkout has
 run. The last case of design review row R8 is still open.
