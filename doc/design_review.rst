@@ -293,4 +293,8 @@ have not run.
        in one partition at once.
      - ``test=reissue`` of the top-level testbench: this case with the READs' fills 200 cycles behind the WRITE's,
        and with all three fills together. It left three requests unanswered on the RTL before the fix and passes
-       after it. The remaining case of two waiting entries has no test and stays open.
+       after it. The remaining case of two waiting entries stays open. The reissue model (Protocol models, section
+       Reissue model) deadlocks on the present rule (``make model-reissue-present``) and finds none when every
+       reissued request that misses takes its own entry, way and buffer line in place, which the RTL does not do
+       yet. ``make bench-reissue-pair`` (two WRITE misses of partition 0 whose entries turn uncorrectable in two
+       full, dirty sets) is a listed miss: on the present RTL both WRITEs stay unanswered.

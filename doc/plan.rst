@@ -178,7 +178,9 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
     Entries hold different lines, so this reorders only requests to different lines, whose order is free. Waiting
     entries can still hold each other back for ever when every line they wait for is held by a waiting entry. This
     needs two or more entries of one partition to meet an uncorrectable entry at the same time (Abbeyleix-SLC design
-    review, row R8).
+    review, row R8). The rule that the reissue model proves free of deadlock has every reissued request that misses
+    take its own entry, its own way, which is invalid, and its own buffer line in place (Protocol models, section
+    Reissue model). The RTL does not take it yet.
     This is the same in both revisions, because the ECO changes only the data partition's retention hold.
 
 The protocol models settled these points, which the rules above leave open (Protocol models, section

@@ -21,7 +21,21 @@ define model_run
 	echo "$(1): no error, $$states in $$seconds s"
 endef
 
-.PHONY: model
+# the reissue model on the rule before the fix of the design review's row R8 must end in a deadlock; one thread
+# gives the same shortest trace on every run
+define model_deadlock
+	rumur --threads 1 --output $(MODEL_BUILD)/$(1).c $(2)
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
+	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$(1).log | tail -n 1); \
+	if ! grep -A 2 'error trace for' $(MODEL_BUILD)/$(1).log | grep -q 'deadlock'; then \
+	  echo "$(1): no deadlock found ($$states)"; exit 1; \
+	fi; \
+	grep '^Rule' $(MODEL_BUILD)/$(1).log | sed 's/^/    /'; \
+	echo "$(1): deadlock found as expected ($$states), trace in $(MODEL_BUILD)/$(1).log"
+endef
+
+.PHONY: model model-reissue-present
 model:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
@@ -30,3 +44,12 @@ model:
 	sed 's/^  IDS: 2;/  IDS: 3;/' $(MODEL_FORMAL)/pipeline.m > $(MODEL_BUILD)/pipeline_three.m
 	grep -q '^  IDS: 3;' $(MODEL_BUILD)/pipeline_three.m
 	$(call model_run,pipeline_three,$(MODEL_BUILD)/pipeline_three.m,--bound $(MODEL_BOUND))
+	$(call model_run,reissue,$(MODEL_FORMAL)/reissue.m,)
+
+model-reissue-present:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  REUSE: 2;/  REUSE: 0;/; s/^  SECOND_MISS: true;/  SECOND_MISS: false;/' $(MODEL_FORMAL)/reissue.m \
+	  > $(MODEL_BUILD)/reissue_present.m
+	grep -q '^  REUSE: 0;' $(MODEL_BUILD)/reissue_present.m
+	$(call model_deadlock,reissue_present,$(MODEL_BUILD)/reissue_present.m)

@@ -3323,6 +3323,127 @@ module slc_tb;
     reissue_case(0, 40, "all three fills together");
   endtask
 
+  // two WRITE misses of partition 0 whose tag entries turn uncorrectable while their fills are held, in two sets
+  // whose ways are all valid and dirty. Read hits on ways 7 and 15 after the WRITEs' allocations leave the
+  // pseudo-LRU victim of each set on way 2, so that each reissue, which misses, would evict into partition 0 and
+  // need two of its lines. A stuck single flip in each new entry, written back with every corrected pass, is made
+  // double by a PROBE, which touches no pseudo-LRU state.
+  task automatic reissue_pair_case(int first_set, string label);
+    int sets[2];
+    line_addr_t writes[2];
+    logic [14:0] tree[2];
+    longint start;
+    longint fills_before;
+    int bound;
+    bit answered;
+
+    sets = '{first_set, first_set + 1};
+    foreach (sets[i]) begin
+      for (int k = 0; k < 16; k++) begin
+        write_line(line_at(sets[i], k, 14));
+      end
+      drain();
+      check_partitions(sets[i], 16, 14, label);
+      tree[i] = '0;
+      for (int k = 0; k < 16; k++) begin
+        read_line(line_at(sets[i], k, 14), 0);
+        tree[i] = lru_touch(tree[i], k);
+      end
+      drain();
+      if (lru_victim(tree[i]) != 0) begin
+        fail($sformatf("%s: pseudo-LRU victim of set %0d is way %0d, expected way 0", label, sets[i],
+                       lru_victim(tree[i])));
+      end
+      writes[i] = line_at(sets[i], 16, 14);
+    end
+
+    // the first WRITE takes line 0 and line 1 for its victim, the second line 1 again once that write-back is
+    // accepted and line 2 for its own victim
+    ecc_inject(0, 0, 1, 0, 3);
+    fill_hold = 1;
+    foreach (writes[i]) begin
+      issue(OP_WRITE, {writes[i], 1'b0}, random_beat(), random_strobes(), 1);
+      tree[i] = lru_touch(tree[i], 0);
+    end
+    start = cycle;
+    while (fills.size() < 2 && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    foreach (fills[i]) begin
+      for (int k = 0; k < 2; k++) begin
+        if (fills[i].line == writes[k] && fills[i].id != k) begin
+          fail($sformatf("%s: fill request of line %h has id %0d, expected partition 0 line %0d", label, writes[k],
+                         fills[i].id, k));
+        end
+      end
+    end
+    if (fills.size() != 2) begin
+      fail($sformatf("%s: %0d fill requests, expected 2", label, fills.size()));
+    end
+
+    foreach (sets[i]) begin
+      read_line(line_at(sets[i], 7, 14), 0);
+      read_line(line_at(sets[i], 15, 14), 1);
+      tree[i] = lru_touch(lru_touch(tree[i], 7), 15);
+      if (lru_victim(tree[i]) != 2) begin
+        fail($sformatf("%s: pseudo-LRU victim of set %0d is way %0d, expected way 2", label, sets[i],
+                       lru_victim(tree[i])));
+      end
+    end
+    start = cycle;
+    while ((pending.size() > 0 || current_valid || outstanding.size() > 2) && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    ecc_disarm(label);
+    foreach (sets[i]) begin
+      ecc_inject(0, 1, 0, 0, 3);
+      probe_line(line_at(sets[i], 1, 14));
+      ecc_wait_used($sformatf("%s, set %0d", label, sets[i]));
+    end
+    wait_cycles(100);
+
+    // both fills at once
+    fills_before = fill_request_count;
+    foreach (fills[i]) begin
+      fills[i].due = cycle;
+    end
+    fill_hold = 0;
+    start = cycle;
+    while ((fill_outstanding(writes[0]) || fill_outstanding(writes[1])) && cycle - start < 400) begin
+      @(posedge clk);
+    end
+
+    bound = 2 * (2 * REISSUE_CYCLES + fill_delay_max + 2);
+    await_answers(bound, $sformatf("%s, after the held fills", label), answered);
+    if (answered) begin
+      $display("reissue_pair: %s, both answered %0d cycles after the held fills", label, cycle - start);
+      if (fill_request_count != fills_before + 2) begin
+        fail($sformatf("%s: %0d fill requests after the held fills, expected 2 for the WRITEs' new allocations",
+                       label, fill_request_count - fills_before));
+      end
+      ecc_count_at_least(0, 2, label);
+
+      // the slice goes on serving: both lines, and misses that take every line of partition 0 again
+      foreach (writes[i]) begin
+        read_line(writes[i], 1);
+      end
+      for (int k = 0; k < 3; k++) begin
+        read_line(line_at(first_set + 2 + k, 0, 14), 0);
+      end
+      write_line(line_at(first_set + 5, 0, 14));
+      await_answers(REISSUE_AFTER_CYCLES, $sformatf("%s, requests after it", label), answered);
+    end
+
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
+  task automatic test_reissue_pair();
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    reissue_pair_case(60, "two uncorrectable WRITE misses of partition 0");
+  endtask
+
   initial begin
     #0.2;
     start_up();
@@ -3338,6 +3459,7 @@ module slc_tb;
       "line_holds": test_line_holds();
       "line_resets": test_line_resets();
       "reissue": test_reissue();
+      "reissue_pair": test_reissue_pair();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
