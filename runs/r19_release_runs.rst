@@ -144,6 +144,7 @@ since the top's worst point is one clock buffer) plus the partition's own worst:
 Not run
 -------
 
-The release runs of the top (after its recorded run) and of the top's ECO revision, ``make checks`` and
-``make handoff`` on these layouts have not finished at this commit. No ``make signoff`` from a clean checkout has
+The ECO data partition passed its release run (``SIGNOFF PASS slc_data_eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``). The release runs of the top (after its recorded run) and the ECO top's run,
+``make checks`` and ``make handoff`` on these layouts have not finished at this commit. No ``make signoff`` from a clean checkout has
 run. The last case of design review row R8 is still open.
