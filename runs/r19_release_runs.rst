@@ -145,6 +145,9 @@ Not run
 -------
 
 The ECO data partition passed its release run (``SIGNOFF PASS slc_data_eco: 30 passed; not applicable: antenna,
-rebuilt, levels, faults``). The release runs of the top (after its recorded run) and the ECO top's run,
-``make checks`` and ``make handoff`` on these layouts have not finished at this commit. No ``make signoff`` from a clean checkout has
+rebuilt, levels, faults``). ``make checks`` on these sign-off runs gave flat timing PASS for ``slc_top`` at SS
+(port paths: setup +6.9 ps, hold +29.0 ps) and FF, and scan shift PASS in ``slc_data`` (8,351 flops in 4 chains)
+and ``slc_tag``; its remaining parts (the top's scan shift, the clock-tree check, the four-state run) had not
+finished at this commit. The release runs of the top (after its recorded run) and the ECO top's run, and
+``make handoff`` on these layouts have not run. No ``make signoff`` from a clean checkout has
 run. The last case of design review row R8 is still open.
