@@ -34,8 +34,9 @@ check: $(foreach level,$(LEVELS),$(level)-check)
 ci:
 	scripts/ci.sh
 
+# RELEASE=1 gives every sign-off run --release
 signoff:
-	scripts/signoff.sh
+	RELEASE=$(RELEASE) scripts/signoff.sh
 
 # hand-off views of every level: GDS, abstract, timing views at each corner, netlist, parasitics and constraints
 HANDOFF := build/handoff
