@@ -1,7 +1,14 @@
--- one bank of one-way sets: lines 0 and 1 share set 0, line 2 is alone in set 1
+-- one bank: lines 0 and 1 share the one way of set 0, line 2 is alone in set 1, which has two ways.
+-- LINE_PARK: true parks a READ or WRITE that misses on the outstanding miss entry of its line, false parks a
+-- request only on a hit on the way that the entry's fill holds.
+-- ERROR_PARK: true parks a READ that finds only an uncorrectable entry on the miss entry of its line, false gives it
+-- the error answer.
 const
   LINES: 3;
   SETS: 2;
+  WAYS: 2;
+  LINE_PARK: true;
+  ERROR_PARK: true;
   IDS: 2;
   INGRESS_DEPTH: 2;
   BUFS: 2;
@@ -20,11 +27,13 @@ const
 type
   line_t: 0..LINES-1;
   set_t: 0..SETS-1;
+  way_t: 0..WAYS-1;
   bit_t: 0..1;
   id_t: scalarset(IDS);
   buf_t: 0..BUFS-1;
   op_t: enum { READ, WRITE, PROBE, FILL };
   source_t: enum { HEAD, PARKED, PSEUDO };
+  error_t: enum { NO_ERROR, CORRECTABLE, UNCORRECTABLE };
   action_t: enum { NONE, READ_ROW, MERGE_ROW, EVICT_ROW, FILL_ROW };
 
   -- a poisoned word has no defined value, so a use of it as good data stops the check
@@ -47,15 +56,19 @@ type
     line: line_t;
     dirty: boolean;
     held: boolean;
+    fatal: boolean;
   end;
+
+  set_tags_t: array [way_t] of tag_t;
 
   stage_t: record
     valid: boolean;
     source: source_t;
     request: request_t;
     set: set_t;
+    way: way_t;
     buffer: buf_t;
-    seen: tag_t;
+    seen: set_tags_t;
     action: action_t;
     allocate: boolean;
     evict: buf_t;
@@ -66,6 +79,7 @@ type
   buffer_t: record
     state: buf_state_t;
     line: line_t;
+    way: way_t;
     word: word_t;
     waiters: 0..WAITERS;
     waiter: array [0..WAITERS-1] of request_t;
@@ -79,6 +93,7 @@ type
 
   wreg_t: record
     set: set_t;
+    way: way_t;
     word: word_t;
   end;
 
@@ -102,7 +117,7 @@ var
   -- tag partition
   ingress: array [0..INGRESS_DEPTH-1] of ingress_t;
   ingress_count: 0..INGRESS_DEPTH;
-  tag: array [set_t] of tag_t;
+  tag: array [set_t] of set_tags_t;
   pre: stage_t;
   stage: array [0..STAGES-1] of stage_t;
   rsp_taken: 0..RSP_DEPTH;
@@ -113,7 +128,7 @@ var
   squashing: boolean;
 
   -- data partition
-  bank: array [set_t] of word_t;
+  bank: array [set_t] of array [way_t] of word_t;
   buffer: array [buf_t] of buffer_t;
   wreg: array [0..WREGS-1] of wreg_t;
   wreg_count: 0..WREGS;
@@ -129,6 +144,14 @@ begin
     return 1;
   end;
   return 0;
+end;
+
+function ways_of(set: set_t): 1..WAYS;
+begin
+  if set = 1 then
+    return 2;
+  end;
+  return 1;
 end;
 
 
@@ -283,12 +306,39 @@ begin
   return false;
 end;
 
+-- from the allocation until its last parked request has passed L3
+function miss_outstanding(b: buf_t): boolean;
+begin
+  return buffer[b].state != FREE & buffer[b].state != EVICT_WAIT & buffer[b].state != EVICT_READY;
+end;
+
 function fill_entry(line: line_t): 0..BUFS;
 begin
   for b: buf_t do
-    if buffer[b].state != FREE & buffer[b].state != EVICT_WAIT & buffer[b].state != EVICT_READY & buffer[b].line = line then
+    if miss_outstanding(b) & buffer[b].line = line then
       return b;
     end;
+  end;
+  return BUFS;
+end;
+
+-- the miss entry that a request parks on
+function park_target(request: request_t; set: set_t; view: set_tags_t; lost: boolean; hit: boolean; hit_way: way_t): 0..BUFS;
+begin
+  if hit then
+    if view[hit_way].held then
+      for b: buf_t do
+        if miss_outstanding(b) & set_of(buffer[b].line) = set & buffer[b].way = hit_way then
+          return b;
+        end;
+      end;
+    end;
+  elsif request.op = READ & lost then
+    if ERROR_PARK then
+      return fill_entry(request.line);
+    end;
+  elsif request.op != PROBE & LINE_PARK then
+    return fill_entry(request.line);
   end;
   return BUFS;
 end;
@@ -472,50 +522,96 @@ begin
 end;
 
 -- lookup at L3 of a READ, WRITE or PROBE
-procedure lookup(tag_error: boolean);
+procedure lookup(tag_error: error_t);
 var operation: stage_t;
     request: request_t;
-    entry: tag_t;
+    set: set_t;
+    view: set_tags_t;
+    lost: boolean;
+    hit: boolean;
+    hit_way: way_t;
     b: 0..BUFS;
+    own: way_t;
+    found: boolean;
+    victim: way_t;
     needed: 0..2;
     fill_buffer: buf_t;
     evict_buffer: buf_t;
 begin
   operation := stage[L3];
   request := operation.request;
-  entry := tag[operation.set];
-  assert entry.valid = operation.seen.valid
-         & (entry.valid -> entry.line = operation.seen.line & entry.dirty = operation.seen.dirty)
-         "tag state changed between L1 and L3";
+  set := operation.set;
+  for w: way_t do
+    if w < ways_of(set) then
+      assert tag[set][w].valid = operation.seen[w].valid
+             & (tag[set][w].valid -> tag[set][w].line = operation.seen[w].line
+                & tag[set][w].dirty = operation.seen[w].dirty & tag[set][w].fatal = operation.seen[w].fatal)
+             "tag state changed between L1 and L3";
+    end;
+  end;
 
-  if tag_error & !request.corrected then
+  if tag_error = CORRECTABLE & !request.corrected then
     tag_error_left := false;
     stage[L3].request.corrected := true;
     squash_l3();
     return;
   end;
 
-  b := fill_entry(request.line);
-  if operation.source = PARKED then
-    assert entry.valid & entry.line = request.line & !entry.held "reissued request misses";
-  elsif b < BUFS then
-    if buffer[b].waiters < WAITERS then
+  -- the corrected-mode pass reads an uncorrectable entry as invalid and invalidates it when the request passes.
+  -- The held mark lives in the miss entries, so it stays.
+  view := tag[set];
+  lost := false;
+  for w: way_t do
+    if w < ways_of(set) & view[w].valid & view[w].fatal then
+      lost := true;
+      view[w].valid := false;
+      undefine view[w].line;
+      view[w].dirty := false;
+      view[w].fatal := false;
+    end;
+  end;
+  if lost & !request.corrected then
+    stage[L3].request.corrected := true;
+    squash_l3();
+    return;
+  end;
+
+  hit := false;
+  for w: way_t do
+    if w < ways_of(set) & view[w].valid & view[w].line = request.line then
+      hit := true;
+      hit_way := w;
+    end;
+  end;
+
+  -- park
+  if operation.source != PARKED then
+    b := park_target(request, set, view, lost, hit, hit_way);
+    if b < BUFS then
+      if buffer[b].waiters = WAITERS then
+        squash_l3();
+        return;
+      end;
+      tag[set] := view;
       return_credits(request);
       park(b, request);
       pop_ingress(request.id);
       undefine stage[L3];
       stage[L3].valid := false;
-    else
-      squash_l3();
+      return;
     end;
-    return;
-  elsif evicting(request.line) then
-    squash_l3();
-    return;
+    if evicting(request.line) then
+      squash_l3();
+      return;
+    end;
   end;
 
-  if entry.valid & entry.line = request.line then
-    assert !entry.held "hit on a line held by a fill";
+  if hit then
+    assert !view[hit_way].held "hit on a line held by a fill";
+    if operation.source = PARKED then
+      assert hit_way = buffer[operation.buffer].way "reissued request hits another way";
+    end;
+    stage[L3].way := hit_way;
     switch request.op
     case READ:
       stage[L3].action := READ_ROW;
@@ -530,16 +626,51 @@ begin
       stage[L3].action := NONE;
     end;
     answer_at_l3(request, true);
+
   elsif request.op = PROBE then
     stage[L3].action := NONE;
     answer_at_l3(request, false);
+
+  elsif request.op = READ & lost then
+    -- error answer: two beats without a value and no bank access
+    stage[L3].action := NONE;
+    answer_at_l3(request, false);
+
+  elsif operation.source = PARKED then
+    -- design review row R8: a reissued request that misses allocates its own entry, way and buffer line again
+    b := operation.buffer;
+    own := buffer[b].way;
+    assert !view[own].valid & !view[own].held "reissued request misses";
+    tag[set] := view;
+    return_credits(request);
+    buffer[b].state := FILL_WAIT;
+    buffer[b].reissuing := false;
+    stage[L3].action := NONE;
+    stage[L3].allocate := true;
+    stage[L3].way := own;
+    return;
+
   else
-    if entry.valid & entry.held then
+    -- victim: the first invalid way that no fill holds, else the first way that no fill holds
+    found := false;
+    for w: way_t do
+      if !found & w < ways_of(set) & !view[w].valid & !view[w].held then
+        found := true;
+        victim := w;
+      end;
+    end;
+    for w: way_t do
+      if !found & w < ways_of(set) & !view[w].held then
+        found := true;
+        victim := w;
+      end;
+    end;
+    if !found then
       squash_l3();
       return;
     end;
     needed := 1;
-    if entry.valid & entry.dirty then
+    if view[victim].valid & view[victim].dirty then
       needed := 2;
     end;
     if free_buffers() < needed then
@@ -548,17 +679,20 @@ begin
       return;
     end;
     take_buffer(FILL_WAIT, request.line, fill_buffer);
+    buffer[fill_buffer].way := victim;
     park(fill_buffer, request);
     return_credits(request);
     stage[L3].action := NONE;
     stage[L3].allocate := true;
+    stage[L3].way := victim;
     if needed = 2 then
-      take_buffer(EVICT_WAIT, entry.line, evict_buffer);
+      take_buffer(EVICT_WAIT, view[victim].line, evict_buffer);
       stage[L3].evict := evict_buffer;
       stage[L3].action := EVICT_ROW;
     end;
   end;
 
+  tag[set] := view;
   if operation.source = HEAD then
     pop_ingress(request.id);
   else
@@ -567,8 +701,9 @@ begin
 end;
 
 -- tag, dirty and held updates land at L4
-procedure tag_write(operation: stage_t; var tag_captured: boolean);
+procedure tag_write(operation: stage_t; fatal: boolean; var tag_captured: boolean);
 var set: set_t;
+    way: way_t;
 begin
   set := operation.set;
   if operation.source = PSEUDO then
@@ -578,13 +713,18 @@ begin
     tag_captured := true;
   end;
   if operation.action = MERGE_ROW then
-    tag[set].dirty := true;
+    tag[set][operation.way].dirty := true;
   end;
   if operation.allocate then
-    tag[set].valid := true;
-    tag[set].line := operation.request.line;
-    tag[set].dirty := false;
-    tag[set].held := true;
+    way := operation.way;
+    tag[set][way].valid := true;
+    tag[set][way].line := operation.request.line;
+    tag[set][way].dirty := false;
+    tag[set][way].held := true;
+    tag[set][way].fatal := fatal;
+    if fatal then
+      tag_error_left := false;
+    end;
     tag_captured := true;
   end;
 end;
@@ -592,12 +732,12 @@ end;
 
 -- data partition
 
-function row_value(set: set_t): word_t;
+function row_value(set: set_t; way: way_t): word_t;
 var result: word_t;
 begin
-  result := bank[set];
+  result := bank[set][way];
   for i: 0..WREGS-1 do
-    if i < wreg_count & wreg[i].set = set then
+    if i < wreg_count & wreg[i].set = set & wreg[i].way = way then
       result := wreg[i].word;
     end;
   end;
@@ -616,12 +756,12 @@ begin
   accessed := true;
   switch operation.action
   case READ_ROW:
-    word := row_value(operation.set);
+    word := row_value(operation.set, operation.way);
     if !word.poison then
       assert word.value = operation.request.value "READ returned a value other than the last WRITE";
     end;
   case MERGE_ROW:
-    word := row_value(operation.set);
+    word := row_value(operation.set, operation.way);
     if operation.request.full then
       word.poison := false;
     end;
@@ -631,15 +771,15 @@ begin
     end;
     stage[SLOT].word := word;
   case EVICT_ROW:
-    buffer[operation.evict].word := row_value(operation.set);
+    buffer[operation.evict].word := row_value(operation.set, operation.way);
     buffer[operation.evict].state := EVICT_READY;
   case FILL_ROW:
-    bank[operation.set] := buffer[operation.buffer].word;
+    bank[operation.set][operation.way] := buffer[operation.buffer].word;
     undefine buffer[operation.buffer].word;
     kept := 0;
     for i: 0..WREGS-1 do
       if i < wreg_count then
-        if wreg[i].set != operation.set then
+        if wreg[i].set != operation.set | wreg[i].way != operation.way then
           wreg[kept] := wreg[i];
           kept := kept + 1;
         else
@@ -653,14 +793,14 @@ begin
       end;
     end;
     wreg_count := kept;
-    assert tag[operation.set].held "fill of a row that no fill holds";
-    tag[operation.set].held := false;
+    assert tag[operation.set][operation.way].held "fill of a row that no fill holds";
+    tag[operation.set][operation.way].held := false;
   end;
 end;
 
 procedure drain();
 begin
-  bank[wreg[0].set] := wreg[0].word;
+  bank[wreg[0].set][wreg[0].way] := wreg[0].word;
   for i: 0..WREGS-1 do
     if i + 1 < WREGS then
       wreg[i] := wreg[i+1];
@@ -695,6 +835,9 @@ begin
   operation.set := set_of(request.line);
   if source != HEAD then
     operation.buffer := b;
+  end;
+  if source = PSEUDO then
+    operation.way := buffer[b].way;
   end;
   operation.seen := tag[operation.set];
   take_credits(request);
@@ -744,9 +887,14 @@ end;
 
 
 -- one core clock: stage k holds the operation issued k edges ago
-ruleset tag_error: boolean do
+-- a correctable error is met by the operation entering L3, an uncorrectable one is stored by the allocation
+-- entering L4
+ruleset tag_error: error_t do
   rule "clock"
-    !tag_error | (tag_error_left & stage[L3-1].valid & stage[L3-1].source != PSEUDO & !stage[L3-1].request.corrected)
+    tag_error = NO_ERROR
+    | (tag_error = CORRECTABLE & tag_error_left & stage[L3-1].valid & stage[L3-1].source != PSEUDO
+       & !stage[L3-1].request.corrected)
+    | (tag_error = UNCORRECTABLE & tag_error_left & stage[L3].valid & stage[L3].allocate)
   ==>
   var accessed: boolean;
       tag_captured: boolean;
@@ -765,6 +913,7 @@ ruleset tag_error: boolean do
       assert stage[INTO_WREG].action = MERGE_ROW "stale operation past the bank";
       assert wreg_count < WREGS "write register overrun";
       wreg[wreg_count].set := stage[INTO_WREG].set;
+      wreg[wreg_count].way := stage[INTO_WREG].way;
       wreg[wreg_count].word := stage[INTO_WREG].word;
       wreg_count := wreg_count + 1;
       undefine stage[INTO_WREG];
@@ -783,7 +932,7 @@ ruleset tag_error: boolean do
 
     tag_captured := false;
     if stage[L4].valid then
-      tag_write(stage[L4], tag_captured);
+      tag_write(stage[L4], tag_error = UNCORRECTABLE, tag_captured);
       undefine stage[L4].seen;
       if stage[L4].action = NONE then
         undefine stage[L4];
@@ -817,9 +966,15 @@ end;
 
 -- properties
 
-invariant "one buffer line per in-flight line"
+invariant "at most one outstanding miss per line"
   forall b: buf_t do forall c: buf_t do
-    (b != c & buffer[b].state != FREE & buffer[c].state != FREE) -> buffer[b].line != buffer[c].line
+    (b != c & miss_outstanding(b) & miss_outstanding(c)) -> buffer[b].line != buffer[c].line
+  end end;
+
+invariant "a line in write-back holds no other buffer line"
+  forall b: buf_t do forall c: buf_t do
+    (b != c & (buffer[b].state = EVICT_WAIT | buffer[b].state = EVICT_READY) & buffer[c].state != FREE)
+      -> buffer[b].line != buffer[c].line
   end end;
 
 invariant "no fill request while the line's write-back is not accepted"
@@ -853,11 +1008,17 @@ begin
   ack_queued := 0;
   undefine ingress;
   ingress_count := 0;
+  undefine tag;
   for set: set_t do
-    undefine tag[set];
-    tag[set].valid := false;
-    undefine bank[set];
+    for way: way_t do
+      if way < ways_of(set) then
+        tag[set][way].valid := false;
+        tag[set][way].held := false;
+        tag[set][way].fatal := false;
+      end;
+    end;
   end;
+  undefine bank;
   undefine pre;
   pre.valid := false;
   for k: 0..STAGES-1 do
