@@ -1,8 +1,11 @@
 -- one partition with its three buffer lines, and one set of three ways whose entries a miss may store uncorrectable
 -- REUSE: 0 is the rule before the fix, 1 takes the entry in place only for a WRITE that meets its own uncorrectable
 -- entry, 2 takes it in place for every reissued request that misses.
--- SECOND_MISS: false keeps requests away from a line whose miss has lost its tag entry, which the lookup would
--- otherwise allocate a second time.
+-- SECOND_MISS: false keeps requests away from a line whose miss has lost its tag entry.
+-- LINE_PARK: true parks a request that misses on the miss entry of its line, false parks it only on a hit on the
+-- way that the entry's fill holds, so a request to a line whose miss has lost its tag entry allocates a second miss.
+-- ERROR_PARK: true parks a READ that finds only an uncorrectable entry on the miss entry of its line, false gives it
+-- the error answer.
 const
   LINES: 3;
   WAYS: 3;
@@ -12,6 +15,8 @@ const
   FLIPS: 2;
   REUSE: 2;
   SECOND_MISS: true;
+  LINE_PARK: true;
+  ERROR_PARK: true;
 
 type
   line_t: scalarset(LINES);
@@ -99,6 +104,18 @@ begin
     end;
   end;
   return false;
+end;
+
+function line_entry(line: line_t): 0..BUFS;
+begin
+  for b: buf_t do
+    if miss[b].state != FREE then
+      if miss[b].line = line then
+        return b;
+      end;
+    end;
+  end;
+  return BUFS;
 end;
 
 function completed_miss(): boolean;
@@ -213,6 +230,19 @@ begin
   end;
 end;
 
+-- the miss entry that a request from the ingress parks on although it hits no way
+function line_target(request: request_t; fatal: boolean): 0..BUFS;
+begin
+  if request.op = READ & fatal then
+    if ERROR_PARK then
+      return line_entry(request.line);
+    end;
+  elsif LINE_PARK then
+    return line_entry(request.line);
+  end;
+  return BUFS;
+end;
+
 -- the corrected-mode pass of the set: an uncorrectable entry reads as invalid and is written back so at the pass
 procedure lookup(reissue: boolean; b: buf_t; request: request_t; choice: way_t; flip: boolean);
 var view: view_t;
@@ -275,6 +305,16 @@ begin
       end;
       outstanding[request.id] := false;
     end;
+
+  elsif !reissue & line_target(request, fatal) < BUFS then
+    target := line_target(request, fatal);
+    if miss[target].count = REQUESTS then
+      head_wait := true;
+      return;
+    end;
+    tags := view;
+    miss[target].request[miss[target].count] := stored;
+    miss[target].count := miss[target].count + 1;
 
   elsif request.op = READ & fatal then
     -- error answer, no allocation
@@ -437,6 +477,11 @@ ruleset choice: way_t; flip: boolean do
   end;
 end;
 
+
+invariant "at most one outstanding miss per line"
+  forall b: buf_t do forall c: buf_t do
+    (b != c & miss[b].state != FREE & miss[c].state != FREE) -> miss[b].line != miss[c].line
+  end end;
 
 invariant "a write-back line holds no miss"
   forall b: buf_t do
