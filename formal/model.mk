@@ -21,21 +21,21 @@ define model_run
 	echo "$(1): no error, $$states in $$seconds s"
 endef
 
-# the reissue model on the rule before the fix of the design review's row R8 must end in a deadlock; one thread
-# gives the same shortest trace on every run
-define model_deadlock
+# a model of a rule before its fix must fail on the named check; one thread gives the same shortest trace on
+# every run
+define model_failure
 	rumur --threads 1 --output $(MODEL_BUILD)/$(1).c $(2)
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	@timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
 	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$(1).log | tail -n 1); \
-	if ! grep -A 2 'error trace for' $(MODEL_BUILD)/$(1).log | grep -q 'deadlock'; then \
-	  echo "$(1): no deadlock found ($$states)"; exit 1; \
+	if ! grep -A 2 'error trace for' $(MODEL_BUILD)/$(1).log | grep -q '$(3)'; then \
+	  echo "$(1): $(3) not found ($$states)"; exit 1; \
 	fi; \
 	grep '^Rule' $(MODEL_BUILD)/$(1).log | sed 's/^/    /'; \
-	echo "$(1): deadlock found as expected ($$states), trace in $(MODEL_BUILD)/$(1).log"
+	echo "$(1): $(3) found as expected ($$states), trace in $(MODEL_BUILD)/$(1).log"
 endef
 
-.PHONY: model model-reissue-present
+.PHONY: model model-reissue-present model-second-miss-present
 model:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
@@ -49,7 +49,20 @@ model:
 model-reissue-present:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
-	sed 's/^  REUSE: 2;/  REUSE: 0;/; s/^  SECOND_MISS: true;/  SECOND_MISS: false;/' $(MODEL_FORMAL)/reissue.m \
-	  > $(MODEL_BUILD)/reissue_present.m
+	sed 's/^  REUSE: 2;/  REUSE: 0;/; s/^  SECOND_MISS: true;/  SECOND_MISS: false;/; s/^  LINE_PARK: true;/  LINE_PARK: false;/; s/^  ERROR_PARK: true;/  ERROR_PARK: false;/' \
+	  $(MODEL_FORMAL)/reissue.m > $(MODEL_BUILD)/reissue_present.m
 	grep -q '^  REUSE: 0;' $(MODEL_BUILD)/reissue_present.m
-	$(call model_deadlock,reissue_present,$(MODEL_BUILD)/reissue_present.m)
+	grep -q '^  ERROR_PARK: false;' $(MODEL_BUILD)/reissue_present.m
+	$(call model_failure,reissue_present,$(MODEL_BUILD)/reissue_present.m,deadlock)
+
+# the pipeline model without the line-match park must allocate a second miss of one line, and without the park of
+# an error answer as well (the present tag RTL) must answer a READ ahead of an older request to its line
+model-second-miss-present:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  LINE_PARK: true;/  LINE_PARK: false;/' $(MODEL_FORMAL)/pipeline.m > $(MODEL_BUILD)/pipeline_second_miss.m
+	grep -q '^  LINE_PARK: false;' $(MODEL_BUILD)/pipeline_second_miss.m
+	$(call model_failure,pipeline_second_miss,$(MODEL_BUILD)/pipeline_second_miss.m,at most one outstanding miss per line)
+	sed 's/^  ERROR_PARK: true;/  ERROR_PARK: false;/' $(MODEL_BUILD)/pipeline_second_miss.m > $(MODEL_BUILD)/pipeline_present.m
+	grep -q '^  ERROR_PARK: false;' $(MODEL_BUILD)/pipeline_present.m
+	$(call model_failure,pipeline_present,$(MODEL_BUILD)/pipeline_present.m,same-line requests answered out of arrival order)
