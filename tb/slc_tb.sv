@@ -499,6 +499,7 @@ module slc_tb;
   bit fill_active = 0;
   int fill_beat = 0;
   longint fill_request_count = 0;
+  int fill_requests_of_line[line_addr_t];
   int wb_beat = 0;
   line_addr_t wb_line;
   logic [255:0] wb_data0;
@@ -868,6 +869,10 @@ module slc_tb;
     if (fill_active && fill_now.id == int'(mem_rd_id)) begin
       fail($sformatf("fill request id %0d reused while its fill is being returned", mem_rd_id));
     end
+    if (!fill_requests_of_line.exists(line)) begin
+      fill_requests_of_line[line] = 0;
+    end
+    fill_requests_of_line[line]++;
     if (fill_outstanding(line)) begin
       fail($sformatf("second fill request for line %h", line));
     end
@@ -3444,6 +3449,190 @@ module slc_tb;
     reissue_pair_case(60, "two uncorrectable WRITE misses of partition 0");
   endtask
 
+  // requests to a line whose miss is outstanding and whose tag entry another lookup has invalidated
+  // The first request's allocation stores its entry with a double flip while its fill is held, and a PROBE of an
+  // absent line of the same set meets the entry, is acknowledged with err and invalidates it. Nothing dirty is lost
+  // with it, because the line is still being fetched, so the first request still takes effect. Two more requests
+  // to the line follow while the fill is held, then the fills return in the order given and the line is read back.
+  // The reference case leaves out the injection and the PROBE, so the requests park on the first miss.
+  localparam int SECOND_MISS_HOLD_CYCLES = 200;
+  localparam int SECOND_MISS_ANSWER_CYCLES = 1000;
+
+  function automatic bit fill_id_outstanding(int id, line_addr_t line);
+    foreach (fills[i]) begin
+      if (fills[i].id == id && fills[i].line == line) begin
+        return 1;
+      end
+    end
+    return fill_active && fill_now.id == id && fill_now.line == line;
+  endfunction
+
+  function automatic string op_name(logic [1:0] op);
+    return (op == OP_READ) ? "READ" : (op == OP_WRITE) ? "WRITE" : "PROBE";
+  endfunction
+
+  task automatic wait_taken(int limit, string what);
+    longint start;
+    start = cycle;
+    while (pending.size() > 0 || current_valid) begin
+      if (cycle - start >= limit) begin
+        fail($sformatf("%s: requests not taken within %0d cycles", what, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // strobes overlap so that a WRITE merged out of order or lost changes bytes 8 to 23 of beat 0
+  task automatic second_miss_case(int set, logic [1:0] first_op, logic [1:0] last_op, bit invalidate,
+                                  bit later_fill_first, string name);
+    line_addr_t line;
+    line_addr_t other;
+    string label;
+    string between;
+    string order;
+    int first_fill;
+    longint first_seq;
+    longint requested;
+    longint start;
+    int during_fetch;
+    int during_first;
+    int errors_before;
+    string taken;
+    int later[$];
+    bit answered;
+
+    line = line_at(set, 0, 15);
+    other = line_at(set, 1, 15);
+    between = "";
+    if (invalidate) begin
+      between = "PROBE of the set, ";
+    end
+    order = "first fill first";
+    if (later_fill_first) begin
+      order = "later fills first";
+    end
+    label = $sformatf("%s of line %h, %sWRITE and %s to it, %s", op_name(first_op), line, between, op_name(last_op),
+                      order);
+    errors_before = errors;
+
+    // first request: allocation stored uncorrectable, fill held
+    fill_hold = 1;
+    if (invalidate) begin
+      ecc_inject(0, 1, 0, 0, 3);
+    end
+    if (first_op == OP_WRITE) begin
+      issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'h0000_FFFF);
+    end
+    else begin
+      read_line(line, 0);
+    end
+    start = cycle;
+    while (!fill_outstanding(line) && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    requested = cycle;
+    first_fill = -1;
+    foreach (fills[i]) begin
+      if (fills[i].line == line) begin
+        first_fill = fills[i].id;
+      end
+    end
+    first_seq = -1;
+    foreach (outstanding[id]) begin
+      if (outstanding[id].line == line) begin
+        first_seq = outstanding[id].seq;
+      end
+    end
+    if (first_fill < 0 || first_seq < 0) begin
+      fail($sformatf("%s: no fill request for the first request", label));
+    end
+
+    // another line of the set meets the entry and invalidates it
+    if (invalidate) begin
+      ecc_wait_used(label);
+      issue(OP_PROBE, {other, 1'b0}, '0, '0, 1, 0, 0, 0);
+      wait_taken(200, label);
+      wait_answered(other, label, 200);
+      ecc_count_expect(0, 1, $sformatf("%s: ECC_COUNT after the PROBE", label));
+      reg_wait(REG_ECC_ADDR, other, 32'hFFFF_FFFF, 20, $sformatf("%s: ECC_ADDR after the PROBE", label));
+    end
+
+    // two more requests to the line while its first fill is held
+    issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'h00FF_FF00);
+    if (last_op == OP_WRITE) begin
+      issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFFFF_0000);
+    end
+    else begin
+      read_line(line, 0);
+    end
+    wait_taken(200, label);
+    wait_cycles(100);
+    later.delete();
+    foreach (outstanding[id]) begin
+      if (outstanding[id].line == line && outstanding[id].seq > first_seq) begin
+        later.push_back(id);
+      end
+    end
+    later.sort() with (outstanding[item].seq);
+    during_fetch = later.size();
+    taken = "";
+    foreach (later[k]) begin
+      taken = {taken, $sformatf(" %s id %0d at cycle %0d,", op_name(outstanding[later[k]].op), later[k],
+                                outstanding[later[k]].accepted)};
+    end
+    if (during_fetch != 2 || !fill_id_outstanding(first_fill, line)) begin
+      fail($sformatf("%s: %0d requests taken while fill id %0d of the first is outstanding, expected 2", label,
+                     during_fetch, first_fill));
+    end
+    $display("second_miss: %s: taken%s fill id %0d requested by cycle %0d and held to cycle %0d", label, taken,
+             first_fill, requested, cycle);
+
+    // the first miss's fill first, or every later fill of the line first
+    foreach (fills[i]) begin
+      if (fills[i].line == line) begin
+        fills[i].due = ((fills[i].id == first_fill) != later_fill_first) ? cycle : cycle + SECOND_MISS_HOLD_CYCLES;
+      end
+    end
+    fill_hold = 0;
+    start = cycle;
+    while (fill_id_outstanding(first_fill, line) && cycle - start < 2 * SECOND_MISS_HOLD_CYCLES) begin
+      @(posedge clk);
+    end
+    during_first = fill_requests_of_line.exists(line) ? fill_requests_of_line[line] - 1 : 0;
+    await_answers(SECOND_MISS_ANSWER_CYCLES, $sformatf("%s, after the held fills", label), answered);
+    if (answered) begin
+      read_line(line, 0);
+      probe_line(line);
+      await_answers(400, $sformatf("%s, reading the line back", label), answered);
+    end
+    $display("FIGURE second_miss_%s_fill_requests_while_first_outstanding %0d", name, during_first);
+    $display("second_miss: %s: %0d more fill requests while the first was outstanding, %0d in all, %0d errors",
+             label, during_first, fill_requests_of_line.exists(line) ? fill_requests_of_line[line] : 0,
+             errors - errors_before);
+
+    // a reset clears whatever is left for the next case
+    fill_hold = 0;
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
+  // the reference case, then an invalidated entry after a WRITE and after a READ, each with both fill orders
+  task automatic test_second_miss(logic [1:0] last_op);
+    string pair;
+    int set;
+    pair = (last_op == OP_WRITE) ? "ww" : "wr";
+    watchdog_ns = 100000.0;
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    set = (last_op == OP_WRITE) ? 70 : 50;
+    second_miss_case(set, OP_WRITE, last_op, 0, 0, {pair, "_reference"});
+    second_miss_case(set + 1, OP_WRITE, last_op, 1, 0, {pair, "_write_first_fill_first"});
+    second_miss_case(set + 2, OP_WRITE, last_op, 1, 1, {pair, "_write_later_fills_first"});
+    second_miss_case(set + 3, OP_READ, last_op, 1, 0, {pair, "_read_first_fill_first"});
+    second_miss_case(set + 4, OP_READ, last_op, 1, 1, {pair, "_read_later_fills_first"});
+  endtask
+
   initial begin
     #0.2;
     start_up();
@@ -3460,6 +3649,8 @@ module slc_tb;
       "line_resets": test_line_resets();
       "reissue": test_reissue();
       "reissue_pair": test_reissue_pair();
+      "second_miss_wr": test_second_miss(OP_READ);
+      "second_miss_ww": test_second_miss(OP_WRITE);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
