@@ -70,6 +70,14 @@ bench: bench-build
 bench-reissue-pair: bench-build
 	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,test=reissue_pair,22)
 
+# requests to a line whose miss is outstanding and whose tag entry another lookup of the set has invalidated
+# (protocol models, finding 5); kept out of BENCH_RUNS as a listed miss, because on the present tag RTL the line is
+# fetched a second time and its WRITEs and READs are answered and merged out of order
+.PHONY: bench-second-miss
+
+bench-second-miss: bench-build
+	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,test=second_miss_wr test=second_miss_ww,22)
+
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "$(call bench_plusargs,$$run)"; done
 
