@@ -101,7 +101,7 @@ module slc_tag
     logic                  first_hit;
     logic                  first_err;
     logic                  corrected;
-    logic [3:0]            fill_way;
+    logic [3:0]            entry_way;
   } op_t;
 
   function automatic logic [14:0] plru_touch(input logic [14:0] tree, input logic [3:0] way);
@@ -222,6 +222,8 @@ module slc_tag
   logic [3:0]       p3_way;
   logic             p3_merge;
   logic             p3_alloc;
+  logic             p3_reuse;
+  logic             p3_error;
   logic             p3_evict;
   logic [1:0]       p3_line;
   logic [1:0]       p3_evict_line;
@@ -269,6 +271,7 @@ module slc_tag
   logic is_fill;
   logic is_read;
   logic is_write;
+  logic is_reissue;
   logic squash;
   logic pass;
 
@@ -325,6 +328,7 @@ module slc_tag
   logic                  park_any;
   logic                  park_full;
   logic [3:0]            park_target;
+  logic                  l3_line_busy;
   logic [PARTS-1:0]      free_one;
   logic [PARTS-1:0]      free_two;
   logic [1:0]            free_first [PARTS];
@@ -336,6 +340,7 @@ module slc_tag
   logic                  reissue_cand_valid;
   logic [3:0]            reissue_cand_entry;
   logic [SET_W-1:0]      reissue_cand_set;
+  logic [3:0]            reissue_cand_way;
   logic [TAG_W-1:0]      reissue_cand_tag;
   logic [16:0]           reissue_cand_request;
   logic                  reissue_cand_corrected;
@@ -351,7 +356,7 @@ module slc_tag
     .clk(clk),
     .rst_n(local_rst_n),
     .scan_en(scan_en),
-    .store_alloc(l3_valid && (is_read || is_write)),
+    .store_alloc(l3_valid && (is_read || is_write) && !is_reissue),
     .store_park(l3_valid && !is_fill),
     .store_set_match(p2_set_match),
     .alloc_part_onehot({|victim_onehot[15:12], |victim_onehot[11:8], |victim_onehot[7:4], |victim_onehot[3:0]}),
@@ -370,7 +375,9 @@ module slc_tag
     .commit_op(p3_op),
     .commit_park(p3_valid && p3_park),
     .commit_fill(p3_valid && p3_src == SRC_FILL),
-    .commit_reissue(p3_valid && p3_src == SRC_REISSUE),
+    .commit_reissue(p3_valid && p3_src == SRC_REISSUE && !p3_reuse),
+    .commit_reuse(p3_valid && p3_reuse),
+    .commit_error(p3_error),
     .commit_park_entry(p3_park_entry),
     .commit_entry(p3_index),
     .line_free(line_free_q),
@@ -386,6 +393,8 @@ module slc_tag
     .park_any(park_any),
     .park_full(park_full),
     .park_target(park_target),
+    .l3_entry(p2.index),
+    .l3_line_busy(l3_line_busy),
     .free_one(free_one),
     .free_two(free_two),
     .free_first(free_first),
@@ -409,6 +418,7 @@ module slc_tag
     .reissue_cand_valid(reissue_cand_valid),
     .reissue_cand_entry(reissue_cand_entry),
     .reissue_cand_set(reissue_cand_set),
+    .reissue_cand_way(reissue_cand_way),
     .reissue_cand_tag(reissue_cand_tag),
     .reissue_cand_request(reissue_cand_request),
     .reissue_cand_corrected(reissue_cand_corrected)
@@ -449,7 +459,7 @@ module slc_tag
     issue_op.first_hit = 1'b0;
     issue_op.first_err = 1'b0;
     issue_op.corrected = head_corrected;
-    issue_op.fill_way = fill_cand_way;
+    issue_op.entry_way = fill_cand_way;
     if (fill_cand_valid) begin
       issue_op.src = SRC_FILL;
       issue_op.index = fill_cand_entry;
@@ -463,6 +473,7 @@ module slc_tag
       issue_op.op = reissue_cand_request[16:15];
       issue_op.tag = reissue_cand_tag;
       issue_op.set = reissue_cand_set;
+      issue_op.entry_way = reissue_cand_way;
       issue_op.beat = reissue_cand_request[14];
       issue_op.id = reissue_cand_request[13:6];
       issue_op.wbuf = reissue_cand_request[5:2];
@@ -638,7 +649,8 @@ module slc_tag
       p2_match <= l2_match;
       p2_dirty <= l2_dirty;
       p2_plru <= l2_plru;
-      p2_held <= l2_held;
+      // a reissue sees every way held but its own, which is invalid whenever it misses, so that is its victim
+      p2_held <= (p1.src == SRC_REISSUE) ? ~(WAYS'(1) << p1.entry_way) : l2_held;
       p2_plru_way <= l2_plru_way;
       p2_set_match <= l2_set_match;
       p2_fix <= '0;
@@ -709,6 +721,7 @@ module slc_tag
   assign is_read = p2.op == OP_READ;
   assign is_write = p2.op == OP_WRITE;
   assign is_probe = p2.op == OP_PROBE;
+  assign is_reissue = p2.src == SRC_REISSUE;
   assign victim_part = victim_way[3:2];
   assign victim_tag = p2_entry[victim_way][24:0];
   assign error_tag = p2_entry[p2_first_error][24:0];
@@ -725,11 +738,13 @@ module slc_tag
   assign allocate = (is_read || is_write) && !hit && !read_error;
 
   // the buffer lines an allocation needs, for each way it could take
+  // a reissue that misses allocates again in place, in its own entry, way and line, so it never waits for a line
+  // that another completed miss holds (design review, row R8)
   logic [WAYS-1:0] lines_for_way;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      lines_for_way[w] = (l3_valid_bits[w] && p2_dirty[w]) ? free_two[w/4] : free_one[w/4];
+      lines_for_way[w] = is_reissue ? !l3_line_busy : (l3_valid_bits[w] && p2_dirty[w]) ? free_two[w/4] : free_one[w/4];
     end
   end
 
@@ -742,7 +757,7 @@ module slc_tag
   assign pass = l3_valid && !squash;
   assign set_wait = l3_valid && !ecc_squash && wait_cond;
 
-  assign l3_way = allocate ? victim_way : is_fill ? p2.fill_way : read_error ? p2_fatal_way : hit_way;
+  assign l3_way = allocate ? victim_way : is_fill ? p2.entry_way : read_error ? p2_fatal_way : hit_way;
 
   // request record kept in the miss table: op, beat, id, slot, first hit, error
   assign l3_request = {p2.op, p2.beat, p2.id, p2.wbuf, p2.src == SRC_REISSUE && p2.first_hit, p2.first_err || l3_fatal};
@@ -843,7 +858,9 @@ module slc_tag
     p3_plru <= p2_plru;
     p3_way <= l3_way;
     p3_merge <= merge;
-    p3_alloc <= allocate;
+    p3_alloc <= allocate && !is_reissue;
+    p3_reuse <= allocate && is_reissue;
+    p3_error <= l3_request[0];
     p3_evict <= victim_dirty;
     p3_line <= free_first[victim_part];
     p3_evict_line <= free_second[victim_part];
@@ -1014,7 +1031,7 @@ module slc_tag
     cmd_beat <= p2.beat;
     cmd_id <= p2.id;
     cmd_tag <= allocate ? victim_tag : p2.tag;
-    cmd_line <= allocate ? free_first[victim_part] : p2.index[1:0];
+    cmd_line <= (allocate && !is_reissue) ? free_first[victim_part] : p2.index[1:0];
     cmd_evict <= victim_dirty;
     cmd_evict_line <= free_second[victim_part];
     cmd_inject <= inject_data;
@@ -1023,7 +1040,7 @@ module slc_tag
     ack_dirty <= first_hit && p2_dirty[hit_way];
     ack_err <= p2.first_err || l3_fatal;
     fill_req_addr <= {p2.tag, p2.set ^ p2.tag[6:0]};
-    fill_req_id <= {victim_part, free_first[victim_part]};
+    fill_req_id <= is_reissue ? p2.index : {victim_part, free_first[victim_part]};
     wbuf_free_idx <= p2.wbuf;
     err_line <= l3_fatal ? {p2.tag, p2.set ^ p2.tag[6:0]} : {error_tag, p2.set ^ error_tag[6:0]};
   end

@@ -31,6 +31,8 @@ module slc_tag_miss
   input  logic [3:0]                 commit_park_entry,
   input  logic                       commit_fill,
   input  logic                       commit_reissue,
+  input  logic                       commit_reuse,
+  input  logic                       commit_error,
   input  logic [3:0]                 commit_entry,
 
   // data partition events, registered
@@ -51,6 +53,10 @@ module slc_tag_miss
   output logic                       park_any,
   output logic                       park_full,
   output logic [3:0]                 park_target,
+
+  // l3: a reissue that misses takes its own line again, once that line is free
+  input  logic [3:0]                 l3_entry,
+  output logic                       l3_line_busy,
 
   // free buffer lines per partition
   output logic [PARTS-1:0]           free_one,
@@ -82,6 +88,7 @@ module slc_tag_miss
   output logic                       reissue_cand_valid,
   output logic [3:0]                 reissue_cand_entry,
   output logic [SET_W-1:0]           reissue_cand_set,
+  output logic [3:0]                 reissue_cand_way,
   output logic [TAG_W-1:0]           reissue_cand_tag,
   output logic [16:0]                reissue_cand_request,
   output logic                       reissue_cand_corrected
@@ -117,6 +124,7 @@ module slc_tag_miss
       logic             alloc_gate;
       logic             park_gate;
       logic             evict_gate;
+      logic             reuse_gate;
       logic             here;
       logic [SET_W-1:0] set_q;
       logic [1:0]       way_q;
@@ -129,11 +137,12 @@ module slc_tag_miss
       assign park_gate = store_park && store_set_match[3*p+b] && (state[p][b] == WAIT || state[p][b] == FILLED);
       assign evict_gate = store_alloc && available[p][b] && alloc_part_onehot[p] && free_second[p] == 2'(b);
       assign here = commit_entry == {2'(p), 2'(b)};
+      assign reuse_gate = commit_reuse && here;
 
       // entry storage
       slc_clock_gate u_entry_gate (
         .clk(clk),
-        .enable(alloc_gate || park_gate),
+        .enable(alloc_gate || park_gate || reuse_gate),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -155,6 +164,11 @@ module slc_tag_miss
         for (int s = 1; s < 3; s++) begin
           if (park_gate && count[p][b] == 2'(s)) begin
             request_q[s] <= alloc_request;
+          end
+        end
+        for (int s = 0; s < 3; s++) begin
+          if (reuse_gate && next[p][b] == 2'(s)) begin
+            request_q[s][0] <= commit_error;
           end
         end
       end
@@ -206,6 +220,11 @@ module slc_tag_miss
           if (commit_alloc && commit_evict && commit_part == 2'(p) && commit_evict_line == 2'(b)) begin
             busy[p][b] <= 1'b1;
             evicting[p][b] <= 1'b1;
+          end
+          if (reuse_gate) begin
+            busy[p][b] <= 1'b1;
+            state[p][b] <= WAIT;
+            corrected[p][b] <= 1'b0;
           end
           if (commit_park && commit_park_entry == {2'(p), 2'(b)}) begin
             count[p][b] <= count[p][b] + 2'd1;
@@ -287,6 +306,18 @@ module slc_tag_miss
     end
   end
 
+  // own line of the reissue in l3
+  always_comb begin
+    l3_line_busy = 1'b0;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int b = 0; b < BUF_LINES; b++) begin
+        if (l3_entry == {2'(p), 2'(b)} && busy[p][b]) begin
+          l3_line_busy = 1'b1;
+        end
+      end
+    end
+  end
+
   // free buffer lines
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
@@ -310,7 +341,7 @@ module slc_tag_miss
   end
 
   // candidates, lowest entry first
-  // an entry that waits for a buffer line is passed over, so the completed misses that hold the lines still end
+  // an entry that waits for its line, a parking slot or a write-back is passed over, so the others still end
   always_comb begin
     fill_cand_valid = 1'b0;
     fill_cand_entry = '0;
@@ -319,6 +350,7 @@ module slc_tag_miss
     reissue_cand_valid = 1'b0;
     reissue_cand_entry = '0;
     reissue_cand_set = '0;
+    reissue_cand_way = '0;
     reissue_cand_tag = '0;
     reissue_cand_request = '0;
     reissue_cand_corrected = 1'b0;
@@ -336,6 +368,7 @@ module slc_tag_miss
           reissue_cand_valid = 1'b1;
           reissue_cand_entry = {2'(p), 2'(b)};
           reissue_cand_set = entry_set[p][b];
+          reissue_cand_way = {2'(p), entry_way[p][b]};
           reissue_cand_tag = entry_tag[p][b];
           reissue_cand_request = current_request[p][b];
           reissue_cand_corrected = corrected[p][b];
