@@ -63,13 +63,6 @@ bench-build: $(BENCH_BUILD)/verilator/Vslc_tb
 bench: bench-build
 	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,$(BENCH_RUNS) $(BENCH_HOLD_RUNS),22)
 
-# two uncorrectable WRITE misses of one partition (Abbeyleix-SLC design review, row R8); kept out of BENCH_RUNS as a
-# listed miss, because it hangs, and so fails, on the present tag RTL
-.PHONY: bench-reissue-pair
-
-bench-reissue-pair: bench-build
-	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,test=reissue_pair,22)
-
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "$(call bench_plusargs,$$run)"; done
 

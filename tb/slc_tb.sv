@@ -303,6 +303,7 @@ module slc_tb;
   longint ack_seq_of_line[line_addr_t];
   int rsp_open_id = -1;
   int line_partition[line_addr_t];
+  int fill_id_of_line[line_addr_t];
   longint fetch_owner[line_addr_t];
   longint wake_check_at = -1;
   int wake_check_group = 0;
@@ -892,6 +893,7 @@ module slc_tb;
     model.memory_read(line, f.data, f.err);
     fills.push_back(f);
     line_partition[line] = int'(mem_rd_id[3:2]);
+    fill_id_of_line[line] = int'(mem_rd_id);
     ret_model.fill_requested(line, int'(mem_rd_id[3:2]), int'(mem_rd_id[1:0]), cycle);
     fill_request_count++;
     last_progress = cycle;
@@ -1018,6 +1020,7 @@ module slc_tb;
     rsp_seq_of_line.delete();
     ack_seq_of_line.delete();
     line_partition.delete();
+    fill_id_of_line.delete();
     model.core_reset();
     ret_model.core_reset();
     fill_held.delete();
@@ -3237,6 +3240,14 @@ module slc_tb;
     end
   endtask
 
+  // a reissued request that misses fetches again into its own buffer line
+  task automatic expect_own_line(line_addr_t line, int id, string label);
+    if (!fill_id_of_line.exists(line) || fill_id_of_line[line] != id) begin
+      fail($sformatf("%s: new fill request of line %h has id %0d, expected %0d, the entry's own line", label, line,
+                     fill_id_of_line.exists(line) ? fill_id_of_line[line] : -1, id));
+    end
+  endtask
+
   // way 0 of three empty sets, so the WRITE takes line 0 of data partition 0 and the READs lines 1 and 2
   task automatic reissue_case(bit write_fill_first, int first_set, string label);
     line_addr_t lines[3];
@@ -3296,6 +3307,7 @@ module slc_tb;
         fail($sformatf("%s: %0d fill requests after the held fills, expected 1 for the WRITE's new allocation",
                        label, fill_request_count - fills_before));
       end
+      expect_own_line(lines[0], 0, label);
       ecc_count_at_least(0, 1, label);
       reg_wait(REG_ECC_ADDR, lines[0], 32'hFFFF_FFFF, 20, $sformatf("%s: ECC_ADDR", label));
 
@@ -3316,11 +3328,75 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // A READ miss stores a stuck single flip in its entry, a WRITE and a READ of the line park on it, and a PROBE of
+  // another line of the set makes the flip double while the fill is held. With invalidate set, a second PROBE
+  // meets the uncorrectable entry and invalidates it before the fill, so the first READ misses at its reissue
+  // without a tag error and must wait for the fill just written to free its line before it takes that line again.
+  // Without it, the first READ meets the error and is answered with err, and the parked WRITE misses instead.
+  // Either way the line is fetched twice into the same buffer line, and the parked requests follow in order.
+  task automatic reissue_in_place_case(bit invalidate, int set, string label);
+    line_addr_t line;
+    line_addr_t other;
+    longint start;
+    longint fills_before;
+    bit answered;
+
+    line = line_at(set, 0, 15);
+    other = line_at(set, 1, 15);
+    fills_before = fill_request_count;
+    ecc_inject(0, 0, 1, 0, 3);
+    fill_hold = 1;
+    issue(OP_READ, {line, 1'b0}, '0, '0, invalidate ? ERR_MODEL : 1);
+    write_line(line);
+    read_line(line, 1);
+    start = cycle;
+    while ((pending.size() > 0 || current_valid || fills.size() < 1) && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    wait_cycles(60);
+    ecc_disarm(label);
+    ecc_inject(0, 1, 0, 0, 3);
+    probe_line(other);
+    ecc_wait_used(label);
+    if (invalidate) begin
+      issue(OP_PROBE, {other, 1'b0}, '0, '0, 1);
+    end
+    start = cycle;
+    while ((pending.size() > 0 || current_valid || outstanding.size() > 3) && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    if (fills.size() != 1 || fills[0].line != line || fills[0].id != 0) begin
+      fail($sformatf("%s: expected one held fill request, of line %h with id 0", label, line));
+    end
+
+    foreach (fills[i]) begin
+      fills[i].due = cycle;
+    end
+    fill_hold = 0;
+    await_answers(4 * REISSUE_CYCLES + 2 * fill_delay_max, $sformatf("%s, after the held fill", label), answered);
+    if (answered) begin
+      if (fill_request_count != fills_before + 2) begin
+        fail($sformatf("%s: %0d fill requests, expected 2 for the line", label, fill_request_count - fills_before));
+      end
+      expect_own_line(line, 0, label);
+      ecc_count_at_least(0, 1, label);
+      read_line(line, 0);
+      probe_line(other);
+      await_answers(REISSUE_AFTER_CYCLES, $sformatf("%s, requests after it", label), answered);
+    end
+
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   task automatic test_reissue();
     fill_delay_min = 6;
     fill_delay_max = 20;
     reissue_case(1, 20, "WRITE's fill first, READs' fills held 200 cycles");
     reissue_case(0, 40, "all three fills together");
+    reissue_in_place_case(1, 70, "entry invalidated before its fill");
+    reissue_in_place_case(0, 90, "entry met by its first request");
+    reissue_pair_case(60, "two uncorrectable WRITE misses of partition 0");
   endtask
 
   // two WRITE misses of partition 0 whose tag entries turn uncorrectable while their fills are held, in two sets
@@ -3416,10 +3492,13 @@ module slc_tb;
     bound = 2 * (2 * REISSUE_CYCLES + fill_delay_max + 2);
     await_answers(bound, $sformatf("%s, after the held fills", label), answered);
     if (answered) begin
-      $display("reissue_pair: %s, both answered %0d cycles after the held fills", label, cycle - start);
+      $display("reissue: %s, both answered %0d cycles after the held fills", label, cycle - start);
       if (fill_request_count != fills_before + 2) begin
         fail($sformatf("%s: %0d fill requests after the held fills, expected 2 for the WRITEs' new allocations",
                        label, fill_request_count - fills_before));
+      end
+      foreach (writes[i]) begin
+        expect_own_line(writes[i], i, label);
       end
       ecc_count_at_least(0, 2, label);
 
@@ -3438,12 +3517,6 @@ module slc_tb;
     wait_ready();
   endtask
 
-  task automatic test_reissue_pair();
-    fill_delay_min = 6;
-    fill_delay_max = 20;
-    reissue_pair_case(60, "two uncorrectable WRITE misses of partition 0");
-  endtask
-
   initial begin
     #0.2;
     start_up();
@@ -3459,7 +3532,6 @@ module slc_tb;
       "line_holds": test_line_holds();
       "line_resets": test_line_resets();
       "reissue": test_reissue();
-      "reissue_pair": test_reissue_pair();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
