@@ -21,8 +21,9 @@ define model_run
 	echo "$(1): no error, $$states in $$seconds s"
 endef
 
-# the reissue model on the rule before the fix of the design review's row R8 must end in a deadlock; one thread
-# gives the same shortest trace on every run
+# the reissue model on the old rule of the design review's row R8, under which a reissue that misses allocates a
+# new entry and line and waits on its wait flag alone, must end in a deadlock; one thread gives the same shortest
+# trace on every run
 define model_deadlock
 	rumur --threads 1 --output $(MODEL_BUILD)/$(1).c $(2)
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
