@@ -286,15 +286,17 @@ have not run.
        lowest entry, and it waits again. The READs are never reissued, so their lines are never offered again and
        all three requests stay unanswered.
      - serious
-     - Each completed miss has a wait flag of its own, set when its reissue is squashed for want of a line and
-       cleared when any line is freed or any completed miss ends. Reissue takes the lowest entry whose flag is
-       clear, so the READs are reissued while the WRITE waits, and the WRITE then allocates a freed line (issue
-       rule 10). Entries that wait on lines held by each other still hang, which needs two uncorrectable entries
-       in one partition at once.
+     - A reissued request that misses allocates in place. It keeps its own entry and its parked requests, takes
+       the entry's own way, which the invalidation left invalid, so no write-back is needed, and fetches into its
+       own buffer line again once the fill just written has freed it. It needs no line that another entry holds,
+       so no completed miss waits on another (issue rule 10).
      - ``test=reissue`` of the top-level testbench: this case with the READs' fills 200 cycles behind the WRITE's,
-       and with all three fills together. It left three requests unanswered on the RTL before the fix and passes
-       after it. The remaining case of two waiting entries stays open. The reissue model (Protocol models, section
-       Reissue model) deadlocks on the present rule (``make model-reissue-present``) and finds none when every
-       reissued request that misses takes its own entry, way and buffer line in place, which the RTL does not do
-       yet. ``make bench-reissue-pair`` (two WRITE misses of partition 0 whose entries turn uncorrectable in two
-       full, dirty sets) is a listed miss: on the present RTL both WRITEs stay unanswered.
+       and with all three fills together. Its pair case has two WRITE misses of partition 0 whose entries turn
+       uncorrectable in two full, dirty sets, so that a new allocation would need two lines in each. Two more
+       cases fetch a line twice into its own buffer line, one after a lookup of another line invalidated the entry
+       before its fill, and one with parked requests behind an error answer. Every case checks that the second
+       fill request carries the entry's own buffer line, and the run passes. The first RTL left three requests of
+       the first case unanswered, and the RTL that only let other completed misses go first while one waited for
+       a line left both WRITEs of the pair case unanswered. The reissue model (Protocol models, section Reissue
+       model) finds no deadlock under the in-place rule in ``make model``, and ``make model-reissue-present``
+       shows the deadlock of the rule before the fix.

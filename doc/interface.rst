@@ -657,7 +657,9 @@ Where requests meet
        younger one, at a cost in latency only.
    * - Buffer lines (three per partition)
      - A miss needs one free line in its victim's partition, two when the victim is dirty. Without them the miss
-       and every younger request wait until a fill is written or a write-back is accepted.
+       and every younger request wait until a fill is written or a write-back is accepted. A request that misses
+       again after its fetch, because the line's tag entry was found uncorrectable, fetches again with the same
+       ``mem_rd_id`` and needs no other line.
    * - Response and ack queues (16 entries each)
      - A READ reserves two response entries and a WRITE or PROBE one ack entry at issue. When they are not free
        the request and every younger one wait, so a held ``rsp_ready`` also stops PROBEs behind a READ. Nothing is

@@ -170,17 +170,19 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
     An uncorrectable entry is invalidated and counted, and the original request takes rule 5's outcome for a request
     that hits no other way. A READ gets the error answer and does not allocate, and a WRITE is acknowledged with
     ``err`` and allocates again. Each parked READ or WRITE after it misses and allocates again, and a parked PROBE
-    is acknowledged as a miss. Such an allocation needs free lines in the victim's partition like any miss, and the
-    entry's own line is not offered to a new miss until all its requests have passed L3. Completed misses are
-    reissued lowest entry first. A reissue that is squashed to wait for a line holds back only its own entry, and
-    the other completed misses are reissued meanwhile, so those that hold the partition's other lines end and free
-    them. The entry is offered again, ahead of higher entries, once any line is freed or any completed miss ends.
-    Entries hold different lines, so this reorders only requests to different lines, whose order is free. Waiting
-    entries can still hold each other back for ever when every line they wait for is held by a waiting entry. This
-    needs two or more entries of one partition to meet an uncorrectable entry at the same time (Abbeyleix-SLC design
-    review, row R8). The rule that the reissue model proves free of deadlock has every reissued request that misses
-    take its own entry, its own way, which is invalid, and its own buffer line in place (Protocol models, section
-    Reissue model). The RTL does not take it yet.
+    is acknowledged as a miss. A reissued request that misses allocates in place (Abbeyleix-SLC design review, row
+    R8). It keeps its own entry, with the requests still parked on it, and takes the entry's own way and buffer line
+    again. The way was left invalid by the invalidation, so nothing is written back, and the new tag is written valid
+    there with the pseudo-LRU update of any allocation. The allocation command and the fill request carry the same
+    buffer line as before. Such an allocation needs no other line. It is squashed and waits only until the fill just
+    written has freed its own line, or, as at the head, until a write-back of the same line has been accepted. After
+    the new fill the entry is reissued from the same request, and its parked requests follow in order. The way stays
+    held from the first allocation to the last reissue, and the entry is not offered to another miss until all its
+    requests have passed L3. Completed misses are reissued lowest entry first. A reissue that is squashed to wait
+    holds back only its own entry, and the entry is offered again, ahead of higher entries, once any line is freed
+    or any completed miss ends. Entries hold different lines, so this reorders only requests to different lines,
+    whose order is free. The reissue model proves this rule free of deadlock (Protocol models, section Reissue
+    model).
     This is the same in both revisions, because the ECO changes only the data partition's retention hold.
 
 The protocol models settled these points, which the rules above leave open (Protocol models, section
@@ -192,8 +194,8 @@ Decisions):
   squashed one.
 - A miss whose set has no way that a fill does not hold waits at the head. This cannot occur at full size,
   because a set has 16 ways and at most 12 fills are in flight.
-- A miss entry is allocated again only after all its parked requests have passed L3, although its buffer line
-  is freed when the fill is written.
+- A miss entry is allocated to another miss only after all its parked requests have passed L3, although its
+  buffer line is freed when the fill is written.
 - The bypass is decided at the bank slot against the write registers as they stand at that edge. Rule 1 keeps
   two accesses to one row at least three slots apart, and a merged row is in its register two edges after its
   slot, so no forwarding within one edge is needed.
