@@ -60,6 +60,7 @@
       "+test=registers",
       "+test=review",
       "+test=reissue",
+      "+test=reissue_pair",
       "+test=line_holds",
       "+test=line_resets"
     ],

@@ -65,6 +65,7 @@
       "+test=registers +revision=eco",
       "+test=review +revision=eco",
       "+test=reissue +revision=eco",
+      "+test=reissue_pair +revision=eco",
       "+test=line_holds +revision=eco",
       "+test=line_resets +revision=eco"
     ],

@@ -10,7 +10,7 @@ BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_R.sv model/slc_model.sv $(sort $(wildcard
 
 # one entry per run, words joined by commas
 BENCH_RUNS = test=workload test=misses,seed=1 test=misses,seed=2 test=ecc test=retention test=reset_core \
-             test=reset_fabric test=registers test=review test=reissue
+             test=reset_fabric test=registers test=review test=reissue test=reissue_pair
 
 # buffer lines holding row groups, which the two revisions treat apart
 BENCH_HOLD_RUNS = test=line_holds test=line_resets
@@ -62,13 +62,6 @@ bench-build: $(BENCH_BUILD)/verilator/Vslc_tb
 # every run, then a summary
 bench: bench-build
 	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,$(BENCH_RUNS) $(BENCH_HOLD_RUNS),22)
-
-# two uncorrectable WRITE misses of one partition (Abbeyleix-SLC design review, row R8); kept out of BENCH_RUNS as a
-# listed miss, because it hangs, and so fails, on the present tag RTL
-.PHONY: bench-reissue-pair
-
-bench-reissue-pair: bench-build
-	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,test=reissue_pair,22)
 
 # requests to a line whose miss is outstanding and whose tag entry another lookup of the set has invalidated
 # (protocol models, finding 5); kept out of BENCH_RUNS as a listed miss, because on the present tag RTL the line is
