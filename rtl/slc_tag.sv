@@ -202,7 +202,7 @@ module slc_tag
   logic [14:0]      p2_plru;
   logic [WAYS-1:0]  p2_held;
   logic [3:0]       p2_plru_way;
-  logic [11:0]      p2_set_match;
+  logic [11:0]      p2_line_match;
   logic             p2_writeback;
   logic [7:0]       p2_fix;
   logic [WAYS-1:0]  p2_stale;
@@ -322,7 +322,7 @@ module slc_tag
   logic [16:0]           l3_request;
   logic                  release_event;
   logic [WAYS-1:0]       l2_held;
-  logic [11:0]           l2_set_match;
+  logic [11:0]           l2_line_match;
   logic                  l2_writeback;
   logic [WAYS-1:0]       l3_hit;
   logic                  park_any;
@@ -358,7 +358,7 @@ module slc_tag
     .scan_en(scan_en),
     .store_alloc(l3_valid && (is_read || is_write) && !is_reissue),
     .store_park(l3_valid && !is_fill),
-    .store_set_match(p2_set_match),
+    .store_line_match(p2_line_match),
     .alloc_part_onehot({|victim_onehot[15:12], |victim_onehot[11:8], |victim_onehot[7:4], |victim_onehot[3:0]}),
     .alloc_way(victim_way[1:0]),
     .alloc_set(p2.set),
@@ -386,10 +386,9 @@ module slc_tag
     .l2_set(correcting ? p2.set : p1.set),
     .l2_tag(correcting ? p2.tag : p1.tag),
     .l2_held(l2_held),
-    .l2_set_match(l2_set_match),
+    .l2_line_match(l2_line_match),
     .l2_writeback(l2_writeback),
-    .l3_set_match(p2_set_match),
-    .l3_hit(l3_hit),
+    .l3_line_match(p2_line_match),
     .park_any(park_any),
     .park_full(park_full),
     .park_target(park_target),
@@ -652,7 +651,7 @@ module slc_tag
       // a reissue sees every way held but its own, which is invalid whenever it misses, so that is its victim
       p2_held <= (p1.src == SRC_REISSUE) ? ~(WAYS'(1) << p1.entry_way) : l2_held;
       p2_plru_way <= l2_plru_way;
-      p2_set_match <= l2_set_match;
+      p2_line_match <= l2_line_match;
       p2_fix <= '0;
       p2_stale <= '0;
       p2_first_error <= '0;
@@ -733,9 +732,10 @@ module slc_tag
   assign first_hit = (p2.src == SRC_REISSUE) ? p2.first_hit : true_hit;
   assign read_hit = is_read && true_hit;
 
-  // a read that finds only an uncorrectable entry is answered with err beats, because that line may have been dirty
-  assign read_error = is_read && l3_fatal && !hit;
-  assign allocate = (is_read || is_write) && !hit && !read_error;
+  // a read that finds only an uncorrectable entry is answered with err beats, because that line may have been dirty,
+  // unless its line is still being fetched, in which case it parks and the entry held no data
+  assign read_error = is_read && l3_fatal && !hit && !park_any;
+  assign allocate = (is_read || is_write) && !hit && !park_any && !read_error;
 
   // the buffer lines an allocation needs, for each way it could take
   // a reissue that misses allocates again in place, in its own entry, way and line, so it never waits for a line

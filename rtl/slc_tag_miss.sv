@@ -8,7 +8,7 @@ module slc_tag_miss
   // l3: storage written before the outcome is known, which only touches a free line or an unused slot
   input  logic                       store_alloc,
   input  logic                       store_park,
-  input  logic [11:0]                store_set_match,
+  input  logic [11:0]                store_line_match,
   input  logic [PARTS-1:0]           alloc_part_onehot,
   input  logic [1:0]                 alloc_way,
   input  logic [SET_W-1:0]           alloc_set,
@@ -44,12 +44,11 @@ module slc_tag_miss
   input  logic [SET_W-1:0]           l2_set,
   input  logic [TAG_W-1:0]           l2_tag,
   output logic [WAYS-1:0]            l2_held,
-  output logic [11:0]                l2_set_match,
+  output logic [11:0]                l2_line_match,
   output logic                       l2_writeback,
 
   // l3 parking check
-  input  logic [11:0]                l3_set_match,
-  input  logic [WAYS-1:0]            l3_hit,
+  input  logic [11:0]                l3_line_match,
   output logic                       park_any,
   output logic                       park_full,
   output logic [3:0]                 park_target,
@@ -134,7 +133,7 @@ module slc_tag_miss
       logic [TAG_W-1:0] evict_tag_q;
 
       assign alloc_gate = store_alloc && available[p][b] && alloc_part_onehot[p] && free_first[p] == 2'(b);
-      assign park_gate = store_park && store_set_match[3*p+b] && (state[p][b] == WAIT || state[p][b] == FILLED);
+      assign park_gate = store_park && store_line_match[3*p+b] && (state[p][b] == WAIT || state[p][b] == FILLED);
       assign evict_gate = store_alloc && available[p][b] && alloc_part_onehot[p] && free_second[p] == 2'(b);
       assign here = commit_entry == {2'(p), 2'(b)};
       assign reuse_gate = commit_reuse && here;
@@ -274,13 +273,13 @@ module slc_tag_miss
   // l2 lookup
   always_comb begin
     l2_held = '0;
-    l2_set_match = '0;
+    l2_line_match = '0;
     l2_writeback = 1'b0;
     for (int p = 0; p < PARTS; p++) begin
       for (int b = 0; b < BUF_LINES; b++) begin
         if (state[p][b] != FREE && entry_set[p][b] == l2_set) begin
           l2_held[4*p + 32'(entry_way[p][b])] = 1'b1;
-          l2_set_match[3*p+b] = 1'b1;
+          l2_line_match[3*p+b] = entry_tag[p][b] == l2_tag;
         end
         if (evicting[p][b] && evict_set[p][b] == l2_set && evict_tag[p][b] == l2_tag) begin
           l2_writeback = 1'b1;
@@ -290,6 +289,8 @@ module slc_tag_miss
   end
 
   // l3 parking on a line that is still being filled
+  // the match is by line, so a request also parks when another lookup has invalidated the entry's uncorrectable
+  // tag and it hits no way; a reissue matches only its own entry, which is not in WAIT or FILLED
   always_comb begin
     park_any = 1'b0;
     park_full = 1'b0;
@@ -297,8 +298,7 @@ module slc_tag_miss
     for (int p = 0; p < PARTS; p++) begin
       for (int b = 0; b < BUF_LINES; b++) begin
         logic match;
-        match = l3_set_match[3*p+b] && (state[p][b] == WAIT || state[p][b] == FILLED)
-             && l3_hit[4*p + 32'(entry_way[p][b])];
+        match = l3_line_match[3*p+b] && (state[p][b] == WAIT || state[p][b] == FILLED);
         park_any = park_any || match;
         park_full = park_full || (match && count[p][b] == 2'd3);
         park_target = park_target | ({2'(p), 2'(b)} & {4{match}});
