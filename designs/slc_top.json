@@ -66,6 +66,8 @@
       "+test=review",
       "+test=reissue",
       "+test=reissue_pair",
+      "+test=second_miss_wr",
+      "+test=second_miss_ww",
       "+test=line_holds",
       "+test=line_resets"
     ],

@@ -66,6 +66,8 @@
       "+test=review +revision=eco",
       "+test=reissue +revision=eco",
       "+test=reissue_pair +revision=eco",
+      "+test=second_miss_wr +revision=eco",
+      "+test=second_miss_ww +revision=eco",
       "+test=line_holds +revision=eco",
       "+test=line_resets +revision=eco"
     ],

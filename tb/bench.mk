@@ -10,7 +10,8 @@ BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_R.sv model/slc_model.sv $(sort $(wildcard
 
 # one entry per run, words joined by commas
 BENCH_RUNS = test=workload test=misses,seed=1 test=misses,seed=2 test=ecc test=retention test=reset_core \
-             test=reset_fabric test=registers test=review test=reissue test=reissue_pair
+             test=reset_fabric test=registers test=review test=reissue test=reissue_pair test=second_miss_wr \
+             test=second_miss_ww
 
 # buffer lines holding row groups, which the two revisions treat apart
 BENCH_HOLD_RUNS = test=line_holds test=line_resets
@@ -62,14 +63,6 @@ bench-build: $(BENCH_BUILD)/verilator/Vslc_tb
 # every run, then a summary
 bench: bench-build
 	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,$(BENCH_RUNS) $(BENCH_HOLD_RUNS),22)
-
-# requests to a line whose miss is outstanding and whose tag entry another lookup of the set has invalidated
-# (protocol models, finding 5); kept out of BENCH_RUNS as a listed miss, because on the present tag RTL the line is
-# fetched a second time and its WRITEs and READs are answered and merged out of order
-.PHONY: bench-second-miss
-
-bench-second-miss: bench-build
-	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,test=second_miss_wr test=second_miss_ww,22)
 
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "$(call bench_plusargs,$$run)"; done
