@@ -83,7 +83,7 @@ export MAX_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # timing is repaired again on the extracted wires after detailed routing, as in the data partition
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl
 # the sign-off command reads each corner in a session of its own, and read setup up to 3 ps worse than the
 # flow's three-corner session (run r11), so the routed repair keeps 5 ps in hand
 export ROUTED_SETUP_MARGIN = 5
