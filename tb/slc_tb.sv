@@ -323,6 +323,11 @@ module slc_tb;
   localparam int ERR_MODEL = -2;
   localparam int FROM_MODEL = -2;
 
+  // A request that met the uncorrectable entry of its own line's outstanding miss and hit no other way is expected
+  // with err, also when it waits for the fill. A READ answered without err is reported apart and still checked by
+  // value, so that a wrong flag and wrong data are told apart.
+  localparam int ERR_OWN_ENTRY = -3;
+
   // a latency of -1 asks for the bound without contention: 8, 9 from a retained group, 4 for an acknowledge
   localparam int LATENCY_BOUND = -1;
 
@@ -770,10 +775,17 @@ module slc_tb;
     if (e.err >= 0) begin
       expected_err = e.err[0];
     end
-    if (rsp_err !== expected_err) begin
+    if (e.err == ERR_OWN_ENTRY) begin
+      expected_err = 1'b1;
+    end
+    if (e.err == ERR_OWN_ENTRY && rsp_err === 1'b0) begin
+      fail($sformatf("READ id %0d of line %h beat %0d: rsp_err 0, expected 1 after it met its line's uncorrectable entry",
+                     id, e.line, e.beats));
+    end else if (rsp_err !== expected_err) begin
       fail($sformatf("READ id %0d of line %h beat %0d: rsp_err %b, expected %b", id, e.line, e.beats, rsp_err,
                      expected_err));
-    end else if (e.err == ERR_MODEL) begin
+    end
+    if ((e.err == ERR_MODEL && rsp_err === expected_err) || (e.err == ERR_OWN_ENTRY && rsp_err === 1'b0)) begin
       for (int k = 0; k < 4; k++) begin
         if (!word_poison[k] && rsp_data[k*64 +: 64] !== e.data[e.beats*256 + k*64 +: 64]) begin
           fail($sformatf("READ id %0d of line %h beat %0d word %0d: data %h, expected %h", id, e.line, e.beats, k,
@@ -836,7 +848,10 @@ module slc_tb;
       fail($sformatf("ack id %0d of line %h after %0d cycles, expected at most %0d", id, e.line,
                      e.first_seen - e.accepted - 1, e.max_latency));
     end
-    if (ack_err !== ((e.err >= 0) ? e.err[0] : 1'b0)) begin
+    if (e.err == ERR_OWN_ENTRY && ack_err !== 1'b1) begin
+      fail($sformatf("ack id %0d of line %h: err %b, expected 1 after it met its line's uncorrectable entry", id,
+                     e.line, ack_err));
+    end else if (e.err != ERR_OWN_ENTRY && ack_err !== ((e.err >= 0) ? e.err[0] : 1'b0)) begin
       fail($sformatf("ack id %0d of line %h: err %b", id, e.line, ack_err));
     end
     if (e.err == ERR_MODEL && e.hit != UNKNOWN && ack_hit !== e.hit[0]) begin
