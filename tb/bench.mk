@@ -64,12 +64,14 @@ bench: bench-build
 	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,$(BENCH_RUNS) $(BENCH_HOLD_RUNS),22)
 
 # requests to a line whose miss is outstanding and whose tag entry another lookup of the set has invalidated
-# (protocol models, finding 5); kept out of BENCH_RUNS as a listed miss, because on the present tag RTL the line is
-# fetched a second time and its WRITEs and READs are answered and merged out of order
+# (protocol models, finding 5), or that meet that uncorrectable entry themselves (finding 6); kept out of BENCH_RUNS
+# as a listed miss, because on the present tag RTL the line is fetched a second time and its WRITEs and READs are
+# answered and merged out of order
 .PHONY: bench-second-miss
 
 bench-second-miss: bench-build
-	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,test=second_miss_wr test=second_miss_ww,22)
+	$(call BENCH_RUN,$(BENCH_BUILD)/verilator/Vslc_tb,$(BENCH_BUILD)/logs,test=second_miss_wr test=second_miss_ww \
+	  test=second_miss_own,22)
 
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "$(call bench_plusargs,$$run)"; done

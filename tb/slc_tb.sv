@@ -3547,9 +3547,16 @@ module slc_tb;
   // absent line of the same set meets the entry, is acknowledged with err and invalidates it. Nothing dirty is lost
   // with it, because the line is still being fetched, so the first request still takes effect. Two more requests
   // to the line follow while the fill is held, then the fills return in the order given and the line is read back.
-  // The reference case leaves out the injection and the PROBE, so the requests park on the first miss.
+  // The reference case leaves out the injection and the PROBE, so the requests park on the first miss. In the
+  // cases without the PROBE, one more request to the line is the next lookup of the set, so it meets the entry
+  // itself and its corrected pass invalidates it.
   localparam int SECOND_MISS_HOLD_CYCLES = 200;
   localparam int SECOND_MISS_ANSWER_CYCLES = 1000;
+
+  // what invalidates the first request's entry
+  localparam int INVALIDATE_NONE = 0;
+  localparam int INVALIDATE_BY_PROBE = 1;
+  localparam int INVALIDATE_BY_REQUEST = 2;
 
   function automatic bit fill_id_outstanding(int id, line_addr_t line);
     foreach (fills[i]) begin
@@ -3577,7 +3584,7 @@ module slc_tb;
   endtask
 
   // strobes overlap so that a WRITE merged out of order or lost changes bytes 8 to 23 of beat 0
-  task automatic second_miss_case(int set, logic [1:0] first_op, logic [1:0] last_op, bit invalidate,
+  task automatic second_miss_case(int set, logic [1:0] first_op, logic [1:0] last_op, int invalidation,
                                   bit later_fill_first, string name);
     line_addr_t line;
     line_addr_t other;
@@ -3593,25 +3600,32 @@ module slc_tb;
     int errors_before;
     string taken;
     int later[$];
+    int later_count;
     bit answered;
 
     line = line_at(set, 0, 15);
     other = line_at(set, 1, 15);
-    between = "";
-    if (invalidate) begin
-      between = "PROBE of the set, ";
-    end
     order = "first fill first";
     if (later_fill_first) begin
       order = "later fills first";
     end
+    between = "";
+    if (invalidation == INVALIDATE_BY_PROBE) begin
+      between = "PROBE of the set, ";
+    end
     label = $sformatf("%s of line %h, %sWRITE and %s to it, %s", op_name(first_op), line, between, op_name(last_op),
                       order);
+    later_count = 2;
+    if (invalidation == INVALIDATE_BY_REQUEST) begin
+      label = $sformatf("%s of line %h, %s to it meeting its entry, %s", op_name(first_op), line, op_name(last_op),
+                        order);
+      later_count = 1;
+    end
     errors_before = errors;
 
     // first request: allocation stored uncorrectable, fill held
     fill_hold = 1;
-    if (invalidate) begin
+    if (invalidation != INVALIDATE_NONE) begin
       ecc_inject(0, 1, 0, 0, 3);
     end
     if (first_op == OP_WRITE) begin
@@ -3642,7 +3656,7 @@ module slc_tb;
     end
 
     // another line of the set meets the entry and invalidates it
-    if (invalidate) begin
+    if (invalidation == INVALIDATE_BY_PROBE) begin
       ecc_wait_used(label);
       issue(OP_PROBE, {other, 1'b0}, '0, '0, 1, 0, 0, 0);
       wait_taken(200, label);
@@ -3651,16 +3665,30 @@ module slc_tb;
       reg_wait(REG_ECC_ADDR, other, 32'hFFFF_FFFF, 20, $sformatf("%s: ECC_ADDR after the PROBE", label));
     end
 
+    // the line's own next request meets the entry and invalidates it
+    if (invalidation == INVALIDATE_BY_REQUEST) begin
+      ecc_wait_used(label);
+      if (last_op == OP_WRITE) begin
+        issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'h00FF_FF00, ERR_OWN_ENTRY);
+      end
+      else begin
+        issue(OP_READ, {line, 1'b0}, '0, '0, ERR_OWN_ENTRY);
+      end
+    end
+
     // two more requests to the line while its first fill is held
-    issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'h00FF_FF00);
-    if (last_op == OP_WRITE) begin
-      issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFFFF_0000);
-    end
     else begin
-      read_line(line, 0);
+      issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'h00FF_FF00);
+      if (last_op == OP_WRITE) begin
+        issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFFFF_0000);
+      end
+      else begin
+        read_line(line, 0);
+      end
     end
+
+    // the later requests as taken, before an answer given at once can remove them
     wait_taken(200, label);
-    wait_cycles(100);
     later.delete();
     foreach (outstanding[id]) begin
       if (outstanding[id].line == line && outstanding[id].seq > first_seq) begin
@@ -3674,9 +3702,14 @@ module slc_tb;
       taken = {taken, $sformatf(" %s id %0d at cycle %0d,", op_name(outstanding[later[k]].op), later[k],
                                 outstanding[later[k]].accepted)};
     end
-    if (during_fetch != 2 || !fill_id_outstanding(first_fill, line)) begin
-      fail($sformatf("%s: %0d requests taken while fill id %0d of the first is outstanding, expected 2", label,
-                     during_fetch, first_fill));
+    wait_cycles(100);
+    if (during_fetch != later_count || !fill_id_outstanding(first_fill, line)) begin
+      fail($sformatf("%s: %0d requests taken while fill id %0d of the first is outstanding, expected %0d", label,
+                     during_fetch, first_fill, later_count));
+    end
+    if (invalidation == INVALIDATE_BY_REQUEST) begin
+      ecc_count_expect(0, 1, $sformatf("%s: ECC_COUNT after the later request", label));
+      reg_wait(REG_ECC_ADDR, line, 32'hFFFF_FFFF, 20, $sformatf("%s: ECC_ADDR after the later request", label));
     end
     $display("second_miss: %s: taken%s fill id %0d requested by cycle %0d and held to cycle %0d", label, taken,
              first_fill, requested, cycle);
@@ -3719,11 +3752,25 @@ module slc_tb;
     fill_delay_min = 6;
     fill_delay_max = 20;
     set = (last_op == OP_WRITE) ? 70 : 50;
-    second_miss_case(set, OP_WRITE, last_op, 0, 0, {pair, "_reference"});
-    second_miss_case(set + 1, OP_WRITE, last_op, 1, 0, {pair, "_write_first_fill_first"});
-    second_miss_case(set + 2, OP_WRITE, last_op, 1, 1, {pair, "_write_later_fills_first"});
-    second_miss_case(set + 3, OP_READ, last_op, 1, 0, {pair, "_read_first_fill_first"});
-    second_miss_case(set + 4, OP_READ, last_op, 1, 1, {pair, "_read_later_fills_first"});
+    second_miss_case(set, OP_WRITE, last_op, INVALIDATE_NONE, 0, {pair, "_reference"});
+    second_miss_case(set + 1, OP_WRITE, last_op, INVALIDATE_BY_PROBE, 0, {pair, "_write_first_fill_first"});
+    second_miss_case(set + 2, OP_WRITE, last_op, INVALIDATE_BY_PROBE, 1, {pair, "_write_later_fills_first"});
+    second_miss_case(set + 3, OP_READ, last_op, INVALIDATE_BY_PROBE, 0, {pair, "_read_first_fill_first"});
+    second_miss_case(set + 4, OP_READ, last_op, INVALIDATE_BY_PROBE, 1, {pair, "_read_later_fills_first"});
+  endtask
+
+  // the later request meets the first one's uncorrectable entry itself: READ after READ, READ after WRITE and WRITE
+  // after WRITE, each with both fill orders
+  task automatic test_second_miss_own();
+    watchdog_ns = 100000.0;
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    second_miss_case(30, OP_READ, OP_READ, INVALIDATE_BY_REQUEST, 0, "own_rr_first_fill_first");
+    second_miss_case(31, OP_READ, OP_READ, INVALIDATE_BY_REQUEST, 1, "own_rr_later_fills_first");
+    second_miss_case(32, OP_WRITE, OP_READ, INVALIDATE_BY_REQUEST, 0, "own_wr_first_fill_first");
+    second_miss_case(33, OP_WRITE, OP_READ, INVALIDATE_BY_REQUEST, 1, "own_wr_later_fills_first");
+    second_miss_case(34, OP_WRITE, OP_WRITE, INVALIDATE_BY_REQUEST, 0, "own_ww_first_fill_first");
+    second_miss_case(35, OP_WRITE, OP_WRITE, INVALIDATE_BY_REQUEST, 1, "own_ww_later_fills_first");
   endtask
 
   initial begin
@@ -3744,6 +3791,7 @@ module slc_tb;
       "reissue_pair": test_reissue_pair();
       "second_miss_wr": test_second_miss(OP_READ);
       "second_miss_ww": test_second_miss(OP_WRITE);
+      "second_miss_own": test_second_miss_own();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
