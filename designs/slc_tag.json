@@ -63,6 +63,7 @@
       "+test=reissue_pair",
       "+test=second_miss_wr",
       "+test=second_miss_ww",
+      "+test=second_miss_own",
       "+test=line_holds",
       "+test=line_resets"
     ],

@@ -68,6 +68,7 @@
       "+test=reissue_pair +revision=eco",
       "+test=second_miss_wr +revision=eco",
       "+test=second_miss_ww +revision=eco",
+      "+test=second_miss_own +revision=eco",
       "+test=line_holds +revision=eco",
       "+test=line_resets +revision=eco"
     ],
