@@ -6,10 +6,11 @@ first reading (ordinary operation, limits and errors, budgets), rows S from a se
 row C from the timing of the request crossing and row F from the message model. Every fix is in the Abbeyleix-SLC
 implementation specification and, where it shows at the ports, in the Abbeyleix-SLC interface specification.
 
-The testbench has nine runs: ``test=workload``, ``test=misses`` (seeds 1 and 2), ``test=ecc``,
-``test=retention``, ``test=reset_core``, ``test=reset_fabric``, ``test=registers`` and ``test=review``. All nine
-pass at the latest commit. The message and pipeline models pass, with the states and run times given in Protocol
-models, section Results. The layout runs are named by their records in Runs.
+The top-level testbench has fifteen runs: ``test=workload``, ``test=misses`` (seeds 1 and 2), ``test=ecc``,
+``test=retention``, ``test=reset_core``, ``test=reset_fabric``, ``test=registers``, ``test=review``,
+``test=reissue``, ``test=reissue_pair``, ``test=second_miss_wr``, ``test=second_miss_ww``, ``test=line_holds`` and
+``test=line_resets``. All fifteen pass at the latest commit. The message, pipeline and reissue models pass, with the
+states and run times given in Protocol models, section Results. The layout runs are named by their records in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +203,8 @@ Retention ECO
 The retention ECO (Abbeyleix-SLC implementation specification, section Retention ECO, and the Revisions table of the
 Abbeyleix-SLC interface specification) was reviewed in the same way, by cases worked edge by edge through both
 revisions. Rows R1 to R7 list its findings, whose fixes are in those two sections and in issue rules 8 and 10. Row
-R8 is a fault of the RTL found while R1 was checked against it, and it is fixed in the RTL. The data partition's
+R8 is a fault of the RTL found while R1 was checked against it, and row R9 one that the protocol models found
+(Protocol models, findings 5 and 6). Both are fixed in the RTL. The data partition's
 testbench runs on the ECO revision's RTL copy. The ECO stage, its equivalence and its sign-off runs are planned and
 have not run.
 
@@ -300,3 +302,22 @@ have not run.
        a line left both WRITEs of the pair case unanswered. The reissue model (Protocol models, section Reissue
        model) finds no deadlock under the in-place rule in ``make model``, and ``make model-reissue-present``
        shows the deadlock of the rule before the fix.
+   * - R9
+     - A miss stores its new tag entry uncorrectable, and a PROBE of another line of the set invalidates the entry
+       while the fill is outstanding. A WRITE and a READ, or two WRITEs, to the line then hit no way, because a
+       request parked only on a hit on the way held by the fill. The first of them allocated a second miss of
+       the line and sent a second fill request, and the line's answers were merged and returned out of arrival
+       order. A READ that met the uncorrectable entry itself was given the error answer ahead of the older request
+       to its line.
+     - serious
+     - The line-match park. A request from the ingress queue compares its set and tag with every miss entry in
+       L2, and at L3 it parks on an entry of its line that is waiting for or holding its fill, whether it hits
+       the held way, hits no way or has just invalidated the entry. A READ that parks gets no error answer, and a
+       parked request allocates nothing, so a line has one miss at a time. A parked WRITE or PROBE that met the
+       uncorrectable entry is still acknowledged with ``ack_err`` (issue rules 5 and 7).
+     - ``test=second_miss_wr`` and ``test=second_miss_ww``: a reference case and four cases with the entry
+       invalidated, a WRITE or READ first and each fill order. Both pass with no second fill request while the
+       first is outstanding. Before the fix each invalidated case sent one, and the runs failed with 16 and 14
+       errors (data, and answers after a younger request to the line). ``make model`` passes the pipeline model
+       with both parks, and ``make model-second-miss-present`` shows the second miss and the answer out of order
+       without them (Protocol models, finding 6).

@@ -106,7 +106,8 @@ Ports
      - 1
      - out
      - ``clk``
-     - The beat holds a word that is uncorrectable or poisoned, or the READ met an uncorrectable tag error.
+     - The beat holds a word that is uncorrectable or poisoned, or the READ is given the error answer of an
+       uncorrectable tag error (see Errors and poison).
    * - ``ack_valid``
      - 1
      - out
@@ -396,9 +397,12 @@ stuck bit slows every lookup of its set but never stops it. An uncorrectable tag
 without write-back, so any dirty data it held is lost, and the request reports it. A READ that hits another way of
 the set is answered from that way as usual. A READ that hits no other way gets two beats whose ``rsp_err`` is set
 and whose data must not be checked, and it does not allocate. A WRITE or PROBE is acknowledged with ``ack_err`` set.
-The WRITE itself still takes effect: it merges on a hit elsewhere, or allocates and merges after the fill. A lookup that finds
-both kinds counts one uncorrectable event. A request that is squashed and issued again for another reason can
-count the same error again, so tests that check exact counts keep such requests apart.
+The WRITE itself still takes effect: it merges on a hit elsewhere, or allocates and merges after the fill. When
+the request's own line is still being fetched, the entry held no data, and the request waits for that fetch as
+under Where requests meet. A READ then returns the fetched line without ``rsp_err``, and a WRITE or PROBE is
+still acknowledged with ``ack_err`` set. A lookup that finds both kinds counts one uncorrectable event. A request
+that is squashed and issued again for another reason can count the same error again, so tests that check exact
+counts keep such requests apart.
 
 ECC_COUNT counts every event, also when a tag and a data event fall in one cycle. ECC_ADDR records the line address
 of the last event. For a data event this is the line read. For a corrected tag event it is the line held in the
@@ -642,7 +646,10 @@ Where requests meet
        returns the written bytes, even before they reach the data array.
    * - Same line while it is being fetched
      - Up to two requests wait on the fetch and are served after it in arrival order, with ``ack_hit`` 0. A third
-       request to the line stops the ingress queue until the fetch completes.
+       request to the line stops the ingress queue until the fetch completes. This holds also when the line's tag
+       entry was found uncorrectable and invalidated before the fill, so a line has one fill request outstanding
+       at a time and a waiting READ gets no error answer. The oldest request then fetches the line again, as in
+       the buffer-lines row, and the waiting requests follow it.
    * - Same line while its write-back is pending
      - The request stops the ingress queue until the write-back is accepted, then misses and fetches the
        written-back data.

@@ -144,15 +144,25 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
    pass. It is invalidated without write-back and counted. A READ that hits no other way is answered by the
    error-answer command (``CMD_ERROR``), sent to the partition of the invalidated way, which returns two beats
    with ``rd_err`` at the read timing and accesses no bank. A READ that hits another way is served from it. A
-   WRITE or PROBE is acknowledged with ``err``, and a WRITE merges on a hit or allocates on a miss.
+   WRITE or PROBE is acknowledged with ``err``, and a WRITE merges on a hit or allocates on a miss. A request
+   whose line is in the miss table parks instead (rule 7). Such a READ gets no error answer, because the entry of
+   a line still being fetched holds no data, but a parked WRITE or PROBE keeps ``err`` for its acknowledge, which
+   reports what its lookup met.
 6. A miss allocates at L3 the first invalid way not held by an in-flight fill, else the pseudo-LRU victim among the
    ways not held. It needs a free buffer line in the victim's partition, and a second one if the victim is dirty.
    Without them it is squashed and waits at the head until that partition frees a line. The new tag is written
    valid at L4 and the line enters the miss table (three lines per partition). The allocation command carries the
    set, way and victim tag. A dirty victim is read into its buffer line in the miss's own read slot.
-7. A request to a line in the miss table is parked on its entry (two per entry, else the head waits) and the head
-   moves on. A request whose line matches a write-back still in a buffer waits at the head. A fill request is sent
-   only after any write-back of the same line has been accepted on ``mem_wb_``.
+7. A request whose line (set and tag) matches an entry in the miss table is parked on that entry (two per entry,
+   else the head waits) and the head moves on. The match is by line, not by way, so the request parks whether it
+   hits the way held by the fill or hits no way after that way's uncorrectable entry was invalidated, by another
+   lookup or by its own corrected pass. A parked READ is not given the error answer of rule 5, and a parked
+   request allocates nothing, so a line has at most one miss in the table. The entry takes parked requests from
+   its allocation until all of them have passed L3 after its fill. A reissued request never parks, because the
+   only entry of its line is its own (rule 10). The set and tag of every entry are compared in L2 and the result
+   is registered, so L3 only combines it with the entry's state. A request whose line matches a write-back still
+   in a buffer waits at the head. A fill request is sent only after any write-back of the same line has been
+   accepted on ``mem_wb_``.
 8. When both beats of a fill have arrived, its pseudo-op issues and writes the line at its slot, and the original
    request and its parked requests are then issued again in order. They hit, and a WRITE miss merges there.
    The pseudo-op reads the set like any operation, but its L3 neither checks the syndromes nor compares. It is

@@ -56,7 +56,8 @@ model-reissue-present:
 	$(call model_failure,reissue_present,$(MODEL_BUILD)/reissue_present.m,deadlock)
 
 # the pipeline model without the line-match park must allocate a second miss of one line, and without the park of
-# an error answer as well (the present tag RTL) must answer a READ ahead of an older request to its line
+# an error answer as well (the tag RTL before the line-match park) must answer a READ ahead of an older request to its
+# line
 model-second-miss-present:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
