@@ -320,4 +320,7 @@ have not run.
        first is outstanding. Before the fix each invalidated case sent one, and the runs failed with 16 and 14
        errors (data, and answers after a younger request to the line). ``make model`` passes the pipeline model
        with both parks, and ``make model-second-miss-present`` shows the second miss and the answer out of order
-       without them (Protocol models, finding 6).
+       without them (Protocol models, finding 6). ``test=second_miss_own`` has the line's next request meet the
+       uncorrectable entry itself (READ after READ, READ after WRITE, WRITE after WRITE, each fill order) and
+       passes with no second fill request. Before the fix two READs of the line were answered out of order and the
+       second WRITE fetched the line again (8 errors).
