@@ -304,6 +304,8 @@ module slc_tb;
   int rsp_open_id = -1;
   int line_partition[line_addr_t];
   int fill_id_of_line[line_addr_t];
+  longint fill_done_at[line_addr_t];
+  longint answered_after_fill[line_addr_t];
   longint fetch_owner[line_addr_t];
   longint wake_check_at = -1;
   int wake_check_group = 0;
@@ -743,6 +745,9 @@ module slc_tb;
         fail($sformatf("READ id %0d of line %h answered after a younger READ of the same line", id, e.line));
       end
       rsp_seq_of_line[e.line] = e.seq;
+      if (!answered_after_fill.exists(e.line)) begin
+        answered_after_fill[e.line] = cycle;
+      end
       ret_model.answered(e.line, cycle - 1);
       latency = int'(e.first_seen - e.accepted - 1);
       if (e.max_latency > 0 && latency > e.max_latency) begin
@@ -821,6 +826,9 @@ module slc_tb;
                      e.op == OP_WRITE ? "WRITE" : "PROBE", id, e.line));
     end
     ack_seq_of_line[e.line] = e.seq;
+    if (!answered_after_fill.exists(e.line)) begin
+      answered_after_fill[e.line] = cycle;
+    end
     ret_model.answered(e.line, cycle + 2);
     if (owns_fetch(e)) begin
       fetch_owner.delete(e.line);
@@ -904,6 +912,8 @@ module slc_tb;
       fill_beat++;
       last_progress = cycle;
       if (fill_beat == 2) begin
+        fill_done_at[fill_now.line] = cycle;
+        answered_after_fill.delete(fill_now.line);
         ret_model.fill_arrived(fill_now.line, cycle);
         fill_active = 0;
         fill_beat = 0;
@@ -1021,6 +1031,8 @@ module slc_tb;
     ack_seq_of_line.delete();
     line_partition.delete();
     fill_id_of_line.delete();
+    fill_done_at.delete();
+    answered_after_fill.delete();
     model.core_reset();
     ret_model.core_reset();
     fill_held.delete();
@@ -3328,29 +3340,67 @@ module slc_tb;
     wait_ready();
   endtask
 
-  // A READ miss stores a stuck single flip in its entry, a WRITE and a READ of the line park on it, and a PROBE of
+  // cycles from the last fill beat of a line to the first READ beat or acknowledge after it
+  function automatic longint fill_to_answer(line_addr_t line);
+    if (!fill_done_at.exists(line) || !answered_after_fill.exists(line)) begin
+      return -1;
+    end
+    return answered_after_fill[line] - fill_done_at[line];
+  endfunction
+
+  // A miss stores a stuck single flip in its entry, a WRITE and a READ of the line park on it, and a PROBE of
   // another line of the set makes the flip double while the fill is held. With invalidate set, a second PROBE
-  // meets the uncorrectable entry and invalidates it before the fill, so the first READ misses at its reissue
+  // meets the uncorrectable entry and invalidates it before the fill, so the first request misses at its reissue
   // without a tag error and must wait for the fill just written to free its line before it takes that line again.
-  // Without it, the first READ meets the error and is answered with err, and the parked WRITE misses instead.
-  // Either way the line is fetched twice into the same buffer line, and the parked requests follow in order.
-  task automatic reissue_in_place_case(bit invalidate, int set, string label);
+  // Without invalidate, the first request meets the error: a READ is answered with err and the parked WRITE
+  // misses instead, and a WRITE is acknowledged with err after it has allocated again. Either way the line is
+  // fetched twice into the same buffer line, the parked requests follow in order, and the first answer after the
+  // second fill must follow it as closely as a plain miss's answer follows its fill. In partition 1 the first
+  // four ways of the set and of the next set are filled first, and a held miss in the next set takes buffer line 0,
+  // so that its lookup leaves the entry to the request.
+  task automatic reissue_in_place_case(bit invalidate, bit first_write, int set, int partition, string label);
     line_addr_t line;
     line_addr_t other;
+    line_addr_t plain;
+    int id;
+    int held;
+    int first_err;
     longint start;
     longint fills_before;
+    longint reissued_latency;
     bit answered;
 
     line = line_at(set, 0, 15);
     other = line_at(set, 1, 15);
+    plain = line_at(set, 7, 15);
+    id = 4 * partition + ((partition > 0) ? 1 : 0);
+    held = 1 + partition;
+    first_err = invalidate ? ERR_MODEL : 1;
+    for (int k = 0; k < 4 * partition; k++) begin
+      read_line(line_at(set, 2 + k, 15), 0);
+      read_line(line_at(set + 1, 2 + k, 15), 0);
+    end
+    drain();
     fills_before = fill_request_count;
-    ecc_inject(0, 0, 1, 0, 3);
     fill_hold = 1;
-    issue(OP_READ, {line, 1'b0}, '0, '0, invalidate ? ERR_MODEL : 1);
+    if (partition > 0) begin
+      read_line(line_at(set + 1, 6, 15), 0);
+    end
+    start = cycle;
+    while ((pending.size() > 0 || current_valid || fills.size() < held - 1) && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    ecc_inject(0, 0, 1, 0, 3);
+    if (first_write) begin
+      issue(OP_WRITE, {line, 1'b0}, random_beat(), random_strobes(), first_err);
+    end
+    else begin
+      issue(OP_READ, {line, 1'b0}, '0, '0, first_err);
+    end
     write_line(line);
     read_line(line, 1);
     start = cycle;
-    while ((pending.size() > 0 || current_valid || fills.size() < 1) && cycle - start < 400) begin
+    while ((pending.size() > 0 || current_valid || fills.size() < held) && cycle - start < 400) begin
       @(posedge clk);
     end
     wait_cycles(60);
@@ -3362,27 +3412,38 @@ module slc_tb;
       issue(OP_PROBE, {other, 1'b0}, '0, '0, 1);
     end
     start = cycle;
-    while ((pending.size() > 0 || current_valid || outstanding.size() > 3) && cycle - start < 400) begin
+    while ((pending.size() > 0 || current_valid || outstanding.size() > 2 + held) && cycle - start < 400) begin
       @(posedge clk);
     end
-    if (fills.size() != 1 || fills[0].line != line || fills[0].id != 0) begin
-      fail($sformatf("%s: expected one held fill request, of line %h with id 0", label, line));
+    if (fills.size() != held || !fill_id_of_line.exists(line) || fill_id_of_line[line] != id) begin
+      fail($sformatf("%s: expected %0d held fill requests, line %h with id %0d", label, held, line, id));
     end
 
     foreach (fills[i]) begin
       fills[i].due = cycle;
     end
     fill_hold = 0;
-    await_answers(4 * REISSUE_CYCLES + 2 * fill_delay_max, $sformatf("%s, after the held fill", label), answered);
+    await_answers(4 * REISSUE_CYCLES + 2 * fill_delay_max, $sformatf("%s, after the held fills", label), answered);
     if (answered) begin
-      if (fill_request_count != fills_before + 2) begin
-        fail($sformatf("%s: %0d fill requests, expected 2 for the line", label, fill_request_count - fills_before));
+      if (fill_request_count != fills_before + held + 1) begin
+        fail($sformatf("%s: %0d fill requests, expected %0d", label, fill_request_count - fills_before, held + 1));
       end
-      expect_own_line(line, 0, label);
+      expect_own_line(line, id, label);
       ecc_count_at_least(0, 1, label);
+      reissued_latency = fill_to_answer(line);
       read_line(line, 0);
+      if (first_write) begin
+        write_line(plain);
+      end
+      else begin
+        read_line(plain, 0);
+      end
       probe_line(other);
       await_answers(REISSUE_AFTER_CYCLES, $sformatf("%s, requests after it", label), answered);
+      if ((invalidate || first_write) && reissued_latency != fill_to_answer(plain)) begin
+        fail($sformatf("%s: answered %0d cycles after the second fill, a plain miss %0d cycles after its fill",
+                       label, reissued_latency, fill_to_answer(plain)));
+      end
     end
 
     core_reset(4, 0);
@@ -3394,8 +3455,9 @@ module slc_tb;
     fill_delay_max = 20;
     reissue_case(1, 20, "WRITE's fill first, READs' fills held 200 cycles");
     reissue_case(0, 40, "all three fills together");
-    reissue_in_place_case(1, 70, "entry invalidated before its fill");
-    reissue_in_place_case(0, 90, "entry met by its first request");
+    reissue_in_place_case(1, 0, 70, 1, "entry of partition 1 invalidated before its fill");
+    reissue_in_place_case(0, 0, 90, 0, "READ meets its entry, parked WRITE misses");
+    reissue_in_place_case(0, 1, 110, 1, "WRITE meets its entry in partition 1");
     reissue_pair_case(60, "two uncorrectable WRITE misses of partition 0");
   endtask
 
