@@ -292,11 +292,13 @@ have not run.
        so no completed miss waits on another (issue rule 10).
      - ``test=reissue`` of the top-level testbench: this case with the READs' fills 200 cycles behind the WRITE's,
        and with all three fills together. Its pair case has two WRITE misses of partition 0 whose entries turn
-       uncorrectable in two full, dirty sets, so that a new allocation would need two lines in each. Two more
-       cases fetch a line twice into its own buffer line, one after a lookup of another line invalidated the entry
-       before its fill, and one with parked requests behind an error answer. Every case checks that the second
-       fill request carries the entry's own buffer line, and the run passes. The first RTL left three requests of
-       the first case unanswered, and the RTL that only let other completed misses go first while one waited for
-       a line left both WRITEs of the pair case unanswered. The reissue model (Protocol models, section Reissue
-       model) finds no deadlock under the in-place rule in ``make model``, and ``make model-reissue-present``
-       shows the deadlock of the rule before the fix.
+       uncorrectable in two full, dirty sets, so that a new allocation would need two lines in each. Three more
+       cases fetch a line twice. In the first, a lookup of another line invalidates the entry before its fill, in
+       the second, parked requests follow an error answer, and in the third, a WRITE meets its own entry in
+       partition 1. Every case checks that the second fill request carries the entry's own buffer line, and the
+       first and third that the answer follows the second fill as closely as a plain miss's answer follows its
+       fill. The run passes. The first RTL left all three requests of the failing case unanswered, and the RTL
+       that only let other completed misses go first while one waited for a line left both WRITEs of the pair
+       case unanswered. The reissue model (Protocol models, section Reissue model) finds no deadlock under the
+       in-place rule in ``make model``, and ``make model-reissue-present`` shows the deadlock of the rule before
+       the fix.
