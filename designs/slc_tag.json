@@ -59,11 +59,7 @@
       "+test=reset_fabric",
       "+test=registers",
       "+test=review",
-      "+test=reissue",
-      "+test=reissue_pair",
-      "+test=second_miss_wr",
-      "+test=second_miss_ww",
-      "+test=second_miss_own",
+      "+test=reissue/reissue_pair/second_miss_wr/second_miss_ww/second_miss_own",
       "+test=line_holds",
       "+test=line_resets"
     ],

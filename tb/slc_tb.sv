@@ -1310,15 +1310,16 @@ module slc_tb;
     $finish;
   endfunction
 
-  // watchdog
+  // watchdog, counted from the start of the current test of the run
   real watchdog_ns = 60000.0;
+  real watchdog_start_ns = 0.0;
 
   initial begin
     #1000;
-    while ($realtime < watchdog_ns) begin
+    while ($realtime < watchdog_start_ns + watchdog_ns) begin
       #1000;
     end
-    fail($sformatf("watchdog: run did not finish in %0.0f ns", watchdog_ns));
+    fail($sformatf("watchdog: %s did not finish in %0.0f ns", test_name, watchdog_ns));
     finish_run();
   end
 
@@ -3829,10 +3830,22 @@ module slc_tb;
     second_miss_case(35, OP_WRITE, OP_WRITE, INVALIDATE_BY_REQUEST, 1, "own_ww_later_fills_first");
   endtask
 
-  initial begin
-    #0.2;
-    start_up();
-    case (test_name)
+  // a run may name several tests joined by '/', which run one after another on the same start-up, because the
+  // sign-off bench takes at most twelve runs
+  string run_tests[$];
+
+  function automatic void split_tests(string names);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "/") begin
+        run_tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "misses": test_misses();
       "ecc": test_ecc();
@@ -3848,9 +3861,20 @@ module slc_tb;
       "second_miss_wr": test_second_miss(OP_READ);
       "second_miss_ww": test_second_miss(OP_WRITE);
       "second_miss_own": test_second_miss_own();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
+  endtask
+
+  initial begin
+    #0.2;
+    start_up();
+    split_tests(test_name);
+    foreach (run_tests[i]) begin
+      watchdog_start_ns = $realtime;
+      watchdog_ns = 60000.0;
+      run_test(run_tests[i]);
+    end
     finish_run();
   end
 
