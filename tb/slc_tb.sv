@@ -3660,6 +3660,7 @@ module slc_tb;
     bit answered;
 
     line = line_at(set, 0, 15);
+    fill_requests_of_line.delete(line);
     other = line_at(set, 1, 15);
     order = "first fill first";
     if (later_fill_first) begin
