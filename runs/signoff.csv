@@ -48,19 +48,35 @@ slc_tag,bench_ret_req_bits_unheld,29077
 slc_tag,bench_ret_req_held_buffer_lines,12
 slc_tag,bench_ret_req_held_groups,16
 slc_tag,bench_retention_light_asleep_pct,99
+slc_tag,bench_second_miss_own_rr_first_fill_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_own_rr_later_fills_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_own_wr_first_fill_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_own_wr_later_fills_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_own_ww_first_fill_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_own_ww_later_fills_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_wr_read_first_fill_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_wr_read_later_fills_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_wr_reference_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_wr_write_first_fill_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_wr_write_later_fills_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_ww_read_first_fill_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_ww_read_later_fills_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_ww_reference_fill_requests_while_first_outstanding,2
+slc_tag,bench_second_miss_ww_write_first_fill_first_fill_requests_while_first_outstanding,0
+slc_tag,bench_second_miss_ww_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_workload_window_cycles,4000
-slc_tag,cell_area_um2,5251.07
+slc_tag,cell_area_um2,5342.46
 slc_tag,core_area_um2,12633.3
 slc_tag,die_area_um2,13124.2
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,0.009892
+slc_tag,hold_slack_ns,0.00974
 slc_tag,period_ns,0.689
-slc_tag,power_mw,57.5716
-slc_tag,setup_slack_ns,0.006373
-slc_tag,synth_cells,26986
-slc_tag,timed_endpoints,33140
-slc_tag,wire_length_um,251329
+slc_tag,power_mw,57.679
+slc_tag,setup_slack_ns,0.005235
+slc_tag,synth_cells,27621
+slc_tag,timed_endpoints,33148
+slc_tag,wire_length_um,256660
 slc_top,bench_beats_per_kcycle,1000
 slc_top,bench_cycles,8271
 slc_top,bench_lookups_per_kcycle,1000
