@@ -303,6 +303,24 @@ figures before and after.
      - 5
      - 0
      - -
+   * - r20
+     - slc_data
+     - sign-off, release
+     - +4.8
+     - 0
+     - +8.4
+     - 128
+     - 0
+     - 6,041 um2
+   * - r20
+     - slc_tag
+     - sign-off, recorded
+     - +5.2
+     - 0
+     - +9.7
+     - 5
+     - 0
+     - 5,342 um2
 
 Records
 -------
@@ -326,3 +344,4 @@ Records
 - r17: the tag partition's reissue fix, its IR drop, and whole sign-off runs of the base revision
 - r18: the retention ECO on the routed data partition
 - r19: the new IR split, date-free GDS, and release runs
+- r20: reissue in place (R8), the line-match park (R9), and the tag partition laid out again

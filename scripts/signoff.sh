@@ -31,6 +31,6 @@ else
   status=1
 fi
 
-make check || status=1
+make slc_data-def slc_tag-def slc_top-def THREADS=4 && make check || status=1
 make checks || status=1
 exit $status
