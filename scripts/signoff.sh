@@ -17,10 +17,17 @@ make -j2 slc_data-final slc_tag-final THREADS=4 || exit 1
 make -j2 slc_data-views slc_tag-views THREADS=4 || exit 1
 make slc_top-final THREADS=4 || exit 1
 
-# the partitions first: the top's configuration reads their reports
-for level in slc_data slc_tag slc_top; do
-  signoff run signoff/$level.toml -j $threads $mode || status=1
-done
+# the partitions first, side by side, since the top's configuration reads their reports. Two partition runs
+# fit in memory together (9 GB at most each, run r20), and a top run needs the machine alone.
+partition_threads=$(( (threads + 6) / 2 ))
+signoff run signoff/slc_data.toml -j $partition_threads $mode > build/signoff_slc_data.log 2>&1 &
+data_pid=$!
+signoff run signoff/slc_tag.toml -j $partition_threads $mode > build/signoff_slc_tag.log 2>&1 &
+tag_pid=$!
+wait $data_pid || status=1
+wait $tag_pid || status=1
+tail -n 3 build/signoff_slc_data.log build/signoff_slc_tag.log
+signoff run signoff/slc_top.toml -j $threads $mode || status=1
 
 # the ECO revision: the data partition's ECO layout, the top's GDS with it, then the partition before the top
 if make slc_data-eco THREADS=4 && make slc_top-eco-gds; then
