@@ -131,11 +131,21 @@ It took 62 minutes at ``-j 8``, against 21 in r19, because the bench runs grew a
 record ran beside it. The summed memory of its processes peaked at 9.0 GB.
 
 The top was laid out again with the new tag views. Its flow timing at the final stage is setup +0.1 ps at SS and
-hold +2.7 ps at FF.
+hold +2.7 ps at FF. Its recorded run, alone on the machine, failed one setup endpoint at SS and was stopped after
+the timing checks, 23 minutes in::
+
+    FAIL  slack        41 of 42 items passed, 1035 s
+            fail setup/func/SS: -0.000301 ns (at least 0), mem_fill_data[40] to u_fill_router.fill_data[40]$_DFF_P_/D;
+            1 of 27634 endpoints miss, by 0.000301 ns in all
+
+The path is a memory-side input with 345 ps of input delay, and three buffers of the hold repair (BUFx4, HB1xp67,
+HB2xp67) lie between the port and the register, 143 ps of its 220 ps. Hold at FF has 34.7 ps, so one hold buffer
+could go. The flow's own timing saw +0.1 ps, under the 5 ps margin below which the routed repair takes hold buffers
+off, yet none was taken off; why is not yet known. The miss stands in ``signoff/pending`` as ``slc_top:slack``.
 
 Not run
 -------
 
-The top's recorded run on this build was started after the tag's. The ECO top's run, the release runs, ``make
+The ECO top's run, the release runs, ``make
 signoff`` from a clean checkout, ``make checks`` and ``make handoff`` on these layouts have not run. A PROBE that
 parks by line on an invalidated entry is not exercised by any bench run.
