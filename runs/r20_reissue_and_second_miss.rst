@@ -141,7 +141,10 @@ the timing checks, 23 minutes in::
 The path is a memory-side input with 345 ps of input delay, and three buffers of the hold repair (BUFx4, HB1xp67,
 HB2xp67) lie between the port and the register, 143 ps of its 220 ps. Hold at FF has 34.7 ps, so one hold buffer
 could go. The flow's own timing saw +0.1 ps, under the 5 ps margin below which the routed repair takes hold buffers
-off, yet none was taken off; why is not yet known. The miss stands in ``signoff/pending`` as ``slc_top:slack``.
+off, yet none was taken off. One more repair round with that trim after the last padding, tried on the top
+alone, took none off either (``0 hold buffers taken off paths that miss setup``) and left the flow's figures as
+they were, so it was not kept. Why the trim passes this path over is not yet known. The miss stands in
+``signoff/pending`` as ``slc_top:slack``.
 
 Not run
 -------
