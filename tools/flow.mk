@@ -145,7 +145,7 @@ $(call RESULTS,$(1))/1_2_yosys.sdc: $(ROOT)/constraints/$(1).sdc
 	cmp -s $$< $$@ || cp $$< $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-def $(1)-image
-.PHONY: $(1)-timing $(1)-check $(1)-views $(1)-clean-layout $(1)-stage-image $(1)-stage-timing $(1)-congestion
+.PHONY: $(1)-timing $(1)-check $(1)-views $(1)-views-write $(1)-clean-layout $(1)-stage-image $(1)-stage-timing $(1)-congestion
 $(1)-synth: $(call WORK,$(1))/synth.v
 
 $(1)-floorplan $(1)-cts $(1)-grt $(1)-route: $(1)-%: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc \
@@ -238,8 +238,13 @@ $(1)-check:
 	cd $(ROOT) && python3 scripts/check_floorplan.py --level $(1) --def $(call WORK,$(1))/placed.def \
 	  --config flow/$(1)/config.mk --lefs $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEFS)/$(m).lef) $(BLOCK_LEFS_$(1))
 
-# views of the last stage that exists, from placement on
+# views of the last stage that exists, from placement on. The stage is found by a make call of its own, so that
+# a call that lays the level out and then writes its views takes the stage that the call reached: with both
+# targets in one call the tag partition's views were written from its placement (a clock pin of 953 fF, run r21).
 $(1)-views:
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk $(1)-views-write
+
+$(1)-views-write:
 	$(call WRITE_VIEWS,$(1),$(call LAST_STAGE,$(1)),$(call VIEWS,$(1)))
 endef
 
