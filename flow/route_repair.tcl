@@ -2,9 +2,16 @@
 # routed tree
 set block [ord::get_db_block]
 
+# A level may name a script in ROUTED_EXTRACTION_TCL whose procedure extract_routed writes the SPEF file in place
+# of the router's own extraction.
 proc read_routed_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[info exists ::env(ROUTED_EXTRACTION_TCL)]} {
+    source $::env(ROUTED_EXTRACTION_TCL)
+    extract_routed $spef
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

@@ -113,6 +113,10 @@ export FASTROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
 # timing is repaired again on the extracted wires after detailed routing, with the margins of global routing
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+# its parasitics come from OpenROAD's extractor, as in sign-off: the router's own read the top's port and partition
+# paths up to 11 ps faster (run r20, see extract_routed.tcl)
+export ROUTED_EXTRACTION_TCL = $(LEVEL_DIR)/extract_routed.tcl
+export ROUTED_EXTRACTOR = openroad
 # the sign-off command reads each corner in a session of its own, and read setup up to 3 ps worse than the
 # flow's three-corner session (run r11), so the routed repair keeps 5 ps in hand
 export ROUTED_SETUP_MARGIN = 5
