@@ -2,8 +2,9 @@
 # router's own. On the router's extraction the repair left the memory-side port path mem_fill_data[40] at +5.1 ps
 # where sign-off read -0.3 ps, and paths from the data partitions' outputs up to 11 ps better than sign-off did,
 # so that the trim of hold padding and the setup repair, both held to a 5 ps margin, passed them by (run r20).
-# Timed on OpenROAD's extraction of the same layout, the router's timer agreed with sign-off within 1.2 ps on the
-# 108 endpoints under 12 ps (run r21).
+# On the top laid out so (run r21), the router's timer read the 162 setup endpoints that sign-off puts under 12 ps
+# between 5.3 ps worse and 0.2 ps better than sign-off on OpenROAD's extraction (161 of them within 2.5 ps), and
+# between 39 ps worse and 11 ps better on its own.
 set ::extraction_script [file join [file dirname [file normalize [info script]]] extract_def.tcl]
 
 proc extract_routed {spef} {
