@@ -61,7 +61,7 @@ slc_tag,bench_second_miss_wr_write_first_fill_first_fill_requests_while_first_ou
 slc_tag,bench_second_miss_wr_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_second_miss_ww_read_first_fill_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_second_miss_ww_read_later_fills_first_fill_requests_while_first_outstanding,0
-slc_tag,bench_second_miss_ww_reference_fill_requests_while_first_outstanding,2
+slc_tag,bench_second_miss_ww_reference_fill_requests_while_first_outstanding,0
 slc_tag,bench_second_miss_ww_write_first_fill_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_second_miss_ww_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_workload_window_cycles,4000
