@@ -91,20 +91,36 @@ slc_top,bench_ret_req_bits_unheld,29077
 slc_top,bench_ret_req_held_buffer_lines,12
 slc_top,bench_ret_req_held_groups,16
 slc_top,bench_retention_light_asleep_pct,99
+slc_top,bench_second_miss_own_rr_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_own_rr_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_own_wr_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_own_wr_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_own_ww_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_own_ww_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_wr_read_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_wr_read_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_wr_reference_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_wr_write_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_wr_write_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_ww_read_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_ww_read_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_ww_reference_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_ww_write_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top,bench_second_miss_ww_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_top,bench_workload_window_cycles,4000
-slc_top,cell_area_um2,7880.23
+slc_top,cell_area_um2,8050.06
 slc_top,core_area_um2,178155
 slc_top,die_area_um2,180013
 slc_top,excepted_endpoints,556
 slc_top,exceptions,11
-slc_top,hold_slack_ns,0.011788
+slc_top,hold_slack_ns,0.00215
 slc_top,max_delays_ns,13.189
 slc_top,period_ns,0.689
-slc_top,power_mw,369.67
-slc_top,setup_slack_ns,0.006943
-slc_top,synth_cells,23640
+slc_top,power_mw,369.649
+slc_top,setup_slack_ns,0.005394
+slc_top,synth_cells,23756
 slc_top,timed_endpoints,56640
-slc_top,wire_length_um,984641
+slc_top,wire_length_um,988030
 slc_top_eco,bench_beats_per_kcycle,1000
 slc_top_eco,bench_cycles,8271
 slc_top_eco,bench_lookups_per_kcycle,1000
