@@ -3831,6 +3831,44 @@ module slc_tb;
     second_miss_case(35, OP_WRITE, OP_WRITE, INVALIDATE_BY_REQUEST, 1, "own_ww_later_fills_first");
   endtask
 
+  // a stuck tag bit makes every lookup of its set replay in corrected mode; requests to that set one at a time
+  // take each ingress slot in turn, and every one of them must be answered
+  localparam int STUCK_TAG_REQUESTS = 12;
+  localparam int STUCK_TAG_CYCLES = 60;
+
+  task automatic test_stuck_tag_slots();
+    line_addr_t line;
+    line_addr_t absent;
+    bit answered;
+
+    core_reset(4, 0);
+    wait_ready();
+    line = line_at(24, 0, 20);
+    absent = line_at(24, 1, 20);
+    ecc_inject(0, 0, 1, 0, 9);
+    read_line(line, 0);
+    drain();
+    clear_ecc_count();
+    for (int n = 0; n < STUCK_TAG_REQUESTS; n++) begin
+      case (n % 3)
+        0: read_line(line, n % 2);
+        1: write_line(line);
+        default: probe_line((n % 2 == 0) ? line : absent);
+      endcase
+      await_answers(STUCK_TAG_CYCLES, $sformatf("request %0d to a set with a stuck tag bit", n), answered);
+      if (!answered) begin
+        break;
+      end
+    end
+    if (answered) begin
+      ecc_count_expect(STUCK_TAG_REQUESTS, 0, "one corrected tag event at each lookup of the set");
+    end
+    ecc_disarm("stuck tag bit");
+
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -3862,6 +3900,7 @@ module slc_tb;
       "second_miss_wr": test_second_miss(OP_READ);
       "second_miss_ww": test_second_miss(OP_WRITE);
       "second_miss_own": test_second_miss_own();
+      "stuck_tag_slots": test_stuck_tag_slots();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
