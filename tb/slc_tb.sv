@@ -3869,6 +3869,51 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // WRITE hits pile up merged rows in the write registers of one bank while an access to that bank takes every
+  // cycle, so that no row drains; the limit of three waiting rows must stop the fourth merge. Every line sits in
+  // way 0 of its own set, which is bank 0 of partition 0.
+  localparam int BANK_STREAM = 11;
+
+  task automatic test_write_registers();
+    line_addr_t lines[BANK_STREAM];
+    bit is_write[BANK_STREAM];
+
+    core_reset(4, 0);
+    wait_ready();
+    for (int i = 0; i < BANK_STREAM; i++) begin
+      lines[i] = line_at(5 + 11 * i, 0, 21);
+      read_line(lines[i], 0);
+    end
+    drain();
+
+    // three merges, then a READ and a merge by turns
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < BANK_STREAM; i++) begin
+        is_write[i] = i < 3 || i % 2 == 0;
+        if (partition_of(lines[i]) != 0) begin
+          fail($sformatf("write registers: line %h fetched into partition %0d, expected 0", lines[i],
+                         partition_of(lines[i])));
+        end
+      end
+      for (int i = 0; i < BANK_STREAM; i++) begin
+        if (is_write[i]) begin
+          issue(OP_WRITE, {lines[i], 1'(round % 2)}, random_beat(), '1);
+        end
+        else begin
+          read_line(lines[i], 0);
+        end
+      end
+      drain();
+      for (int i = 0; i < BANK_STREAM; i++) begin
+        read_line(lines[i], 1 - round % 2);
+      end
+      drain();
+    end
+
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -3901,6 +3946,7 @@ module slc_tb;
       "second_miss_ww": test_second_miss(OP_WRITE);
       "second_miss_own": test_second_miss_own();
       "stuck_tag_slots": test_stuck_tag_slots();
+      "write_registers": test_write_registers();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
