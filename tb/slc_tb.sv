@@ -3914,6 +3914,59 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // three misses take every buffer line of partition 0 and a fourth miss there waits for a line. The fills of
+  // the first two stay held; the third is returned with two more requests of its line waiting on it, so that its
+  // line is released only after their reissues. The waiting miss must then go on without the held fills.
+  localparam int LINE_RELEASE_CYCLES = 200;
+
+  task automatic test_line_release();
+    line_addr_t held[2];
+    line_addr_t served;
+    line_addr_t waiting;
+    bit answered;
+
+    core_reset(4, 0);
+    wait_ready();
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    held = '{line_at(12, 0, 22), line_at(13, 0, 22)};
+    served = line_at(14, 0, 22);
+    waiting = line_at(15, 0, 22);
+    foreach (held[i]) begin
+      fill_held[held[i]] = 1;
+      read_line(held[i], 0);
+      read_line(held[i], 1);
+    end
+    fill_held[served] = 1;
+    read_line(served, 0);
+    write_line(served);
+    read_line(served, 1);
+    issue(OP_WRITE, {waiting, 1'b0}, random_beat(), random_strobes());
+    wait_taken(200, "line release");
+    wait_cycles(60);
+    if (fills.size() != 3 || fill_outstanding(waiting)) begin
+      fail($sformatf("line release: %0d fill requests, expected 3 and none for line %h", fills.size(), waiting));
+    end
+    foreach (held[i]) begin
+      expect_partition(held[i], 0, "line release");
+    end
+    expect_partition(served, 0, "line release");
+
+    fill_held.delete(served);
+    wait_answered(waiting, "line release, after the fill of the third line", LINE_RELEASE_CYCLES);
+    expect_partition(waiting, 0, "line release");
+    foreach (held[i]) begin
+      fill_held.delete(held[i]);
+    end
+    await_answers(LINE_RELEASE_CYCLES, "line release, after the held fills", answered);
+    read_line(served, 0);
+    read_line(waiting, 0);
+    drain();
+
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -3947,6 +4000,7 @@ module slc_tb;
       "second_miss_own": test_second_miss_own();
       "stuck_tag_slots": test_stuck_tag_slots();
       "write_registers": test_write_registers();
+      "line_release": test_line_release();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
