@@ -3967,6 +3967,54 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // a dirty victim's write-back is still offered when a core reset drops it; a request to the victim line after
+  // the reset misses and must be served like any other miss. Every way of the set is dirty, so whichever way
+  // pseudo-LRU picks is written back.
+  localparam int RESET_WRITE_BACK_CYCLES = 200;
+
+  task automatic test_reset_write_back();
+    line_addr_t victim;
+    line_addr_t newcomer;
+    longint start;
+    bit answered;
+
+    core_reset(4, 0);
+    wait_ready();
+    newcomer = line_at(28, 16, 23);
+    for (int k = 0; k < 16; k++) begin
+      write_line(line_at(28, k, 23));
+    end
+    drain();
+
+    mem_wb_ready_pct = 0;
+    read_line(newcomer, 0);
+    start = cycle;
+    while (mem_wb_valid !== 1'b1 && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    victim = mem_wb_addr;
+    if (mem_wb_valid !== 1'b1 || set_of(victim) != 28 || victim == newcomer) begin
+      fail($sformatf("reset write-back: no write-back of a line of set 28 offered (valid %b, line %h)",
+                     mem_wb_valid, victim));
+    end
+    wait_answered(newcomer, "reset write-back, miss with a dirty victim", 200);
+    wait_cycles(20);
+    if (mem_wb_valid !== 1'b1 || mem_wb_addr != victim) begin
+      fail($sformatf("reset write-back: the write-back of line %h is no longer offered", victim));
+    end
+    core_reset(4, 0);
+    mem_wb_ready_pct = 100;
+    wait_ready();
+
+    read_line(victim, 0);
+    write_line(victim);
+    probe_line(victim);
+    await_answers(RESET_WRITE_BACK_CYCLES, "reset write-back, the victim line after the reset", answered);
+
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -4001,6 +4049,7 @@ module slc_tb;
       "stuck_tag_slots": test_stuck_tag_slots();
       "write_registers": test_write_registers();
       "line_release": test_line_release();
+      "reset_write_back": test_reset_write_back();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
