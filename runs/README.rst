@@ -321,6 +321,42 @@ figures before and after.
      - 5
      - 0
      - 5,342 um2
+   * - r21
+     - slc_tag
+     - sign-off, recorded
+     - +5.2
+     - 0
+     - +9.7
+     - 5
+     - 0
+     - 5,342 um2
+   * - r21
+     - slc_top
+     - route (flow, sign-off extraction)
+     - +4.9
+     - -
+     - +0.2
+     - 7
+     - 0
+     - -
+   * - r21
+     - slc_top
+     - sign-off, recorded (levels failed)
+     - +5.4
+     - 0
+     - +2.2
+     - 7
+     - 0
+     - 8,050 um2
+   * - r21
+     - slc_data
+     - sign-off, release
+     - +4.8
+     - 0
+     - +8.4
+     - 128
+     - 0
+     - 6,041 um2
 
 Records
 -------
@@ -345,3 +381,4 @@ Records
 - r18: the retention ECO on the routed data partition
 - r19: the new IR split, date-free GDS, and release runs
 - r20: reissue in place (R8), the line-match park (R9), and the tag partition laid out again
+- r21: the top's routed repair on the sign-off extraction, the tag and both tops recorded, four tests for surviving mutants

@@ -135,17 +135,33 @@ slc_top_eco,bench_ret_req_bits_low,1008
 slc_top_eco,bench_ret_req_held_buffer_lines,12
 slc_top_eco,bench_ret_req_held_groups,16
 slc_top_eco,bench_retention_light_asleep_pct,99
+slc_top_eco,bench_second_miss_own_rr_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_own_rr_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_own_wr_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_own_wr_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_own_ww_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_own_ww_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_wr_read_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_wr_read_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_wr_reference_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_wr_write_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_wr_write_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_ww_read_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_ww_read_later_fills_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_ww_reference_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_ww_write_first_fill_first_fill_requests_while_first_outstanding,0
+slc_top_eco,bench_second_miss_ww_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_top_eco,bench_workload_window_cycles,4000
-slc_top_eco,cell_area_um2,7880.23
+slc_top_eco,cell_area_um2,8050.06
 slc_top_eco,core_area_um2,178155
 slc_top_eco,die_area_um2,180013
 slc_top_eco,excepted_endpoints,556
 slc_top_eco,exceptions,11
-slc_top_eco,hold_slack_ns,0.011788
+slc_top_eco,hold_slack_ns,0.00215
 slc_top_eco,max_delays_ns,13.189
 slc_top_eco,period_ns,0.689
-slc_top_eco,power_mw,369.695
-slc_top_eco,setup_slack_ns,0.006943
-slc_top_eco,synth_cells,23640
+slc_top_eco,power_mw,369.674
+slc_top_eco,setup_slack_ns,0.005394
+slc_top_eco,synth_cells,23756
 slc_top_eco,timed_endpoints,56640
-slc_top_eco,wire_length_um,984641
+slc_top_eco,wire_length_um,988030
