@@ -190,7 +190,7 @@ named in the error command of a READ that is answered with an error; the data pa
 zeros and the error flag in the same cycle whatever the way, and touches no bank, line or retention state. Mutant
 5 removes the reset of a miss entry's parked count, which is read only in the WAIT, FILLED and REISSUE states; a
 reset leaves every entry FREE, and the only way out of FREE writes the count. ``make bench`` passed all 20 runs
-with the new tests (commit bee7aa2). The tests print no figure, so the recorded bench figures stay as they were;
+with the new tests (commit bee7aa2), and ``make bench-eco`` all 20 runs of the ECO revision (commit 9353bcb). The tests print no figure, so the recorded bench figures stay as they were;
 the sign-off mutant checks have not run with them.
 
 Not run
