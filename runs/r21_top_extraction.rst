@@ -196,6 +196,10 @@ the sign-off mutant checks have not run with them.
 Not run
 -------
 
+The project's gate check (``scripts/gate.py`` on ``make slc_top-gate``) times the final top with the router's
+extraction and reads -30.7 ps, so it stands in ``signoff/pending`` as ``gate_slc_top_slack`` until the gate takes
+OpenROAD's extraction too.
+
 No whole run of either top ends SIGNOFF PASS on this layout. ``make signoff RELEASE=1`` from a clean checkout,
 ``make checks`` and ``make handoff`` have not run on these layouts. The sign-off mutant checks have not run with
 the four new tests. A PROBE that parks by line on an invalidated entry is still exercised by no bench run.
