@@ -49,6 +49,11 @@ BLOCK_LEFS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(pa
 BLOCK_FAST_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_fast.lib)
 BLOCK_TYPICAL_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_typical.lib)
 
+# the top's gate extracts its routed layout as the top's routed repair does (flow/slc_top/extract_routed.tcl)
+GATE_EXTRACTION_slc_top = ROUTED_EXTRACTION_TCL=$(ROOT)/flow/slc_top/extract_routed.tcl ROUTED_EXTRACTOR=$(VIEWER) \
+  TECH_LEF=$(LEFS)/asap7_tech_1x_201209.lef SC_LEF='$(CELL_LEFS)' ADDITIONAL_LEFS='$(BLOCK_LEFS_slc_top)' \
+  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
 # content stamps: each stage has a stamp of its inputs' checksums, rewritten only when they change, so that a stage
 # is redone when the content of its inputs changes and not when only their dates do. Comment lines of settings,
 # hooks and constraints are left out of their checksums. The thread count is an input too, since the tools repeat
@@ -190,7 +195,8 @@ $(1)-place: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc 
 	$(call ORFS,$(1)) place
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk $(1)-gate
 
-# the gate figures of the last stage that exists, with global routing's overflow and the router's violations
+# the gate figures of the last stage that exists, with global routing's overflow and the router's violations.
+# The top's routed stages are timed on OpenROAD's extraction, which its routed repair and sign-off use.
 $(1)-gate:
 	cd $(ROOT) && overflow= && drc= && \
 	  if [ -f $(call LOGS,$(1))/5_1_grt.log ] && [ -n "$$(filter-out 3_place 4_cts,$$(call GATE_STAGE,$(1)))" ]; then \
@@ -202,7 +208,7 @@ $(1)-gate:
 	  SLOW_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
 	  STAGE=$$(call STAGE_NAME,$$(call GATE_STAGE,$(1))) \
 	  DATABASE=$$(call RESULTS,$(1))/$$(call GATE_STAGE,$(1)).odb GATE=$(call WORK,$(1))/gate.json \
-	  SPEF=$(call WORK,$(1))/gate.spef FLOW_HOME=$(FLOW_HOME) \
+	  SPEF=$(call WORK,$(1))/gate.spef FLOW_HOME=$(FLOW_HOME) $(GATE_EXTRACTION_$(1)) \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/gate_metrics.tcl > $(call WORK,$(1))/gate.log 2>&1
 	cat $(call WORK,$(1))/gate.json
 
