@@ -14,9 +14,16 @@ if {$stage ne "place"} {
 # slow corner, estimated before routing and extracted after it. Extracted wires reach the timer only through a SPEF
 # file, and the constraints come after the parasitics, as in sign-off.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# A level whose routed repair extracts with a script of its own (ROUTED_EXTRACTION_TCL, the top) is timed here on
+# that script's extraction too, so that the gate reads the wires that its repair and sign-off read.
 if {$stage in {route final}} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(SPEF)
+  if {[info exists ::env(ROUTED_EXTRACTION_TCL)] && $::env(ROUTED_EXTRACTION_TCL) ne ""} {
+    source $::env(ROUTED_EXTRACTION_TCL)
+    extract_routed $::env(SPEF)
+  } else {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $::env(SPEF)
+  }
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
