@@ -49,8 +49,8 @@ BLOCK_LEFS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(pa
 BLOCK_FAST_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_fast.lib)
 BLOCK_TYPICAL_LIBS_slc_top = $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))/$(part)_typical.lib)
 
-# the top's gate extracts its routed layout as the top's routed repair does (flow/slc_top/extract_routed.tcl)
-GATE_EXTRACTION_slc_top = ROUTED_EXTRACTION_TCL=$(ROOT)/flow/slc_top/extract_routed.tcl ROUTED_EXTRACTOR=$(VIEWER) \
+# the top's gate and views extract its routed layout as its routed repair does (flow/slc_top/extract_routed.tcl)
+ROUTED_EXTRACTION_slc_top = ROUTED_EXTRACTION_TCL=$(ROOT)/flow/slc_top/extract_routed.tcl ROUTED_EXTRACTOR=$(VIEWER) \
   TECH_LEF=$(LEFS)/asap7_tech_1x_201209.lef SC_LEF='$(CELL_LEFS)' ADDITIONAL_LEFS='$(BLOCK_LEFS_slc_top)' \
   PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -208,7 +208,7 @@ $(1)-gate:
 	  SLOW_LIBS='$(SLOW_CELL_LIBS) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(BLOCK_LIBS_$(1))' \
 	  STAGE=$$(call STAGE_NAME,$$(call GATE_STAGE,$(1))) \
 	  DATABASE=$$(call RESULTS,$(1))/$$(call GATE_STAGE,$(1)).odb GATE=$(call WORK,$(1))/gate.json \
-	  SPEF=$(call WORK,$(1))/gate.spef FLOW_HOME=$(FLOW_HOME) $(GATE_EXTRACTION_$(1)) \
+	  SPEF=$(call WORK,$(1))/gate.spef FLOW_HOME=$(FLOW_HOME) $(ROUTED_EXTRACTION_$(1)) \
 	  $(PNR) -exit -threads $(THREADS) -no_init scripts/gate_metrics.tcl > $(call WORK,$(1))/gate.log 2>&1
 	cat $(call WORK,$(1))/gate.json
 
@@ -272,7 +272,7 @@ PARTITION_CORNER_LIBS = $(if $(filter slc_top,$(1)),$(foreach part,$(PARTITIONS)
 VIEW_COMMAND = cd $(ROOT) && LEVEL=$(1) CORNER=$(4) CONSTRAINTS=constraints/$(1).sdc \
   CLOCK_TREE=$(if $(findstring 3_place,$(2)),0,1) EXTRACT=$(if $(filter 5_route 6_final,$(basename $(notdir $(2)))),1,0) \
   CORNER_LIBS='$(call CORNER_CELL_LIBS,$(4)) $(foreach m,$(MACROS_$(1)),$(LIBS)/$(m).lib) $(call PARTITION_CORNER_LIBS,$(1),$(4))' \
-  DATABASE=$(2) VIEWS=$(3)/fresh SPEF=$(3)/logs/$(1)_$(4).spef FLOW_HOME=$(FLOW_HOME) \
+  DATABASE=$(2) VIEWS=$(3)/fresh SPEF=$(3)/logs/$(1)_$(4).spef FLOW_HOME=$(FLOW_HOME) $(ROUTED_EXTRACTION_$(1)) \
   $(PNR) -exit -threads $(THREADS) -no_init scripts/write_views.tcl > $(3)/logs/$(1)_$(4).log 2>&1
 
 # views are written aside and copied over only where they changed, so that the top redoes nothing for a view
