@@ -42,6 +42,9 @@ signoff:
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow fast typical
 
+# the top's parasitics are those of its views, extracted as in its routed repair and sign-off
+HANDOFF_SPEF = $(if $(filter slc_top,$(1)),$(call VIEWS,$(1))/logs/$(1)_typical.spef,$(call RESULTS,$(1))/6_final.spef)
+
 handoff: $(foreach level,$(LEVELS),$(level)-final)
 	$(MAKE) views slc_top-views
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
@@ -49,7 +52,7 @@ handoff: $(foreach level,$(LEVELS),$(level)-final)
 	  cp $(call VIEWS,$(level))/$(level).lef $(HANDOFF)/$(level)/ && \
 	  $(foreach corner,$(HANDOFF_CORNERS),cp $(call VIEWS,$(level))/$(level)_$(corner).lib $(HANDOFF)/$(level)/ &&) \
 	  cp $(call RESULTS,$(level))/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(call RESULTS,$(level))/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp $(call HANDOFF_SPEF,$(level)) $(HANDOFF)/$(level)/$(level).spef && \
 	  cp constraints/$(level).sdc $(HANDOFF)/$(level)/ &&) true
 	$(MAKE) handoff-eco
 	ls -l $(HANDOFF)/*
@@ -76,7 +79,7 @@ handoff-eco:
 	cp $(TOP_ECO)/views/slc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ECO)/views/slc_top_$(corner).lib) \
 	  $(HANDOFF)/slc_top_eco/
 	cp $(call RESULTS,slc_top)/6_final.v $(HANDOFF)/slc_top_eco/slc_top.v
-	cp $(call RESULTS,slc_top)/6_final.spef $(HANDOFF)/slc_top_eco/slc_top.spef
+	cp $(TOP_ECO)/views/logs/slc_top_typical.spef $(HANDOFF)/slc_top_eco/slc_top.spef
 	cp constraints/slc_top.sdc $(HANDOFF)/slc_top_eco/
 
 # the partitions' views gathered in one folder, which the top's views then read in place of each partition's own

@@ -10,9 +10,15 @@ read_db $::env(DATABASE)
 
 # parasitics ahead of the constraints, as in sign-off; extracted wires reach the timer only through a SPEF file
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# a level whose routed repair extracts with a script of its own (the top) gives its views that extraction too
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(SPEF)
+  if {[info exists ::env(ROUTED_EXTRACTION_TCL)] && $::env(ROUTED_EXTRACTION_TCL) ne ""} {
+    source $::env(ROUTED_EXTRACTION_TCL)
+    extract_routed $::env(SPEF)
+  } else {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $::env(SPEF)
+  }
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
