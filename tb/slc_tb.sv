@@ -3604,8 +3604,9 @@ module slc_tb;
   // with it, because the line is still being fetched, so the first request still takes effect. Two more requests
   // to the line follow while the fill is held, then the fills return in the order given and the line is read back.
   // The reference case leaves out the injection and the PROBE, so the requests park on the first miss. In the
-  // cases without the PROBE, one more request to the line is the next lookup of the set, so it meets the entry
-  // itself and its corrected pass invalidates it.
+  // cases without the PROBE of another line, one more request to the line is the next lookup of the set, so it
+  // meets the entry itself and its corrected pass invalidates it. A later PROBE finds its line being fetched, so it
+  // waits for the fill and is acknowledged without hit, and with err only when it met the entry itself.
   localparam int SECOND_MISS_HOLD_CYCLES = 200;
   localparam int SECOND_MISS_ANSWER_CYCLES = 1000;
 
@@ -3639,6 +3640,18 @@ module slc_tb;
     end
   endtask
 
+  // a PROBE that waits on its line's fetch is acknowledged only after the fill; each is reported once
+  function automatic void probes_still_waiting(ref int probes[$], input int fill_id, input line_addr_t line,
+                                               input string label);
+    for (int k = probes.size() - 1; k >= 0; k--) begin
+      if (!is_waiting(probes[k], 0) && fill_id_outstanding(fill_id, line)) begin
+        fail($sformatf("%s: PROBE id %0d acknowledged before fill id %0d of the first request", label, probes[k],
+                       fill_id));
+        probes.delete(k);
+      end
+    end
+  endfunction
+
   // strobes overlap so that a WRITE merged out of order or lost changes bytes 8 to 23 of beat 0
   task automatic second_miss_case(int set, logic [1:0] first_op, logic [1:0] last_op, int invalidation,
                                   bit later_fill_first, string name);
@@ -3656,6 +3669,7 @@ module slc_tb;
     int errors_before;
     string taken;
     int later[$];
+    int later_probes[$];
     int later_count;
     bit answered;
 
@@ -3728,6 +3742,9 @@ module slc_tb;
       if (last_op == OP_WRITE) begin
         issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'h00FF_FF00, ERR_OWN_ENTRY);
       end
+      else if (last_op == OP_PROBE) begin
+        issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_OWN_ENTRY, 0, 0, 0);
+      end
       // a READ that waits on its line's fetch gets the fetched line without err
       else begin
         issue(OP_READ, {line, 1'b0}, '0, '0);
@@ -3739,6 +3756,9 @@ module slc_tb;
       issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'h00FF_FF00);
       if (last_op == OP_WRITE) begin
         issue(OP_WRITE, {line, 1'b0}, random_beat(), 32'hFFFF_0000);
+      end
+      else if (last_op == OP_PROBE) begin
+        issue(OP_PROBE, {line, 1'b0}, '0, '0, ERR_MODEL, 0, 0, 0);
       end
       else begin
         read_line(line, 0);
@@ -3756,15 +3776,21 @@ module slc_tb;
     later.sort() with (outstanding[item].seq);
     during_fetch = later.size();
     taken = "";
+    later_probes.delete();
     foreach (later[k]) begin
       taken = {taken, $sformatf(" %s id %0d at cycle %0d,", op_name(outstanding[later[k]].op), later[k],
                                 outstanding[later[k]].accepted)};
+      if (outstanding[later[k]].op == OP_PROBE) begin
+        later_probes.push_back(later[k]);
+      end
     end
     wait_cycles(100);
     if (during_fetch != later_count || !fill_id_outstanding(first_fill, line)) begin
       fail($sformatf("%s: %0d requests taken while fill id %0d of the first is outstanding, expected %0d", label,
                      during_fetch, first_fill, later_count));
     end
+    probes_still_waiting(later_probes, first_fill, line, label);
+
     if (invalidation == INVALIDATE_BY_REQUEST) begin
       ecc_count_expect(0, 1, $sformatf("%s: ECC_COUNT after the later request", label));
       reg_wait(REG_ECC_ADDR, line, 32'hFFFF_FFFF, 20, $sformatf("%s: ECC_ADDR after the later request", label));
@@ -3782,6 +3808,7 @@ module slc_tb;
     start = cycle;
     while (fill_id_outstanding(first_fill, line) && cycle - start < 2 * SECOND_MISS_HOLD_CYCLES) begin
       @(posedge clk);
+      probes_still_waiting(later_probes, first_fill, line, label);
     end
     during_first = fill_requests_of_line.exists(line) ? fill_requests_of_line[line] - 1 : 0;
     await_answers(SECOND_MISS_ANSWER_CYCLES, $sformatf("%s, after the held fills", label), answered);
@@ -3829,6 +3856,24 @@ module slc_tb;
     second_miss_case(33, OP_WRITE, OP_READ, INVALIDATE_BY_REQUEST, 1, "own_wr_later_fills_first");
     second_miss_case(34, OP_WRITE, OP_WRITE, INVALIDATE_BY_REQUEST, 0, "own_ww_first_fill_first");
     second_miss_case(35, OP_WRITE, OP_WRITE, INVALIDATE_BY_REQUEST, 1, "own_ww_later_fills_first");
+  endtask
+
+  // a PROBE as the later request: the reference case, the entry invalidated by a PROBE of another line after a
+  // WRITE and after a READ, and the PROBE meeting the entry itself after a WRITE and after a READ, each invalidated
+  // case with both fill orders
+  task automatic test_second_miss_probe();
+    watchdog_ns = 100000.0;
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    second_miss_case(90, OP_WRITE, OP_PROBE, INVALIDATE_NONE, 0, "wp_reference");
+    second_miss_case(91, OP_WRITE, OP_PROBE, INVALIDATE_BY_PROBE, 0, "wp_write_first_fill_first");
+    second_miss_case(92, OP_WRITE, OP_PROBE, INVALIDATE_BY_PROBE, 1, "wp_write_later_fills_first");
+    second_miss_case(93, OP_READ, OP_PROBE, INVALIDATE_BY_PROBE, 0, "wp_read_first_fill_first");
+    second_miss_case(94, OP_READ, OP_PROBE, INVALIDATE_BY_PROBE, 1, "wp_read_later_fills_first");
+    second_miss_case(95, OP_WRITE, OP_PROBE, INVALIDATE_BY_REQUEST, 0, "own_wp_first_fill_first");
+    second_miss_case(96, OP_WRITE, OP_PROBE, INVALIDATE_BY_REQUEST, 1, "own_wp_later_fills_first");
+    second_miss_case(97, OP_READ, OP_PROBE, INVALIDATE_BY_REQUEST, 0, "own_rp_first_fill_first");
+    second_miss_case(98, OP_READ, OP_PROBE, INVALIDATE_BY_REQUEST, 1, "own_rp_later_fills_first");
   endtask
 
   // a stuck tag bit makes every lookup of its set replay in corrected mode; requests to that set one at a time
@@ -4046,6 +4091,7 @@ module slc_tb;
       "second_miss_wr": test_second_miss(OP_READ);
       "second_miss_ww": test_second_miss(OP_WRITE);
       "second_miss_own": test_second_miss_own();
+      "second_miss_probe": test_second_miss_probe();
       "stuck_tag_slots": test_stuck_tag_slots();
       "write_registers": test_write_registers();
       "line_release": test_line_release();
