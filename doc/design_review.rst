@@ -325,4 +325,7 @@ have not run.
        without them (Protocol models, finding 6). ``test=second_miss_own`` has the line's next request meet the
        uncorrectable entry itself (READ after READ, READ after WRITE, WRITE after WRITE, each fill order) and
        passes with no second fill request. Before the fix two READs of the line were answered out of order and the
-       second WRITE fetched the line again (8 errors).
+       second WRITE fetched the line again (8 errors). ``test=second_miss_probe`` sends a PROBE as the later
+       request, after a PROBE of another line of the set or meeting the entry itself, and passes. On a copy
+       whose PROBEs park only on a hit of the held way it fails with 14 errors (a PROBE acknowledged ahead of the
+       fill and of an older WRITE to its line).
