@@ -4060,6 +4060,52 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // the write register stream on every bank. Sixteen misses fill each set, so that line k sits in way k, and the
+  // stream of bank k goes to ways 2k and 2k+1 of eleven sets, three merges and then a READ and a merge by turns.
+  task automatic test_write_register_banks();
+    int sets[BANK_STREAM];
+    line_addr_t lines[BANK_STREAM];
+
+    core_reset(4, 0);
+    wait_ready();
+    foreach (sets[i]) begin
+      sets[i] = 5 + 11 * i;
+    end
+    for (int k = 0; k < 16; k++) begin
+      foreach (sets[i]) begin
+        read_line(line_at(sets[i], k, 25), 0);
+      end
+    end
+    drain();
+    foreach (sets[i]) begin
+      check_partitions(sets[i], 16, 25, "write register banks");
+    end
+
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int i = 0; i < BANK_STREAM; i++) begin
+        lines[i] = line_at(sets[i], 2 * bank + i % 2, 25);
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < BANK_STREAM; i++) begin
+          if (i < 3 || i % 2 == 0) begin
+            issue(OP_WRITE, {lines[i], 1'(round % 2)}, random_beat(), '1);
+          end
+          else begin
+            read_line(lines[i], 0);
+          end
+        end
+        drain();
+        for (int i = 0; i < BANK_STREAM; i++) begin
+          read_line(lines[i], 1 - round % 2);
+        end
+        drain();
+      end
+    end
+
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -4096,6 +4142,7 @@ module slc_tb;
       "write_registers": test_write_registers();
       "line_release": test_line_release();
       "reset_write_back": test_reset_write_back();
+      "write_register_banks": test_write_register_banks();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
