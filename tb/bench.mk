@@ -12,7 +12,8 @@ BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_R.sv model/slc_model.sv $(sort $(wildcard
 BENCH_RUNS = test=workload test=misses,seed=1 test=misses,seed=2 test=ecc test=retention test=reset_core \
              test=reset_fabric test=registers test=review test=reissue test=reissue_pair test=second_miss_wr \
              test=second_miss_ww test=second_miss_own test=second_miss_probe test=stuck_tag_slots \
-             test=write_registers test=line_release test=reset_write_back test=write_register_banks
+             test=write_registers test=line_release test=reset_write_back test=write_register_banks \
+             test=line_release_all
 
 # buffer lines holding row groups, which the two revisions treat apart
 BENCH_HOLD_RUNS = test=line_holds test=line_resets

@@ -4106,6 +4106,76 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // the line release case on every buffer line of every partition. The lower 4p ways of four sets are filled
+  // first, so that their next misses take way 4p. Each of the three misses has two more requests waiting on it, and
+  // the fill returned is the one whose fill tag names buffer line b.
+  task automatic line_release_case(int p, int b);
+    line_addr_t misses[3];
+    line_addr_t served;
+    line_addr_t waiting;
+    string label;
+    bit found;
+    bit answered;
+
+    label = $sformatf("line release in partition %0d, line %0d", p, b);
+    core_reset(4, 0);
+    wait_ready();
+    for (int s = 12; s < 16; s++) begin
+      fill_set(s, 4 * p, 26);
+    end
+    drain();
+
+    foreach (misses[n]) begin
+      misses[n] = line_at(12 + n, 4 * p, 26);
+      fill_held[misses[n]] = 1;
+      read_line(misses[n], 0);
+      write_line(misses[n]);
+      read_line(misses[n], 1);
+    end
+    waiting = line_at(15, 4 * p, 26);
+    issue(OP_WRITE, {waiting, 1'b0}, random_beat(), random_strobes());
+    wait_taken(200, label);
+    wait_cycles(60);
+    if (fills.size() != 3 || fill_outstanding(waiting)) begin
+      fail($sformatf("%s: %0d fill requests, expected 3 and none for line %h", label, fills.size(), waiting));
+    end
+    found = 0;
+    foreach (misses[n]) begin
+      expect_partition(misses[n], p, label);
+      if (fill_id_of_line.exists(misses[n]) && fill_id_of_line[misses[n]] == 4 * p + b) begin
+        served = misses[n];
+        found = 1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: no fill request with id %0d", label, 4 * p + b));
+      served = misses[b];
+    end
+
+    fill_held.delete(served);
+    wait_answered(waiting, $sformatf("%s, after the fill of that line", label), LINE_RELEASE_CYCLES);
+    expect_partition(waiting, p, label);
+    foreach (misses[n]) begin
+      fill_held.delete(misses[n]);
+    end
+    await_answers(LINE_RELEASE_CYCLES, $sformatf("%s, after the held fills", label), answered);
+    read_line(served, 0);
+    read_line(waiting, 0);
+    drain();
+  endtask
+
+  task automatic test_line_release_all();
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 3; b++) begin
+        line_release_case(p, b);
+      end
+    end
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -4143,6 +4213,7 @@ module slc_tb;
       "line_release": test_line_release();
       "reset_write_back": test_reset_write_back();
       "write_register_banks": test_write_register_banks();
+      "line_release_all": test_line_release_all();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
