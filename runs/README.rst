@@ -357,6 +357,51 @@ figures before and after.
      - 128
      - 0
      - 6,041 um2
+   * - r22
+     - slc_data
+     - sign-off, release (make signoff)
+     - +4.8
+     - 0
+     - +8.4
+     - 128
+     - 0
+     - 6,041 um2
+   * - r22
+     - slc_tag
+     - sign-off, release (make signoff)
+     - +5.2
+     - 0
+     - +9.7
+     - 5
+     - 0
+     - 5,342 um2
+   * - r22
+     - slc_top
+     - sign-off, release (make signoff)
+     - +5.4
+     - 0
+     - +2.2
+     - 7
+     - 0
+     - 8,050 um2
+   * - r22
+     - slc_data_eco
+     - sign-off, release (make signoff)
+     - +2.8
+     - 0
+     - +8.4
+     - 128
+     - 0
+     - 6,046 um2
+   * - r22
+     - slc_top_eco
+     - sign-off, release (make signoff)
+     - +5.4
+     - 0
+     - +2.2
+     - 7
+     - 0
+     - 8,050 um2
 
 Records
 -------
@@ -382,3 +427,4 @@ Records
 - r19: the new IR split, date-free GDS, and release runs
 - r20: reissue in place (R8), the line-match park (R9), and the tag partition laid out again
 - r21: the top's routed repair on the sign-off extraction, the tag and both tops recorded, four tests for surviving mutants
+- r22: release 1.0, one make signoff RELEASE=1 from a clean checkout, the hand-off views, and tests for the tag's survivors
