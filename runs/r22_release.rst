@@ -255,6 +255,8 @@ a hit of the held way it fails with 14 errors. It runs in ``make bench`` and ``m
 passed at commit 742475c) and not in the sign-off benches, since it prints figures that the recorded runs do not
 hold.
 
+``make bench`` passed all 23 runs with the three new tests merged (commit eef8d42).
+
 Not run
 -------
 
