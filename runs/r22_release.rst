@@ -247,7 +247,16 @@ control set (19 of 20); mutant 1 still survives. It marks slot 3 of the ingress 
 which only a younger request in slot 3 can meet; that request is replayed in corrected mode, which answers a clean
 set the same, one cycle later, behind an older request, where the specification gives no latency. A trial burst
 with a stuck tag bit in slots 4 to 7 gave the same accepts, acknowledges, responses and data with and without the
-mutant, one cycle apart. The top's mutants 92 and 103 have not been run against the new tests.
+mutant, one cycle apart.
+
+The top's mutant check alone at commit dc5475b (``--only mutants``, 34 minutes at ``-j 8``) passed with 100% of
+all and 95% of the control set: ``test=line_release_all`` catches mutant 92, and mutant 103 survives. Mutant 103
+is the eviction flag of partition 3's buffer line 0, read from the mutated design (the netlist numbers the lines
+from the other end). A write-back always takes the second free line, ``free_second``, which is line 1 or 2, so
+the flag of line 0 is never set and the mutant leaves only its power-up value. From a start of zeros the flag
+stays clear; from a random start it could hold back a request to the random set and tag beside it until the line
+is first released, which no test can aim at. A trial test that resets the core during a write-back on every
+partition's lines 1 and 2 passed with the mutant on and off, and was not kept.
 
 ``test=second_miss_probe`` (design review row R9) sends a PROBE to a line whose miss is outstanding and whose entry
 was invalidated, by another line's PROBE or by meeting it itself, and passes. On a copy whose PROBEs park only on
@@ -260,5 +269,5 @@ hold.
 Not run
 -------
 
-No release run has been made with the three tests that came after it. The top's mutants 92 and 103 have no test
-that was run against them. The lock check ran only in the project's checkout, with ``--only``.
+No release run has been made with the three tests that came after it; the tag and top ran their mutant checks
+alone with them. The lock check ran only in the project's checkout, with ``--only``.
