@@ -265,6 +265,8 @@ passed at commit 742475c) and not in the sign-off benches, since it prints figur
 hold.
 
 ``make bench`` passed all 23 runs with the three new tests merged (commit eef8d42).
+``make model`` found no error in its four runs at commit 0e770cd (messages 178 s, pipeline 85 s, the
+three-request pipeline 209 s, reissue 23 s).
 
 Not run
 -------
