@@ -751,7 +751,7 @@ module slc_tag
   assign lines_ok = |(victim_onehot & lines_for_way);
   assign merge = is_write && true_hit;
   assign wreg_full = |(hit_bank & bank_full);
-  assign wait_cond = (parked && park_full) || (allocate && (!lines_ok || p2_writeback));
+  assign wait_cond = (parked && park_full) || (allocate && !lines_ok) || (!is_fill && p2_writeback);
 
   assign squash = l3_valid && (ecc_squash || wait_cond || (merge && wreg_full));
   assign pass = l3_valid && !squash;
