@@ -207,6 +207,8 @@ module slc_tag
   logic [7:0]       p2_fix;
   logic [WAYS-1:0]  p2_stale;
   logic [3:0]       p2_first_error;
+  logic [3:0]       p2_fixed_way;
+  logic             p2_fixed_any;
   logic [3:0]       p2_fatal_way;
   logic [WAYS-1:0]  p2_match;
   logic             p3_valid;
@@ -559,6 +561,8 @@ module slc_tag
   logic [7:0]      fixed_pairs;
   logic [3:0]      first_error;
   logic [3:0]      first_fatal;
+  logic [3:0]      first_fixed;
+  logic            any_fixed;
 
   assign correcting = p2_valid && !p2_ready;
 
@@ -583,7 +587,13 @@ module slc_tag
   always_comb begin
     first_error = '0;
     first_fatal = '0;
+    first_fixed = '0;
+    any_fixed = 1'b0;
     for (int w = WAYS - 1; w >= 0; w--) begin
+      if (entry_error[w] && !entry_fatal[w] && fixed_entry[w][25]) begin
+        first_fixed = 4'(w);
+        any_fixed = 1'b1;
+      end
       if (entry_error[w]) begin
         first_error = 4'(w);
       end
@@ -639,6 +649,8 @@ module slc_tag
       p2_fix <= fixed_pairs;
       p2_stale <= entry_fatal;
       p2_first_error <= first_error;
+      p2_fixed_way <= first_fixed;
+      p2_fixed_any <= any_fixed;
       p2_fatal_way <= first_fatal;
       p2_match <= fixed_match;
     end
@@ -655,6 +667,8 @@ module slc_tag
       p2_fix <= '0;
       p2_stale <= '0;
       p2_first_error <= '0;
+      p2_fixed_way <= '0;
+      p2_fixed_any <= 1'b0;
     end
   end
 
@@ -783,10 +797,12 @@ module slc_tag
   logic        tag_write_any;
 
   assign inject_ready = inject_arm && ((!inject_used && !inject_done) || inject_persist);
-  assign inject_onehot = allocate ? victim_onehot : WAYS'(1) << p2_first_error;
+  assign inject_onehot = allocate ? victim_onehot : WAYS'(1) << p2_fixed_way;
   assign inject_mask = (32'd1 << inject_bit) | (inject_double ? 32'd1 << (inject_bit + 5'd1) : 32'd0);
   assign tag_write_any = allocate || (p2.corrected && |p2_fix);
-  assign inject_tag = inject_ready && !inject_target_data && tag_write_any;
+
+  // an entry that a corrected pass invalidates is written without the flips
+  assign inject_tag = inject_ready && !inject_target_data && (allocate || (p2.corrected && p2_fixed_any));
   assign inject_data = inject_ready && inject_target_data && (merge || is_fill);
 
   // l4 tag write data: the pair as read, the new entry in the victim way, the injected flips
@@ -809,7 +825,7 @@ module slc_tag
     p3_tag_wdata <= p2_words;
     p3_tag <= p2.tag;
     p3_replace <= allocate ? victim_onehot : '0;
-    p3_inject <= (inject_ready && !inject_target_data) ? inject_onehot : '0;
+    p3_inject <= inject_tag ? inject_onehot : '0;
     p3_inject_mask <= inject_mask;
   end
 
