@@ -119,22 +119,17 @@ module slc_tag_miss
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     for (genvar b = 0; b < BUF_LINES; b++) begin : g_line
       logic             entry_clk;
-      logic             evict_clk;
       logic             alloc_gate;
       logic             park_gate;
-      logic             evict_gate;
       logic             reuse_gate;
       logic             here;
       logic [SET_W-1:0] set_q;
       logic [1:0]       way_q;
       logic [TAG_W-1:0] tag_q;
       logic [16:0]      request_q [3];
-      logic [SET_W-1:0] evict_set_q;
-      logic [TAG_W-1:0] evict_tag_q;
 
       assign alloc_gate = store_alloc && available[p][b] && alloc_part_onehot[p] && free_first[p] == 2'(b);
       assign park_gate = store_park && store_line_match[3*p+b] && (state[p][b] == WAIT || state[p][b] == FILLED);
-      assign evict_gate = store_alloc && available[p][b] && alloc_part_onehot[p] && free_second[p] == 2'(b);
       assign here = commit_entry == {2'(p), 2'(b)};
       assign reuse_gate = commit_reuse && here;
 
@@ -144,13 +139,6 @@ module slc_tag_miss
         .enable(alloc_gate || park_gate || reuse_gate),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
-      );
-
-      slc_clock_gate u_evict_gate (
-        .clk(clk),
-        .enable(evict_gate),
-        .test_enable(scan_en),
-        .gated_clk(evict_clk)
       );
 
       always_ff @(posedge entry_clk) begin
@@ -172,17 +160,54 @@ module slc_tag_miss
         end
       end
 
-      always_ff @(posedge evict_clk) begin
-        evict_set_q <= alloc_set;
-        evict_tag_q <= alloc_victim_tag;
+      // the second free line is line 1 or 2, so line 0 never holds an eviction
+      if (b == 0) begin : g_no_evict
+        assign evict_set[p][b] = '0;
+        assign evict_tag[p][b] = '0;
+        assign evicting[p][b] = 1'b0;
+      end
+      else begin : g_evict
+        logic evict_gate;
+        logic evict_clk;
+        logic [SET_W-1:0] evict_set_q;
+        logic [TAG_W-1:0] evict_tag_q;
+        logic evicting_q;
+
+        assign evict_gate = store_alloc && available[p][b] && alloc_part_onehot[p] && free_second[p] == 2'(b);
+
+        slc_clock_gate u_evict_gate (
+          .clk(clk),
+          .enable(evict_gate),
+          .test_enable(scan_en),
+          .gated_clk(evict_clk)
+        );
+
+        always_ff @(posedge evict_clk) begin
+          evict_set_q <= alloc_set;
+          evict_tag_q <= alloc_victim_tag;
+        end
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            evicting_q <= 1'b0;
+          end
+          else if (commit_alloc && commit_evict && commit_part == 2'(p) && commit_evict_line == 2'(b)) begin
+            evicting_q <= 1'b1;
+          end
+          else if (line_free[3*p+b]) begin
+            evicting_q <= 1'b0;
+          end
+        end
+
+        assign evict_set[p][b] = evict_set_q;
+        assign evict_tag[p][b] = evict_tag_q;
+        assign evicting[p][b] = evicting_q;
       end
 
       assign entry_set[p][b] = set_q;
       assign entry_way[p][b] = way_q;
       assign entry_tag[p][b] = tag_q;
       assign entry_request[p][b] = request_q;
-      assign evict_set[p][b] = evict_set_q;
-      assign evict_tag[p][b] = evict_tag_q;
       assign current_request[p][b] = (next[p][b] == 2'd0) ? request_q[0] : (next[p][b] == 2'd1) ? request_q[1] : request_q[2];
 
       // a line taken by the operation in l4 is not offered again
@@ -199,7 +224,6 @@ module slc_tag_miss
           corrected[p][b] <= 1'b0;
           in_flight[p][b] <= 1'b0;
           busy[p][b] <= 1'b0;
-          evicting[p][b] <= 1'b0;
         end
         else begin
           in_flight[p][b] <= (flight_issue && flight_issue_entry == {2'(p), 2'(b)})
@@ -207,7 +231,6 @@ module slc_tag_miss
                           || (flight_pass && flight_pass_entry == {2'(p), 2'(b)});
           if (line_free[3*p+b]) begin
             busy[p][b] <= 1'b0;
-            evicting[p][b] <= 1'b0;
           end
           if (commit_alloc && commit_part == 2'(p) && commit_line == 2'(b)) begin
             busy[p][b] <= 1'b1;
@@ -218,7 +241,6 @@ module slc_tag_miss
           end
           if (commit_alloc && commit_evict && commit_part == 2'(p) && commit_evict_line == 2'(b)) begin
             busy[p][b] <= 1'b1;
-            evicting[p][b] <= 1'b1;
           end
           if (reuse_gate) begin
             busy[p][b] <= 1'b1;
