@@ -119,6 +119,7 @@ module slc_data
   logic [7:0]            fill_row;
   logic [511:0]          fill_line_data;
   logic [63:0]           fill_line_check;
+  logic [1:0]            fill_line_poison;
   logic [511:0]          fill_row_data;
   logic [63:0]           fill_row_check;
   logic [1:0]            access_valid;
@@ -236,7 +237,7 @@ module slc_data
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      fill_word_hit[w] = command_inject & (inject_word == 3'(w));
+      fill_word_hit[w] = command_inject & (inject_word == 3'(w)) & ~fill_line_poison[w/4];
     end
   end
 
@@ -440,6 +441,7 @@ module slc_data
     .write_select(command_line_select),
     .write_data(fill_line_data),
     .write_check(fill_line_check),
+    .write_poison(fill_line_poison),
     .fill_valid(fill_valid),
     .fill_line(fill_line),
     .fill_last(fill_last),

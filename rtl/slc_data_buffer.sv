@@ -30,6 +30,7 @@ module slc_data_buffer
   input  logic [BUF_LINES-1:0]  write_select,
   output logic [511:0]          write_data,
   output logic [63:0]           write_check,
+  output logic [1:0]            write_poison,
 
   // fill beats
   input  logic                  fill_valid,
@@ -62,6 +63,7 @@ module slc_data_buffer
 
   logic [511:0]          line_data [BUF_LINES];
   logic [63:0]           line_check [BUF_LINES];
+  logic [1:0]            line_fill_poison [BUF_LINES];
   logic [7:0]            line_poison [BUF_LINES];
   logic [SET_W-1:0]      line_set [BUF_LINES];
   logic [1:0]            line_way [BUF_LINES];
@@ -142,14 +144,17 @@ module slc_data_buffer
 
       logic [255:0] data;
       logic [31:0]  check;
+      logic         poisoned;
 
       always_ff @(posedge half_clock) begin
         data <= victim ? store_data[256*h +: 256] : fill_data_q;
         check <= fill_check;
+        poisoned <= fill_err_q;
       end
 
       assign line_data[l][256*h +: 256] = data;
       assign line_check[l][32*h +: 32] = check;
+      assign line_fill_poison[l][h] = poisoned;
     end
   end
 
@@ -223,6 +228,7 @@ module slc_data_buffer
     lookup_way = '0;
     write_data = '0;
     write_check = '0;
+    write_poison = '0;
     for (int l = 0; l < BUF_LINES; l++) begin
       if (lookup_line == 2'(l)) begin
         lookup_set = lookup_set | line_set[l];
@@ -231,6 +237,7 @@ module slc_data_buffer
       if (write_select[l]) begin
         write_data = write_data | line_data[l];
         write_check = write_check | line_check[l];
+        write_poison = write_poison | line_fill_poison[l];
       end
     end
   end

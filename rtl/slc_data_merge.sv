@@ -25,10 +25,10 @@ module slc_data_merge (
     assign check[8*w +: 8] = line_poison[w] ? (computed ^ slc_pkg::POISON_SYNDROME) : computed;
   end
 
-  // injection
+  // injection, never into a poisoned word, whose check byte two more flips could turn into a correctable one
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      word_hit[w] = inject & (inject_word == 3'(w));
+      word_hit[w] = inject & (inject_word == 3'(w)) & ~line_poison[w];
     end
   end
 
