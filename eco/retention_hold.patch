@@ -1,8 +1,8 @@
 diff --git a/rtl/slc_data.sv b/rtl/slc_data.sv
-index 7d4fd16..333bbff 100644
+index 84b2280..9d476f0 100644
 --- a/rtl/slc_data.sv
 +++ b/rtl/slc_data.sv
-@@ -180,6 +180,7 @@ module slc_data
+@@ -181,6 +181,7 @@ module slc_data
    logic [63:0]           land_check;
    logic [3:0]            bank_awake [2];
    logic [3:0]            merge_awake;
@@ -10,7 +10,7 @@ index 7d4fd16..333bbff 100644
    logic                  local_rst_n;
  
    // the reset is taken into a local flop first because of its fan-out, which includes the memories' enables
-@@ -454,7 +455,8 @@ module slc_data
+@@ -456,7 +457,8 @@ module slc_data
      .wb_last(wb_last),
      .wb_done(wb_done),
      .line_free(line_free),
@@ -20,7 +20,7 @@ index 7d4fd16..333bbff 100644
    );
  
    // retention
-@@ -480,7 +482,7 @@ module slc_data
+@@ -482,7 +484,7 @@ module slc_data
      .wake_valid(wake_valid),
      .wake_group(wake_group),
      .sleep_group(sleep_group),
@@ -30,10 +30,10 @@ index 7d4fd16..333bbff 100644
    );
  
 diff --git a/rtl/slc_data_buffer.sv b/rtl/slc_data_buffer.sv
-index f97447d..75be6ff 100644
+index 90cc2d6..03c36aa 100644
 --- a/rtl/slc_data_buffer.sv
 +++ b/rtl/slc_data_buffer.sv
-@@ -49,7 +49,8 @@ module slc_data_buffer
+@@ -50,7 +50,8 @@ module slc_data_buffer
    input  logic                  wb_done,
  
    output logic [BUF_LINES-1:0]  line_free,
@@ -43,7 +43,7 @@ index f97447d..75be6ff 100644
  );
  
    logic                  fill_valid_q;
-@@ -217,6 +218,19 @@ module slc_data_buffer
+@@ -222,6 +223,19 @@ module slc_data_buffer
      end
    end
  
