@@ -5,8 +5,9 @@ Abbeyleix-SLC integration notes
 1.45 GHz. It is delivered as one hard block that contains a tag partition ``slc_tag`` (instance ``u_tag``) and four
 data partitions ``slc_data`` (``u_data0`` to ``u_data3``), with 49 SRAM macros in all. Its ports and registers are
 given in the Abbeyleix-SLC interface specification and its construction in the Abbeyleix-SLC implementation
-specification. The block ships in two revisions, base and ECO, which differ only in the data partitions' retention requests
-(section Revisions). The block is not signed off yet, and the README, section Status, lists what is still open.
+specification. The block ships in two revisions, base and ECO, which differ only in the data partitions' retention
+requests (section Revisions). The README, section Status, gives the block's sign-off state and the items still
+open.
 
 Hand-off views
 --------------

@@ -167,7 +167,7 @@ Ports
      - 1
      - out
      - ``clk``
-     - The slice takes the beat. High whenever the core is out of reset.
+     - The slice takes the beat. High whenever the core is out of reset, also while the tags are cleared.
    * - ``mem_fill_id``
      - 4
      - in
@@ -281,8 +281,9 @@ set. A PROBE is a lookup of the tags only. It reports whether the line is presen
 wakes a row group, reads or writes data, or changes replacement or decay state.
 
 ``req_ready`` is low while the core is in reset, during the clearing of the tags after reset, while the 8-entry
-ingress queue is full and while none of the 16 write-buffer slots is free. A slot is held from the handshake of
-a WRITE until its data has been merged, and ``req_ready`` waits for a free slot whatever the next request is.
+ingress queue is full and while none of the 16 write-buffer slots is free, and high otherwise. A slot is held from
+the handshake of a WRITE until its data has been merged, and ``req_ready`` waits for a free slot whatever the next
+request is.
 
 Responses
 ~~~~~~~~~
@@ -417,8 +418,8 @@ visits the sets in order, one set every DECAY_TICK cycles, and increments the co
 line is decayed when its counter is 15 or the line is invalid, so a line not touched for 15 visits of its set (15
 passes of 128 x DECAY_TICK cycles) is decayed. When the sweep ends its visit of the 32 sets of group g and all 128
 lines of partition p in group g are decayed, the group is marked decayed for that partition. A READ or WRITE hit or
-a fill to the partition and group removes the mark. A hit whose counter clear meets the sweep's write of another
-set leaves that counter as it was, so a group can be marked as early as the end of its next visit after the hit.
+a fill to the partition and group removes the mark. A hit or fill whose counter clear meets the sweep's write of
+another set leaves that counter as it was, so a group can be marked as early as the end of its next visit after it.
 
 ``ret_req[4p+g]`` is high while all of these hold:
 
@@ -432,17 +433,17 @@ set leaves that counter as it was, so a group can be marked as early as the end 
 With the first two true, the bit rises within 8 cycles after the end of the sweep's visit of the group, which comes
 within one pass (128 x DECAY_TICK cycles). Clearing CTRL.decay_enable stops the sweep and keeps the marks, so
 groups already marked keep sleeping until they are hit. Clearing CTRL.retention_enable drops every bit within 8
-cycles after the value reaches the core, and setting it again raises the bits of marked groups without waiting for
-the sweep. A core reset clears every counter and mark. All lines are then invalid, so every group is marked at the
-end of its first visit.
+cycles after the value reaches the core, and setting it again raises the bits of marked groups within the same 8
+cycles, without waiting for the sweep. A core reset clears every counter and mark. All lines are then invalid, so
+every group is marked at the end of its first visit.
 
 Every READ, WRITE (also when replayed or reissued after a fill) and every fill write wakes its row group in all
 four partitions at issue, because the way is not yet known. For a READ or WRITE to group g taken at E0 without
-contention (see Latency and throughput), the four bits ``ret_req[4p+g]`` are low when sampled at E5 and E6. The partitions that do not hold the line can
-request retention again as soon as the conditions above hold. Every data macro access to group g of partition p
-takes place at least one cycle after ``ret_req[4p+g]`` fell at the pin, and the bit stays low until the access is
-done. The SRAM wrappers assert this in simulation. A PROBE sends no wake and leaves ``ret_req`` unchanged. A wake
-and a sleep of one group in one cycle resolve as a wake.
+contention (see Latency and throughput), the four bits ``ret_req[4p+g]`` are low when sampled at E5 and E6. The
+bits of the partitions that do not hold the line are sampled high again from E7 when the conditions above hold.
+Every data macro access to group g of partition p takes place at least one cycle after ``ret_req[4p+g]`` fell at
+the pin, and the bit stays low until the access is done. The SRAM wrappers assert this in simulation. A PROBE
+sends no wake and leaves ``ret_req`` unchanged. A wake and a sleep of one group in one cycle resolve as a wake.
 
 Revisions
 ~~~~~~~~~
@@ -470,8 +471,8 @@ those of the register that drives ``ret_req``, counted as under Latency and thro
      - Base revision
      - ECO revision
    * - A READ or WRITE miss taken at E0 without contention
-     - Low from E3 to E5. While the fill is outstanding the bit may rise again from E6, or from E8 when the victim
-       is dirty.
+     - Low from E3 to E5. While the fill is outstanding the bit is high again from E6, or from E8 when the victim
+       is dirty, whenever the conditions above hold.
      - Low from E3 until its line, or both lines with a dirty victim, are released, and after the last release as
        in the rows below.
    * - The fill written into the data array by an operation issued at E1'
@@ -551,9 +552,10 @@ is given in the data phase. Unmapped offsets read 0 and ignore writes, and bits 
 CTRL, DECAY_TICK and ECC_INJECT are held in the ``hclk`` domain and copied to the core. RET_STATUS, ECC_COUNT,
 ECC_ADDR and the arm bit of ECC_INJECT read copies of core-domain values, which the core sends continuously.
 ECC_COUNT clears travel to the core. Each crossing completes within 20 ``hclk`` cycles of the write or of the
-change in the core. A read that follows a write returns the written value at once, except for the arm bit and the
-fields that come from the core. The counts and the error address are kept in the core domain. An error event close
-to a clear can be counted before or after it.
+change in the core. These bounds hold at any phase between the clocks and for any ``hclk`` that is no faster than
+``clk``. A read that follows a write returns the written value at once, except for the arm bit and the fields that
+come from the core. The counts and the error address are kept in the core domain. An error event close to a
+clear can be counted before or after it.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -587,8 +589,9 @@ fill and write-back. It clears every ``ret_req`` bit, decay counter, mark, error
 After it ends, the tags are cleared in 128 cycles and ``req_ready`` rises within 140 cycles after the first edge
 that samples ``rst_n`` high. A request taken at the first edge with ``req_ready`` high is served normally. The
 register block sends every register to the core again when a core reset ends, so CTRL, DECAY_TICK and the
-fields of ECC_INJECT keep their written values. The arm bit is not sent again, so a core reset disarms the
-injection and arm reads 0 once the core's status has crossed.
+fields of ECC_INJECT keep their written values. Until the register block first sends the registers after a core
+reset, which needs ``hclk`` running, the core uses their reset values. The arm bit is not sent again, so a core
+reset disarms the injection and arm reads 0 once the core's status has crossed.
 
 A register reset alone returns every register of the ``hclk`` domain to its reset value. The core goes on with its
 copies during the reset, and takes the reset values (retention and decay disabled, DECAY_TICK 1024, injection
