@@ -563,12 +563,16 @@ Error injection
 Setting arm makes the next write of the chosen kind, issued after the value reaches the core, store a flipped
 bit. With target data, this is the next merge of a WRITE or the next fill written into the data array. Word w of
 the line (0 to 7) is stored with codeword bit b flipped (0 to 71), and also bit (b + 1) mod 72 when double is set.
-With target tag, this is the next tag write of a valid entry (an allocation, or the write-back of a corrected
-entry). The entry written for that way (the allocated way, or the corrected one) is stored with bit b flipped (0
-to 31), and also bit (b + 1) mod 32 when double is set. Other values of bit are reserved. When the injection is
-used, the core clears arm unless persistent is set, and arm then reads 0. With persistent set, every write of the
-chosen kind is injected until arm is written 0. Every write of ECC_INJECT with arm set arms a new injection with
-the written fields, also when arm already reads 1 or a persistent injection was in use.
+When that write stores word w poisoned (see Errors and poison), the word is stored poisoned without the flips,
+because two more flips can turn the poison syndrome into that of a single-bit error, and the injection is used all
+the same. With target tag, this is the next tag write that stores an entry valid, either an allocation or a
+corrected pass that writes back a corrected entry that is valid. The allocated entry, or else the lowest such
+corrected entry, is stored with bit b flipped (0 to 31), and also bit (b + 1) mod 32 when double is set. An entry
+that a corrected pass invalidates because it was uncorrectable is written without the flips, and a corrected pass
+that keeps no corrected entry valid does not use the injection. Other values of bit are reserved. When the
+injection is used, the core clears arm unless persistent is set, and arm then reads 0. With persistent set, every
+write of the chosen kind is injected until arm is written 0. Every write of ECC_INJECT with arm set arms a new
+injection with the written fields, also when arm already reads 1 or a persistent injection was in use.
 
 A single flip reads back as one corrected event, and a double flip as one uncorrectable event, at every read of
 the word or lookup of the set. A persistent tag injection makes the flipped bit come back at every write-back of
@@ -654,8 +658,9 @@ Where requests meet
        at a time and a waiting READ gets no error answer. The oldest request then fetches the line again, as in
        the buffer-lines row, and the waiting requests follow it.
    * - Same line while its write-back is pending
-     - The request stops the ingress queue until the write-back is accepted, then misses and fetches the
-       written-back data.
+     - Every request to the line (READ, WRITE or PROBE) stops the ingress queue until the write-back is accepted.
+       A READ or WRITE then misses and fetches the written-back data, and a PROBE is acknowledged with ``ack_hit``
+       0.
    * - Same set, different lines
      - The later request issues at least four cycles after the earlier one. The order of their completions is
        free, and replacement follows issue order.

@@ -160,8 +160,9 @@ The tag pipeline issues in order, one operation per cycle. These are all of its 
    request allocates nothing, so a line has at most one miss in the table. The entry takes parked requests from
    its allocation until all of them have passed L3 after its fill. A reissued request never parks, because the
    only entry of its line is its own (rule 10). The set and tag of every entry are compared in L2 and the result
-   is registered, so L3 only combines it with the entry's state. A request whose line matches a write-back still
-   in a buffer waits at the head. A fill request is sent only after any write-back of the same line has been
+   is registered, so L3 only combines it with the entry's state. Every request whose line matches a write-back
+   still in a buffer waits at the head until the write-back is accepted, whether it is a READ, WRITE or PROBE and
+   whether it hits or misses. A fill request is sent only after any write-back of the same line has been
    accepted on ``mem_wb_``.
 8. When both beats of a fill have arrived, its pseudo-op issues and writes the line at its slot, and the original
    request and its parked requests are then issued again in order. They hit, and a WRITE miss merges there.
