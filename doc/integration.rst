@@ -495,9 +495,9 @@ netlists.
      - Chain outputs, bit n for chain n.
 
 There is no test-mode port. The chains shift with ``scan_en`` high and both clocks at 10 ns. Every chain starts
-and ends at the scan pins, and no chain mixes clock domains. The synchronizer stages, the reset synchronizers'
-flops and any flop behind a clock gate whose enable synthesis tied low stay out of the chains. In the func mode
-the scan inputs and outputs are false paths, because with ``scan_en`` held at 0 they carry no functional data.
+and ends at the scan pins, and no chain mixes clock domains. The synchronizer stages and the reset synchronizers'
+flops stay out of the chains, and every other flop is on a chain. In the func mode the scan inputs and outputs
+are false paths, because with ``scan_en`` held at 0 they carry no functional data.
 
 Retention
 ---------

@@ -780,9 +780,9 @@ with ``scan_out`` tied low, and the flow swaps and stitches the flops. There are
 the top chains 0 to 2 are in the ``clk`` domain and chain 3 in the ``hclk`` domain. Chains 4 to 7 are in
 ``u_tag``, 8 to 11 in ``u_data0``, 12 to 15 in ``u_data1``, 16 to 19 in ``u_data2`` and 20 to 23 in ``u_data3``.
 The top passes ``scan_en`` and the chain ports to the partitions, and no chain mixes domains. Chains start and
-end at the scan pins. The synchronizer stages and the reset synchronizers' flops stay out of the chains. A flop
-behind a clock gate whose enable synthesis tied low is never clocked, so it also stays a plain flop outside the
-chains, since the scan input after it would be timed in no mode.
+end at the scan pins. The synchronizer stages and the reset synchronizers' flops stay out of the chains, and every
+other flop is on a chain. Scan insertion stops with an error on a flop whose clock gate is tied off, because such
+a flop is never clocked and the scan input after it would be timed in no mode.
 
 Retention ECO
 -------------
