@@ -167,6 +167,10 @@ proc widen_hold_windows {margin} {
         if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> stem] || [regexp {^(DFF|SDF|ICG|DHL|DLL)|xp} $stem]} {
           continue
         }
+        # the top's input buffers are kept as placed
+        if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+          continue
+        }
         replace_cell [get_full_name $cell] ${stem}_ASAP7_75t_SL
         incr swapped
       }
