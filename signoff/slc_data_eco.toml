@@ -12,7 +12,7 @@ gds = "build/slc_data_eco/final.gds"
 [frozen]
 start = "build/slc_data/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_45564_", "_45575_"]
+except = ["_45560_", "_45582_"]
 reason = "the two gates of the old hold logic that the mended retention inputs no longer read are removed"
 
 [[mode]]
