@@ -7,7 +7,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # a flop behind a clock gate whose enable synthesis tied low is never clocked in operation, and in shift the timer
 # passes no edge through a gate held open by its test enable, so the scan input after it in a chain is timed in no
-# mode. Such flops stay plain flops and out of the chains.
+# mode. Such a flop serves no function, so the insertion stops on it and it must be taken out of the RTL.
 proc stopped_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -33,7 +33,7 @@ proc stopped_clock {inst} {
 
 set swapped 0
 set kept 0
-set stopped 0
+set stopped {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive threshold]} {
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[stopped_clock $inst]} {
-    incr stopped
+    lappend stopped [$inst getName]
     continue
   }
 
@@ -64,4 +64,8 @@ foreach inst [$block getInsts] {
   [$flop findITerm SE] connect $scan_enable
   incr swapped
 }
-utl::info FLW 901 "scan: $swapped flops swapped, $kept synchronizer flops and $stopped flops with a stopped clock kept"
+if {[llength $stopped]} {
+  utl::error FLW 904 "scan: [llength $stopped] flops have a stopped clock (a clock gate tied off, or no clock net):\
+    [join [lsort $stopped] {, }]"
+}
+utl::info FLW 901 "scan: $swapped flops swapped, $kept synchronizer flops kept"

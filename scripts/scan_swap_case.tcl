@@ -1,0 +1,6 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+source flow/scan_swap.tcl
