@@ -304,6 +304,19 @@ check-floorplan-bad:
 	cd $(ROOT) && ! python3 scripts/check_floorplan.py --level slc_data --def tests/cases/floorplan_bad.def \
 	  --config tests/cases/floorplan_bad.mk --lefs $(CELL_LEFS) $(LEFS)/fakeram_256x128.lef
 
+# scan insertion must refuse flops behind a clock gate whose enable is tied low: this target passes only when the
+# insertion stops on the case and names both of its flops
+.PHONY: scan-swap-bad
+scan-swap-bad:
+	mkdir -p $(ROOT)/build/cases
+	cd $(ROOT) && TECH_LEF=$(LEFS)/asap7_tech_1x_201209.lef CELL_LEFS='$(CELL_LEFS)' DEF=tests/cases/scan_tied_gate.def \
+	  SCAN_EXCLUDE='*meta*' $(PNR) -exit -no_init -threads 1 scripts/scan_swap_case.tcl \
+	  > build/cases/scan_tied_gate.log 2>&1; code=$$?; \
+	  grep -h 'FLW-090' build/cases/scan_tied_gate.log; \
+	  if [ $$code -ne 0 ] && grep 'FLW-0904' build/cases/scan_tied_gate.log | grep -F 'evict_q\[0\]' | grep -qF 'evict_q\[1\]'; \
+	  then echo "scan-swap-bad: the insertion stopped on the flops behind the tied-off gate"; \
+	  else echo "scan-swap-bad: exit $$code, the insertion did not stop as it must"; exit 1; fi
+
 # the top's trial clock tree, on its placement; it reports the insertion to each partition's clock pin
 .PHONY: slc_top-clock-trial
 slc_top-clock-trial:
