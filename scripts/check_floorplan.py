@@ -28,6 +28,13 @@ ORIENTATIONS = {
 # the first stage of every synchronizer is the register named meta in its wrapper
 FIRST_STAGE = re.compile(r"(^|[./])meta(\b|_|\[|$)")
 
+# logic cells are the LEF's CORE cells other than taps, fillers and decaps; the threshold check counts the same
+PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
+
+def is_logic(master, masters):
+    return masters.get(master, {}).get("class", "").startswith("CORE") and not PHYSICAL_CELLS.match(master)
+
 
 def read_lefs(paths):
     masters = {}
@@ -145,7 +152,7 @@ def check(level, design, masters, settings):
         faults.append(f"{len(unplaced)} instances unplaced, such as {unplaced[0]}")
         return faults
 
-    logic = [n for n in cells if not re.match(r"(TAPCELL|FILLER|DECAP)", components[n]["master"])]
+    logic = [n for n in cells if is_logic(components[n]["master"], masters)]
     slvt = sum(1 for n in logic if components[n]["master"].endswith("_SL"))
     share = slvt / max(len(logic), 1)
     print(f"cells {len(logic)}, SLVT {slvt} ({100 * share:.1f}%)")

@@ -9,12 +9,12 @@ CHECKS_SIGNOFF ?= build/signoff
 FLAT_CORNERS ?= SS FF
 CLOCK_CORNERS ?= SS
 
-.PHONY: checks checks-bad checks-snapshot flat-timing scan-shift clock-check \
-        flat-timing-bad scan-shift-bad clock-check-bad
+.PHONY: checks checks-bad checks-snapshot flat-timing scan-shift clock-check slvt \
+        flat-timing-bad scan-shift-bad clock-check-bad slvt-bad
 
 checks: flat-timing scan-shift clock-check xcheck
 
-checks-bad: flat-timing-bad scan-shift-bad clock-check-bad xcheck-bad
+checks-bad: flat-timing-bad scan-shift-bad clock-check-bad xcheck-bad slvt-bad
 
 # a sign-off run rewrites its outputs as it goes, so the checks read a copy taken once its report is written. The
 # constraints as each timing session read them name the registers that its port delays count from.
@@ -112,3 +112,25 @@ clock-check-bad: checks-snapshot
 	  --out $(CHECKS_BUILD)/cases/clock --limits tests/cases/clock_tree_tight.json --timeout $(CHECKS_TIMEOUT); code=$$?; \
 	if [ $$code -eq 1 ]; then echo "clock-check-bad: the tightened limits failed"; \
 	else echo "clock-check-bad: exit $$code, the check did not fail as it must"; exit 1; fi
+
+# the threshold share of every level's final layout in both revisions. The ECO top keeps the base top's netlist
+# and layout and takes the ECO partition into its GDS alone, so its own cells are those of the base top's DEF.
+THRESHOLD_LAYOUTS ?= build
+THRESHOLD_LEFS = $(CELL_LEFS) $(foreach macro,$(MACROS_slc_data) $(MACROS_slc_tag),$(LEFS)/$(macro).lef) \
+  $(foreach part,$(PARTITIONS),$(THRESHOLD_LAYOUTS)/$(part)/views/$(part).lef)
+THRESHOLD_LEVELS = slc_data=$(THRESHOLD_LAYOUTS)/slc_data/final.def slc_tag=$(THRESHOLD_LAYOUTS)/slc_tag/final.def \
+  slc_top=$(THRESHOLD_LAYOUTS)/slc_top/final.def slc_data_eco=$(THRESHOLD_LAYOUTS)/slc_data_eco/final.def \
+  slc_top_eco=$(THRESHOLD_LAYOUTS)/slc_top/final.def
+
+slvt:
+	@mkdir -p $(CHECKS_BUILD); \
+	python3 scripts/threshold_share.py $(foreach level,$(THRESHOLD_LEVELS),--layout $(level)) --lefs $(THRESHOLD_LEFS) \
+	  | tee $(CHECKS_BUILD)/threshold_share.txt; exit $${PIPESTATUS[0]}
+
+slvt-bad:
+	@mkdir -p $(CHECKS_BUILD)/cases; \
+	python3 scripts/threshold_share.py --layout slc_data=tests/cases/threshold_bad.def --lefs $(CELL_LEFS) \
+	  | tee $(CHECKS_BUILD)/cases/threshold_share.txt; code=$${PIPESTATUS[0]}; \
+	if [ $$code -eq 1 ] && grep -q '^threshold share: slc_data .* FAIL ' $(CHECKS_BUILD)/cases/threshold_share.txt; then \
+	  echo "slvt-bad: the SLVT share over 25% failed"; \
+	else echo "slvt-bad: exit $$code, the check did not fail as it must"; exit 1; fi

@@ -38,6 +38,9 @@ else
   status=1
 fi
 
+# the threshold share of every final layout, once both revisions are laid out
+make slvt || status=1
+
 make slc_data-def slc_tag-def slc_top-def THREADS=4 && make check || status=1
 make checks || status=1
 exit $status
