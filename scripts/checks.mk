@@ -105,13 +105,26 @@ scan-shift-bad: checks-snapshot
 	if [ $$code -eq 1 ]; then echo "scan-shift-bad: the stuck scan enable failed the shift"; \
 	else echo "scan-shift-bad: exit $$code, the check did not fail as it must"; exit 1; fi
 
+# the tightened limits, then a copy of the level whose first clock gate has its enable tied low
 clock-check-bad: checks-snapshot
 	@level=$$($(checks_case_level)); \
 	[ -n "$$level" ] || { echo "clock-check-bad: no level to break"; exit 1; }; \
 	scripts/clock_tree_check --top $$level --corner SS --inputs $(CHECKS_INPUTS) --libraries $(CHECKS_BUILD)/libraries \
 	  --out $(CHECKS_BUILD)/cases/clock --limits tests/cases/clock_tree_tight.json --timeout $(CHECKS_TIMEOUT); code=$$?; \
 	if [ $$code -eq 1 ]; then echo "clock-check-bad: the tightened limits failed"; \
-	else echo "clock-check-bad: exit $$code, the check did not fail as it must"; exit 1; fi
+	else echo "clock-check-bad: exit $$code, the check did not fail as it must"; exit 1; fi; \
+	inputs=$(CHECKS_BUILD)/cases/clock_tied_off; rm -rf $$inputs; mkdir -p $$inputs/$$level/layout; \
+	for other in slc_data slc_tag slc_top; do \
+	  [ $$other = $$level ] || [ ! -d $(CHECKS_INPUTS)/$$other ] || ln -s $(abspath $(CHECKS_INPUTS))/$$other $$inputs/$$other; \
+	done; \
+	ln -s $(abspath $(CHECKS_INPUTS))/$$level/parasitics $$inputs/$$level/parasitics; \
+	python3 tests/cases/clock_gate_tied_off.py $(CHECKS_INPUTS)/$$level/layout/final.v $$inputs/$$level/layout/final.v 0 \
+	  || exit 1; \
+	scripts/clock_tree_check --top $$level --corner SS --inputs $$inputs --libraries $(CHECKS_BUILD)/libraries \
+	  --out $(CHECKS_BUILD)/cases/clock_tied_off --timeout $(CHECKS_TIMEOUT) | tee $$inputs.txt; code=$${PIPESTATUS[0]}; \
+	if [ $$code -eq 1 ] && grep -q '^clock tree check: miss, [0-9]* flops with no clock edge' $$inputs.txt; then \
+	  echo "clock-check-bad: the flops behind the tied-off clock gate failed"; \
+	else echo "clock-check-bad: exit $$code, the check did not fail on the tied-off clock gate as it must"; exit 1; fi
 
 # the threshold share of every level's final layout in both revisions. The ECO top keeps the base top's netlist
 # and layout and takes the ECO partition into its GDS alone, so its own cells are those of the base top's DEF.
