@@ -9,12 +9,12 @@ CHECKS_SIGNOFF ?= build/signoff
 FLAT_CORNERS ?= SS FF
 CLOCK_CORNERS ?= SS
 
-.PHONY: checks checks-bad checks-snapshot flat-timing scan-shift clock-check \
-        flat-timing-bad scan-shift-bad clock-check-bad
+.PHONY: checks checks-bad checks-snapshot flat-timing scan-shift clock-check slvt \
+        flat-timing-bad scan-shift-bad clock-check-bad slvt-bad
 
 checks: flat-timing scan-shift clock-check xcheck
 
-checks-bad: flat-timing-bad scan-shift-bad clock-check-bad xcheck-bad
+checks-bad: flat-timing-bad scan-shift-bad clock-check-bad xcheck-bad slvt-bad
 
 # a sign-off run rewrites its outputs as it goes, so the checks read a copy taken once its report is written. The
 # constraints as each timing session read them name the registers that its port delays count from.
@@ -105,10 +105,45 @@ scan-shift-bad: checks-snapshot
 	if [ $$code -eq 1 ]; then echo "scan-shift-bad: the stuck scan enable failed the shift"; \
 	else echo "scan-shift-bad: exit $$code, the check did not fail as it must"; exit 1; fi
 
+# the tightened limits, then a copy of the level whose first clock gate has its enable tied low
 clock-check-bad: checks-snapshot
 	@level=$$($(checks_case_level)); \
 	[ -n "$$level" ] || { echo "clock-check-bad: no level to break"; exit 1; }; \
 	scripts/clock_tree_check --top $$level --corner SS --inputs $(CHECKS_INPUTS) --libraries $(CHECKS_BUILD)/libraries \
 	  --out $(CHECKS_BUILD)/cases/clock --limits tests/cases/clock_tree_tight.json --timeout $(CHECKS_TIMEOUT); code=$$?; \
 	if [ $$code -eq 1 ]; then echo "clock-check-bad: the tightened limits failed"; \
-	else echo "clock-check-bad: exit $$code, the check did not fail as it must"; exit 1; fi
+	else echo "clock-check-bad: exit $$code, the check did not fail as it must"; exit 1; fi; \
+	inputs=$(CHECKS_BUILD)/cases/clock_tied_off; rm -rf $$inputs; mkdir -p $$inputs/$$level/layout; \
+	for other in slc_data slc_tag slc_top; do \
+	  [ $$other = $$level ] || [ ! -d $(CHECKS_INPUTS)/$$other ] || ln -s $(abspath $(CHECKS_INPUTS))/$$other $$inputs/$$other; \
+	done; \
+	ln -s $(abspath $(CHECKS_INPUTS))/$$level/parasitics $$inputs/$$level/parasitics; \
+	python3 tests/cases/clock_gate_tied_off.py $(CHECKS_INPUTS)/$$level/layout/final.v $$inputs/$$level/layout/final.v 0 \
+	  || exit 1; \
+	scripts/clock_tree_check --top $$level --corner SS --inputs $$inputs --libraries $(CHECKS_BUILD)/libraries \
+	  --out $(CHECKS_BUILD)/cases/clock_tied_off --timeout $(CHECKS_TIMEOUT) | tee $$inputs.txt; code=$${PIPESTATUS[0]}; \
+	if [ $$code -eq 1 ] && grep -q '^clock tree check: miss, [0-9]* flops with no clock edge' $$inputs.txt; then \
+	  echo "clock-check-bad: the flops behind the tied-off clock gate failed"; \
+	else echo "clock-check-bad: exit $$code, the check did not fail on the tied-off clock gate as it must"; exit 1; fi
+
+# the threshold share of every level's final layout in both revisions. The ECO top keeps the base top's netlist
+# and layout and takes the ECO partition into its GDS alone, so its own cells are those of the base top's DEF.
+THRESHOLD_LAYOUTS ?= build
+THRESHOLD_LEFS = $(CELL_LEFS) $(foreach macro,$(MACROS_slc_data) $(MACROS_slc_tag),$(LEFS)/$(macro).lef) \
+  $(foreach part,$(PARTITIONS),$(THRESHOLD_LAYOUTS)/$(part)/views/$(part).lef)
+THRESHOLD_LEVELS = slc_data=$(THRESHOLD_LAYOUTS)/slc_data/final.def slc_tag=$(THRESHOLD_LAYOUTS)/slc_tag/final.def \
+  slc_top=$(THRESHOLD_LAYOUTS)/slc_top/final.def slc_data_eco=$(THRESHOLD_LAYOUTS)/slc_data_eco/final.def \
+  slc_top_eco=$(THRESHOLD_LAYOUTS)/slc_top/final.def
+
+slvt:
+	@mkdir -p $(CHECKS_BUILD); \
+	python3 scripts/threshold_share.py $(foreach level,$(THRESHOLD_LEVELS),--layout $(level)) --lefs $(THRESHOLD_LEFS) \
+	  | tee $(CHECKS_BUILD)/threshold_share.txt; exit $${PIPESTATUS[0]}
+
+slvt-bad:
+	@mkdir -p $(CHECKS_BUILD)/cases; \
+	python3 scripts/threshold_share.py --layout slc_data=tests/cases/threshold_bad.def --lefs $(CELL_LEFS) \
+	  | tee $(CHECKS_BUILD)/cases/threshold_share.txt; code=$${PIPESTATUS[0]}; \
+	if [ $$code -eq 1 ] && grep -q '^threshold share: slc_data .* FAIL ' $(CHECKS_BUILD)/cases/threshold_share.txt; then \
+	  echo "slvt-bad: the SLVT share over 25% failed"; \
+	else echo "slvt-bad: exit $$code, the check did not fail as it must"; exit 1; fi
