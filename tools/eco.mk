@@ -70,14 +70,14 @@ $(ECO_WORK)/changes.tcl: $(ECO_WORK)/synth.v $(ECO_WORK)/start.txt $(ECO_FLOW)/n
 
 # the change on a copy of the routed database: placed, repaired, routed, filled
 $(ECO_DATABASE): $(ECO_WORK)/changes.tcl $(ECO_START) $(ECO_FLOW)/apply.tcl $(ROOT)/flow/global_route.tcl \
-  $(ROOT)/constraints/$(ECO_LEVEL).sdc
+  $(ROOT)/constraints/$(ECO_LEVEL).sdc $(ROOT)/tools/eco_repair.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/reports
 	cd $(ROOT) && START=$(ECO_START) CHANGES=$(ECO_WORK)/changes.tcl RESULT=$$@.tmp.odb REPORTS=$(ECO_WORK)/reports \
 	  SLOW_LIBS='$(call ECO_CORNER_LIBS,slow)' FAST_LIBS='$(call ECO_CORNER_LIBS,fast)' \
 	  TYPICAL_LIBS='$(call ECO_CORNER_LIBS,typical)' CONSTRAINTS=constraints/$(ECO_LEVEL).sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) GLOBAL_ROUTE_TCL=flow/global_route.tcl $(ECO_ROUTING_LAYERS) FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTED_ROUNDS=$(ECO_ROUTED_ROUNDS) \
-	  $(PNR) -exit -no_init -threads $(THREADS) flow/eco/apply.tcl > $(ECO_WORK)/logs/apply.log 2>&1 \
+	  ECO_REPAIR_HOOK=$(ROOT)/tools/eco_repair.tcl $(PNR) -exit -no_init -threads $(THREADS) flow/eco/apply.tcl > $(ECO_WORK)/logs/apply.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ECO_WORK)/logs/apply.log; exit 1; }
 	mv $$@.tmp.odb $$@
 	grep -h 'FLW-09' $(ECO_WORK)/logs/apply.log
