@@ -12,8 +12,8 @@ gds = "build/slc_data_eco/final.gds"
 [frozen]
 start = "build/slc_data/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_45560_", "_45582_"]
-reason = "the two gates of the old hold logic that the mended retention inputs no longer read are removed"
+except = ["_45560_", "_45582_", "u_retention.ret_req[1]$_DFFE_PP_"]
+reason = "the two gates of the old hold logic that the mended retention inputs no longer read are removed, and the ret_req[1] register, whose output a new gate also reads, takes a stronger size and moves 5 um to a legal site"
 
 [[mode]]
 name = "func"
