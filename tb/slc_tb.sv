@@ -4176,6 +4176,216 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // the edge whose register drove mem_wb_valid high, so that a test can time a request against a write-back
+  longint wb_valid_rise = -1;
+  logic wb_valid_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (mem_wb_valid === 1'b1 && wb_valid_before !== 1'b1) begin
+      wb_valid_rise <= cycle - 1;
+    end
+    wb_valid_before <= mem_wb_valid;
+  end
+
+  // A WRITE miss evicts a dirty victim whose write-back is held by mem_wb_ready low, and a request to the victim
+  // line is taken a given number of edges after the WRITE, before or after the write-back is offered. It must wait
+  // until beat 1 of the write-back is taken and then miss. Every set is written whole, line k into way k, and its
+  // lines are then read in order, so that pseudo-LRU names line 0 as the victim.
+  localparam int VICTIM_DELAYS = 12;
+  localparam int VICTIM_EARLY = 12;
+  localparam int VICTIM_HOLD_CYCLES = 40;
+  localparam int VICTIM_CYCLES = 400;
+
+  function automatic bit answer_seen(int id);
+    if (!outstanding.exists(id)) begin
+      return 1;
+    end
+    return outstanding[id].first_seen >= 0;
+  endfunction
+
+  // an offset of 0 sends the request once the write-back is offered
+  task automatic victim_case(int set, logic [1:0] op, int offset, output longint write_at, output longint rise,
+                             output longint taken);
+    logic [14:0] tree;
+    line_addr_t victim;
+    line_addr_t newcomer;
+    string label;
+    longint base;
+    longint start;
+    longint accepted_at;
+    longint answered_at;
+    int written_before;
+    int id;
+
+    tree = '0;
+    for (int k = 0; k < 16; k++) begin
+      tree = lru_touch(tree, k);
+    end
+    victim = line_at(set, lru_victim(tree), 27);
+    newcomer = line_at(set, 16, 27);
+    label = $sformatf("%s of victim line %h in set %0d", op_name(op), victim, set);
+    written_before = written_back(victim);
+    write_at = -1;
+    rise = -1;
+    taken = -1;
+
+    mem_wb_ready_pct = 0;
+    base = accepted_count;
+    issue(OP_WRITE, {newcomer, 1'b0}, random_beat(), '1);
+    while (accepted_count == base) begin
+      @(negedge clk);
+    end
+    write_at = last_accepted_cycle;
+    if (offset == 0) begin
+      while (wb_valid_rise < write_at && cycle - write_at < VICTIM_CYCLES) begin
+        @(negedge clk);
+      end
+    end
+    else if (offset > 1) begin
+      repeat (offset - 1) @(posedge clk);
+    end
+    case (op)
+      OP_READ: read_line(victim, 0);
+      OP_WRITE: issue(OP_WRITE, {victim, 1'b1}, random_beat(), random_strobes(), ERR_MODEL, 0, 0, 0);
+      default: issue(OP_PROBE, {victim, 1'b0}, '0, '0, ERR_MODEL, 0, 0, 0);
+    endcase
+
+    // the request taken and the write-back offered
+    start = cycle;
+    while ((accepted_count == base + 1 || wb_valid_rise < write_at) && cycle - start < VICTIM_CYCLES) begin
+      @(negedge clk);
+    end
+    if (accepted_count == base + 1 || wb_valid_rise < write_at) begin
+      fail($sformatf("%s: request taken %0d, write-back offered %0d, within %0d cycles of the WRITE miss", label,
+                     accepted_count > base + 1, wb_valid_rise >= write_at, VICTIM_CYCLES));
+      mem_wb_ready_pct = 100;
+      drain();
+      return;
+    end
+    rise = wb_valid_rise;
+    taken = last_accepted_cycle;
+    if (taken < rise) begin
+      label = $sformatf("%s, taken %0d edges before mem_wb_valid rose", label, rise - taken);
+    end
+    else begin
+      label = $sformatf("%s, taken %0d edges after mem_wb_valid rose", label, taken - rise);
+    end
+    id = -1;
+    foreach (outstanding[i]) begin
+      if (outstanding[i].line == victim) begin
+        id = i;
+      end
+    end
+    if (id < 0) begin
+      fail($sformatf("%s: answered while beat 1 of its write-back waits on mem_wb_ready", label));
+    end
+    if (mem_wb_addr != victim) begin
+      fail($sformatf("%s: write-back of line %h offered, expected the victim from pseudo-LRU", label, mem_wb_addr));
+    end
+
+    // nothing while the write-back is held
+    for (int n = 0; n < VICTIM_HOLD_CYCLES && id >= 0; n++) begin
+      if (answer_seen(id)) begin
+        fail($sformatf("%s: answered while beat 1 of its write-back waits on mem_wb_ready", label));
+        id = -1;
+      end
+      @(negedge clk);
+    end
+
+    // then only after beat 1 is taken
+    mem_wb_ready_pct = 100;
+    accepted_at = -1;
+    answered_at = -1;
+    start = cycle;
+    while ((accepted_at < 0 || answered_at < 0) && id >= 0 && cycle - start < VICTIM_CYCLES) begin
+      @(negedge clk);
+      if (accepted_at < 0 && written_back(victim) > written_before) begin
+        accepted_at = cycle;
+      end
+      if (answered_at < 0 && answer_seen(id)) begin
+        answered_at = cycle;
+      end
+    end
+    if (id >= 0 && (accepted_at < 0 || answered_at < 0)) begin
+      fail($sformatf("%s: write-back accepted %0d, request answered %0d, within %0d cycles of mem_wb_ready", label,
+                     accepted_at >= 0, answered_at >= 0, VICTIM_CYCLES));
+    end
+    else if (id >= 0 && answered_at <= accepted_at) begin
+      fail($sformatf("%s: answered by cycle %0d, while beat 1 of its write-back was taken at cycle %0d", label,
+                     answered_at - 1, accepted_at - 1));
+    end
+    drain();
+
+    // the line comes back from memory as written back
+    read_line(victim, 1);
+    drain();
+  endtask
+
+  task automatic test_victim_wait();
+    logic [1:0] ops[3] = '{OP_PROBE, OP_READ, OP_WRITE};
+    int sets[$];
+    bit covered[3][VICTIM_DELAYS];
+    longint write_at;
+    longint rise;
+    longint taken;
+    int offered;
+    int delay;
+    int next;
+
+    watchdog_ns = 100000.0;
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    core_reset(4, 0);
+    wait_ready();
+    for (int i = 0; i <= 3 * (VICTIM_EARLY + VICTIM_DELAYS); i++) begin
+      sets.push_back(1 + i);
+    end
+    for (int k = 0; k < 16; k++) begin
+      foreach (sets[i]) begin
+        issue(OP_WRITE, {line_at(sets[i], k, 27), 1'(k % 2)}, random_beat(), '1);
+      end
+    end
+    drain();
+    for (int k = 0; k < 16; k++) begin
+      foreach (sets[i]) begin
+        read_line(line_at(sets[i], k, 27), 0);
+      end
+    end
+    drain();
+    foreach (sets[i]) begin
+      check_partitions(sets[i], 16, 27, "victim wait");
+    end
+
+    // the first set gives the edges from the WRITE to the write-back offered, and the others are timed from it,
+    // from two edges after the WRITE
+    victim_case(sets[0], OP_PROBE, 0, write_at, rise, taken);
+    offered = (rise >= 0) ? int'(rise - write_at) : 2;
+    $display("victim wait: write-back offered %0d edges after the WRITE miss", offered);
+    next = 1;
+    foreach (ops[o]) begin
+      for (int d = -VICTIM_EARLY; d < VICTIM_DELAYS; d++) begin
+        if (offered + d < 2) begin
+          continue;
+        end
+        victim_case(sets[next], ops[o], offered + d, write_at, rise, taken);
+        next++;
+        delay = int'(taken - rise);
+        if (rise >= 0 && taken >= 0 && delay >= 0 && delay < VICTIM_DELAYS) begin
+          covered[o][delay] = 1;
+        end
+      end
+    end
+    foreach (covered[o, d]) begin
+      if (!covered[o][d]) begin
+        fail($sformatf("victim wait: no %s of a victim taken %0d edges after its mem_wb_valid rose", op_name(ops[o]),
+                       d));
+      end
+    end
+    mem_wb_ready_pct = 100;
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -4214,6 +4424,7 @@ module slc_tb;
       "reset_write_back": test_reset_write_back();
       "write_register_banks": test_write_register_banks();
       "line_release_all": test_line_release_all();
+      "victim_wait": test_victim_wait();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
