@@ -4386,6 +4386,89 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // A double injection armed for a word that is stored poisoned is used up and leaves the word poisoned, at every
+  // codeword bit. Through a merge, the word was made uncorrectable by a double flip in an earlier merge, and both
+  // merges write only part of it. Through a fill, the word's beat came with mem_fill_err, and a WRITE then writes
+  // the three other words of that beat whole, so that the beat's err comes from the word alone. Every read of such
+  // a line counts one uncorrectable event, and its write-back carries err on that beat.
+  localparam int POISON_SETS = 9;
+
+  task automatic test_poison_inject();
+    line_addr_t merged[72];
+    line_addr_t filled[72];
+    int word;
+    int beat;
+    bit missing;
+
+    watchdog_ns = 200000.0;
+    fill_delay_min = 6;
+    fill_delay_max = 20;
+    core_reset(4, 0);
+    wait_ready();
+    for (int b = 0; b < 72; b++) begin
+      merged[b] = line_at(8 + b / 8, b % 8, 28);
+      filled[b] = line_at(40 + b / 8, b % 8, 28);
+      read_line(merged[b], 0);
+    end
+    drain();
+
+    // through a merge
+    for (int b = 0; b < 72; b++) begin
+      word = b % 8;
+      clear_ecc_count();
+      ecc_inject(1, 1, 0, word, (b + 36) % 72);
+      issue(OP_WRITE, {merged[b], 1'(word / 4)}, random_beat(), 32'h0F << (8 * (word % 4)));
+      drain();
+      ecc_wait_used($sformatf("double flip into word %0d of a clean line", word));
+      model.spoil_word(merged[b], word);
+      ecc_inject(1, 1, 0, word, b);
+      issue(OP_WRITE, {merged[b], 1'(word / 4)}, random_beat(), 32'hF0 << (8 * (word % 4)));
+      drain();
+      ecc_wait_used($sformatf("double flip at bit %0d into word %0d poisoned by its merge", b, word));
+      read_line(merged[b], b % 2);
+      drain();
+      ecc_count_expect(0, 2,
+                       $sformatf("double flip at bit %0d into word %0d poisoned by its merge, then read", b, word));
+    end
+
+    // through a fill
+    for (int b = 0; b < 72; b++) begin
+      beat = b % 2;
+      word = 4 * beat + (b / 2) % 4;
+      clear_ecc_count();
+      model.memory_poison_beat(filled[b], beat, random_beat());
+      ecc_inject(1, 1, 0, word, b);
+      read_line(filled[b], 0);
+      drain();
+      ecc_wait_used($sformatf("double flip at bit %0d into word %0d of a poisoned fill beat", b, word));
+      issue(OP_WRITE, {filled[b], 1'(beat)}, random_beat(), ~(32'hFF << (8 * (word % 4))));
+      drain();
+      read_line(filled[b], 1 - beat);
+      drain();
+      ecc_count_expect(0, 3,
+                       $sformatf("double flip at bit %0d into word %0d of a poisoned fill beat, then read", b, word));
+    end
+
+    // 24 misses in turn in each set: eight take the free ways, and sixteen take every way in pseudo-LRU order
+    for (int k = 0; k < 24; k++) begin
+      for (int s = 0; s < POISON_SETS; s++) begin
+        read_line(line_at(8 + s, 8 + k, 28), 0);
+        read_line(line_at(40 + s, 8 + k, 28), 0);
+      end
+      drain();
+    end
+    missing = 0;
+    for (int b = 0; b < 72 && !missing; b++) begin
+      if (written_back(merged[b]) == 0 || written_back(filled[b]) == 0) begin
+        fail($sformatf("poison inject: line %h or %h not written back after its set was filled again", merged[b],
+                       filled[b]));
+        missing = 1;
+      end
+    end
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -4425,6 +4508,7 @@ module slc_tb;
       "write_register_banks": test_write_register_banks();
       "line_release_all": test_line_release_all();
       "victim_wait": test_victim_wait();
+      "poison_inject": test_poison_inject();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
