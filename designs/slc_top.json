@@ -64,7 +64,7 @@
       "+test=reset_fabric",
       "+test=registers",
       "+test=review",
-      "+test=reissue/reissue_pair/second_miss_wr/second_miss_ww/second_miss_own/stuck_tag_slots/write_registers/line_release/reset_write_back/write_register_banks/line_release_all/victim_wait/poison_inject",
+      "+test=reissue/reissue_pair/second_miss_wr/second_miss_ww/second_miss_own/stuck_tag_slots/write_registers/line_release/reset_write_back/write_register_banks/line_release_all/victim_wait/poison_inject/tag_inject_invalid",
       "+test=line_holds",
       "+test=line_resets"
     ],

@@ -64,7 +64,7 @@
       "+test=reset_fabric +revision=eco",
       "+test=registers +revision=eco",
       "+test=review +revision=eco",
-      "+test=reissue/reissue_pair/second_miss_wr/second_miss_ww/second_miss_own/stuck_tag_slots/write_registers/line_release/reset_write_back/write_register_banks/line_release_all/victim_wait/poison_inject +revision=eco",
+      "+test=reissue/reissue_pair/second_miss_wr/second_miss_ww/second_miss_own/stuck_tag_slots/write_registers/line_release/reset_write_back/write_register_banks/line_release_all/victim_wait/poison_inject/tag_inject_invalid +revision=eco",
       "+test=line_holds +revision=eco",
       "+test=line_resets +revision=eco"
     ],

@@ -13,7 +13,7 @@ BENCH_RUNS = test=workload test=misses,seed=1 test=misses,seed=2 test=ecc test=r
              test=reset_fabric test=registers test=review test=reissue test=reissue_pair test=second_miss_wr \
              test=second_miss_ww test=second_miss_own test=second_miss_probe test=stuck_tag_slots \
              test=write_registers test=line_release test=reset_write_back test=write_register_banks \
-             test=line_release_all test=victim_wait test=poison_inject
+             test=line_release_all test=victim_wait test=poison_inject test=tag_inject_invalid
 
 # buffer lines holding row groups, which the two revisions treat apart
 BENCH_HOLD_RUNS = test=line_holds test=line_resets

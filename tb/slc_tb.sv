@@ -4469,6 +4469,51 @@ module slc_tb;
     wait_ready();
   endtask
 
+  // A persistent double tag injection is taken by every allocation, whose reissue after the fill then finds the
+  // entry uncorrectable, invalidates it and answers with err. The invalidation writes no valid entry, so it takes no
+  // injection: the READ hits beside the invalid entries meet no error, and once the injection is disarmed no
+  // lookup of those sets meets one either.
+  localparam int TAG_INVALID_SETS = 12;
+
+  task automatic test_tag_inject_invalid();
+    int sets[TAG_INVALID_SETS];
+
+    core_reset(4, 0);
+    wait_ready();
+    foreach (sets[i]) begin
+      sets[i] = 4 + 10 * i;
+      fill_set(sets[i], 2, 29);
+    end
+    drain();
+
+    // one miss at a time, so that each lookup counts once
+    ecc_inject(0, 1, 1, 0, 9);
+    foreach (sets[i]) begin
+      issue(OP_READ, {line_at(sets[i], 2, 29), 1'b0}, '0, '0, 1);
+      drain();
+    end
+    foreach (sets[i]) begin
+      read_line(line_at(sets[i], 0, 29), 1);
+      read_line(line_at(sets[i], 1, 29), 0);
+    end
+    drain();
+    ecc_count_expect(0, TAG_INVALID_SETS, "persistent double tag flip, one event at each reissue and none at the hits");
+
+    ecc_disarm("persistent double tag flip");
+    foreach (sets[i]) begin
+      probe_line(line_at(sets[i], 2, 29));
+    end
+    drain();
+    ecc_count_expect(0, TAG_INVALID_SETS, "after the disarm, PROBEs of the invalidated lines");
+    foreach (sets[i]) begin
+      read_line(line_at(sets[i], 2, 29), 0);
+    end
+    drain();
+    ecc_count_expect(0, TAG_INVALID_SETS, "after the disarm, the invalidated lines fetched again");
+    core_reset(4, 0);
+    wait_ready();
+  endtask
+
   // a run may name several tests joined by '/', which run one after another on the same start-up, because the
   // sign-off bench takes at most twelve runs
   string run_tests[$];
@@ -4509,6 +4554,7 @@ module slc_tb;
       "line_release_all": test_line_release_all();
       "victim_wait": test_victim_wait();
       "poison_inject": test_poison_inject();
+      "tag_inject_invalid": test_tag_inject_invalid();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
