@@ -39,7 +39,8 @@
     "plusargs": [
       "+test=workload",
       "+seed=1",
-      "+seed=2 +fills=any"
+      "+seed=2 +fills=any",
+      "+test=poison"
     ],
     "timescale": "1ns/1ps"
   },

@@ -39,7 +39,8 @@
     "plusargs": [
       "+test=workload",
       "+seed=1 +revision=eco",
-      "+seed=2 +fills=any +revision=eco"
+      "+seed=2 +fills=any +revision=eco",
+      "+test=poison +revision=eco"
     ],
     "timescale": "1ns/1ps"
   },

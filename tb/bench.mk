@@ -72,7 +72,7 @@ bench-list:
 # the data partition's own testbench, which drives its ports as the tag and the top would; it is the partition's
 # bench of record, and its workload run gives the partition's power
 DATA_SEED_RUNS = seed=1 seed=2,fills=any
-DATA_BENCH_RUNS = test=workload $(DATA_SEED_RUNS)
+DATA_BENCH_RUNS = test=workload $(DATA_SEED_RUNS) test=poison
 data_bench_rtl = $(1)/slc_pkg.sv $(1)/slc_clock_gate.sv $(1)/slc_sync.sv $(1)/slc_reset_sync.sv \
   $(1)/slc_ecc72_encode.sv $(1)/slc_ecc72_decode.sv $(1)/slc_sram_data.sv $(1)/slc_sram_check.sv \
   $(addprefix $(1)/,$(notdir $(sort $(wildcard rtl/slc_data_*.sv)))) $(1)/slc_data.sv

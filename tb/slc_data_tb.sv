@@ -327,6 +327,14 @@ module slc_data_tb;
   int done_delay = -1;
   int wake_forced [int];
 
+  // a directed merge or fill may force its injection, its strobes and the poison of its fill beats
+  bit forced_inject = 0;
+  bit strobes_forced = 0;
+  logic forced_beat;
+  logic [31:0] forced_strobes;
+  bit fill_err_forced = 0;
+  logic [1:0] forced_fill_err;
+
   // the top's sustained workload as this partition sees it: one lookup an edge over sixteen lines in each of eight
   // sets, half of them reads and never two reads in a row, the rest writes and probes, no set twice within four
   // lookups, and a quarter of them to this partition's ways; the others pass on the shared command bus with
@@ -605,7 +613,14 @@ module slc_data_tb;
     command.wdata = random_beat();
     command.wstrb = workload_on ? workload_strobes() : random_strobes();
     command.group = set / 32;
-    if (now > inject_busy_until && chance(inject_percent)) begin
+    if (strobes_forced) begin
+      command.beat = forced_beat;
+      command.wstrb = forced_strobes;
+    end
+    if (forced_inject) begin
+      command.inject = 1'b1;
+    end
+    else if (now > inject_busy_until && chance(inject_percent)) begin
       logic [511:0] data;
       logic [15:0] states;
       data = row_data[key];
@@ -716,7 +731,10 @@ module slc_data_tb;
     command.line = 2'(line);
     command.group = set / 32;
     command.set = 7'(set);
-    if (now > inject_busy_until && chance(inject_percent)) begin
+    if (forced_inject) begin
+      command.inject = 1'b1;
+    end
+    else if (now > inject_busy_until && chance(inject_percent)) begin
       command.inject = !(cfg_inject_double && buffer_state[line][2*cfg_inject_word +: 2] == BAD);
     end
     buffer_use[line] = WRITING;
@@ -766,7 +784,7 @@ module slc_data_tb;
     fill_beat_t   item;
     for (int b = 0; b < 2; b++) begin
       beat_data[b] = random_beat();
-      beat_err[b] = chance(poison_percent);
+      beat_err[b] = fill_err_forced ? forced_fill_err[b] : chance(poison_percent);
       buffer_data[line][256*b +: 256] = beat_data[b];
       for (int w = 0; w < 4; w++) begin
         buffer_state[line][2*(4*b + w) +: 2] = beat_err[b] ? BAD : CLEAN;
@@ -1903,6 +1921,91 @@ module slc_data_tb;
     wake_percent = 6;
   endtask
 
+  // a merge with the given strobes, which waits until the partition has taken its injection settings
+  task automatic forced_merge(int set, int way, int beat, logic [31:0] strobes, bit inject);
+    strobes_forced = 1;
+    forced_beat = 1'(beat);
+    forced_strobes = strobes;
+    forced_inject = inject;
+    command(CMD_MERGE, set, way);
+    strobes_forced = 0;
+    forced_inject = 0;
+    while (now <= inject_busy_until) begin
+      step();
+    end
+  endtask
+
+  // A double injection into a word that is stored poisoned is used up and leaves the word poisoned, at every
+  // codeword bit. Through a merge, an earlier merge's double flip made the word uncorrectable and both merges write
+  // part of it. Through a fill, the word's beat came with fill_err, and a merge then writes the three other words
+  // of that beat whole, so that the beat's err comes from the word alone.
+  task automatic poison_test();
+    int set;
+    int way;
+    int key;
+    int line;
+    int word;
+    int beat;
+    int errors_before;
+    string failed [2];
+    string paths [2] = '{"merge", "fill"};
+    inject_percent = 0;
+    cfg_change_percent = 0;
+    poison_percent = 0;
+    cfg_inject_double = 1'b1;
+    for (int b = 0; b < 72; b++) begin
+      set = 32 * (b % 4) + 7;
+      way = (b / 4) % 4;
+      key = row_key(7'(set), 2'(way));
+
+      // through a merge
+      word = b % 8;
+      errors_before = errors;
+      bring_in(set, way);
+      cfg_inject_word = 3'(word);
+      cfg_inject_bit = 7'((b + 36) % 72);
+      forced_merge(set, way, word / 4, 32'h0F << (8 * (word % 4)), 1);
+      cfg_inject_bit = 7'(b);
+      forced_merge(set, way, word / 4, 32'hF0 << (8 * (word % 4)), 1);
+      read_row(set, way);
+      drain();
+      if (errors > errors_before) begin
+        failed[0] = $sformatf("%s %0d", failed[0], b);
+      end
+
+      // through a fill
+      beat = b % 2;
+      word = 4 * beat + (b / 2) % 4;
+      errors_before = errors;
+      fill_err_forced = 1;
+      forced_fill_err = 2'b01 << beat;
+      prepare_fill(set, way, line);
+      fill_err_forced = 0;
+      cfg_inject_word = 3'(word);
+      forced_inject = 1;
+      command(CMD_FILL, -1, -1, -1, line);
+      forced_inject = 0;
+      while (!row_valid[key] || buffer_use[line] != FREE) begin
+        step();
+      end
+      forced_merge(set, way, beat, ~(32'hFF << (8 * (word % 4))), 0);
+      read_row(set, way);
+      drain();
+      if (errors > errors_before) begin
+        failed[1] = $sformatf("%s %0d", failed[1], b);
+      end
+    end
+    foreach (failed[path]) begin
+      if (failed[path] != "") begin
+        $display("poison: a word poisoned through a %s failed its checks after a double flip at bits%s", paths[path],
+                 failed[path]);
+      end
+    end
+    inject_percent = 8;
+    cfg_change_percent = 10;
+    poison_percent = 8;
+  endtask
+
   // traffic of the tag, with a few settings
   task automatic traffic(int edges);
     traffic_on = 1;
@@ -2032,6 +2135,12 @@ module slc_data_tb;
       workload_test();
       $display("%s, %s revision: %0d reads, %0d merges, %0d allocations, %0d fills", test_name, revision, count_read,
                count_merge, count_alloc, count_fill);
+      finish_run();
+    end
+    else if (test_name == "poison") begin
+      poison_test();
+      $display("%s, %s revision: %0d merges, %0d fills, %0d reads", test_name, revision, count_merge, count_fill,
+               count_read);
       finish_run();
     end
     else if (test_name != "traffic") begin
