@@ -621,12 +621,7 @@ module slc_data_tb;
       command.inject = 1'b1;
     end
     else if (now > inject_busy_until && chance(inject_percent)) begin
-      logic [511:0] data;
-      logic [15:0] states;
-      data = row_data[key];
-      states = row_state[key];
-      merge_line(data, states, command.beat, command.wdata, command.wstrb);
-      command.inject = !(cfg_inject_double && states[2*cfg_inject_word +: 2] == BAD);
+      command.inject = 1'b1;
     end
     wreg_used[way / 2]++;
     issue(command);
@@ -735,7 +730,7 @@ module slc_data_tb;
       command.inject = 1'b1;
     end
     else if (now > inject_busy_until && chance(inject_percent)) begin
-      command.inject = !(cfg_inject_double && buffer_state[line][2*cfg_inject_word +: 2] == BAD);
+      command.inject = 1'b1;
     end
     buffer_use[line] = WRITING;
     issue(command);
