@@ -13,7 +13,7 @@ BENCH_RUNS = test=workload test=misses,seed=1 test=misses,seed=2 test=ecc test=r
              test=reset_fabric test=registers test=review test=reissue test=reissue_pair test=second_miss_wr \
              test=second_miss_ww test=second_miss_own test=second_miss_probe test=stuck_tag_slots \
              test=write_registers test=line_release test=reset_write_back test=write_register_banks \
-             test=line_release_all
+             test=line_release_all test=victim_wait test=poison_inject test=tag_inject_invalid
 
 # buffer lines holding row groups, which the two revisions treat apart
 BENCH_HOLD_RUNS = test=line_holds test=line_resets
@@ -72,7 +72,7 @@ bench-list:
 # the data partition's own testbench, which drives its ports as the tag and the top would; it is the partition's
 # bench of record, and its workload run gives the partition's power
 DATA_SEED_RUNS = seed=1 seed=2,fills=any
-DATA_BENCH_RUNS = test=workload $(DATA_SEED_RUNS)
+DATA_BENCH_RUNS = test=workload $(DATA_SEED_RUNS) test=poison
 data_bench_rtl = $(1)/slc_pkg.sv $(1)/slc_clock_gate.sv $(1)/slc_sync.sv $(1)/slc_reset_sync.sv \
   $(1)/slc_ecc72_encode.sv $(1)/slc_ecc72_decode.sv $(1)/slc_sram_data.sv $(1)/slc_sram_check.sv \
   $(addprefix $(1)/,$(notdir $(sort $(wildcard rtl/slc_data_*.sv)))) $(1)/slc_data.sv
