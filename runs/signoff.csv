@@ -4,36 +4,36 @@ slc_data,bench_merges_per_kcycle_x10,626
 slc_data,bench_reads_per_kcycle_x10,1258
 slc_data,bench_wakes_per_kcycle_x10,7498
 slc_data,bench_workload_window_cycles,6000
-slc_data,cell_area_um2,6041.43
+slc_data,cell_area_um2,6016.38
 slc_data,core_area_um2,24741.8
 slc_data,die_area_um2,25436.2
 slc_data,excepted_endpoints,0
 slc_data,exceptions,2
-slc_data,hold_slack_ns,0.008406
+slc_data,hold_slack_ns,0.010864
 slc_data,period_ns,0.689
-slc_data,power_mw,73.2987
-slc_data,setup_slack_ns,0.004753
-slc_data,synth_cells,26448
-slc_data,timed_endpoints,37160
-slc_data,wire_length_um,458273
+slc_data,power_mw,73.3194
+slc_data,setup_slack_ns,0.010151
+slc_data,synth_cells,26447
+slc_data,timed_endpoints,37184
+slc_data,wire_length_um,460398
 slc_data_eco,bench_cycles,6255
 slc_data_eco,bench_merges_per_kcycle_x10,626
 slc_data_eco,bench_reads_per_kcycle_x10,1258
 slc_data_eco,bench_wakes_per_kcycle_x10,7498
 slc_data_eco,bench_workload_window_cycles,6000
-slc_data_eco,cell_area_um2,6045.66
+slc_data_eco,cell_area_um2,6020.36
 slc_data_eco,core_area_um2,24741.8
 slc_data_eco,die_area_um2,25436.2
-slc_data_eco,eco_cells,42
+slc_data_eco,eco_cells,36
 slc_data_eco,excepted_endpoints,0
 slc_data_eco,exceptions,2
-slc_data_eco,hold_slack_ns,0.008423
+slc_data_eco,hold_slack_ns,0.010863
 slc_data_eco,period_ns,0.689
-slc_data_eco,power_mw,73.305
-slc_data_eco,setup_slack_ns,0.002774
-slc_data_eco,synth_cells,26452
-slc_data_eco,timed_endpoints,37160
-slc_data_eco,wire_length_um,458662
+slc_data_eco,power_mw,73.3288
+slc_data_eco,setup_slack_ns,0.010639
+slc_data_eco,synth_cells,26438
+slc_data_eco,timed_endpoints,37184
+slc_data_eco,wire_length_um,460971
 slc_tag,bench_beats_per_kcycle,1000
 slc_tag,bench_cycles,8271
 slc_tag,bench_lookups_per_kcycle,1000
@@ -65,18 +65,18 @@ slc_tag,bench_second_miss_ww_reference_fill_requests_while_first_outstanding,0
 slc_tag,bench_second_miss_ww_write_first_fill_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_second_miss_ww_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_workload_window_cycles,4000
-slc_tag,cell_area_um2,5342.46
+slc_tag,cell_area_um2,5230.2
 slc_tag,core_area_um2,12633.3
 slc_tag,die_area_um2,13124.2
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,0.00974
+slc_tag,hold_slack_ns,0.010116
 slc_tag,period_ns,0.689
-slc_tag,power_mw,57.679
-slc_tag,setup_slack_ns,0.005235
-slc_tag,synth_cells,27621
-slc_tag,timed_endpoints,33148
-slc_tag,wire_length_um,256660
+slc_tag,power_mw,57.5339
+slc_tag,setup_slack_ns,0.006122
+slc_tag,synth_cells,27348
+slc_tag,timed_endpoints,33152
+slc_tag,wire_length_um,257397
 slc_top,bench_beats_per_kcycle,1000
 slc_top,bench_cycles,8271
 slc_top,bench_lookups_per_kcycle,1000
