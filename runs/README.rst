@@ -402,6 +402,51 @@ figures before and after.
      - 7
      - 0
      - 8,050 um2
+   * - r23
+     - slc_data
+     - sign-off, recorded
+     - +10.2
+     - 0
+     - +10.9
+     - 139
+     - 0
+     - 6,016 um2
+   * - r23
+     - slc_tag
+     - sign-off, recorded
+     - +6.1
+     - 0
+     - +10.1
+     - 5
+     - 0
+     - 5,230 um2
+   * - r23
+     - slc_top
+     - slack check
+     - +7.2
+     - 0
+     - +2.3
+     - 1
+     - -
+     - -
+   * - r23
+     - slc_data_eco
+     - sign-off, recorded
+     - +10.6
+     - 0
+     - +10.9
+     - 139
+     - 0
+     - 6,020 um2
+   * - r23
+     - slc_top_eco
+     - slack check
+     - +7.0
+     - 0
+     - +2.3
+     - 1
+     - -
+     - -
 
 Records
 -------
@@ -428,3 +473,4 @@ Records
 - r20: reissue in place (R8), the line-match park (R9), and the tag partition laid out again
 - r21: the top's routed repair on the sign-off extraction, the tag and both tops recorded, four tests for surviving mutants
 - r22: release 1.0, one make signoff RELEASE=1 from a clean checkout, the hand-off views, and tests for the tag's survivors
+- r23: three functional repairs, dead flops removed, every level laid out and signed off again
