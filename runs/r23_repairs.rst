@@ -80,6 +80,10 @@ budgets count from. Sign-off's slack check on its own extraction passes the tag 
 ``gate_slc_tag_slack`` lists it in ``signoff/pending``; the overflow rows carry the new figures. The floorplan
 check passed at every level (placed SLVT 4.8%, 7.9% and 8.8%).
 
+In the same work tree, ``make LEVEL-equiv`` proved each level's routed netlist equal to its RTL (data 8 s, tag
+11 s, top 13 s), and ``signoff run --early`` on each final DEF passed its four checks, as the landing test runs
+them.
+
 The threshold share of the final layouts (``make slvt``)::
 
     threshold share: slc_data     SLVT 10.6%  LVT 14.3%  RVT 75.1% of 36865 logic cells  PASS
@@ -173,3 +177,33 @@ Cells after synthesis          -               26,447          27,621          2
 Power                          73.3 mW         73.3 mW         57.7 mW         57.5 mW
 Static drop VDD / VSS          0.75% / 0.78%   0.73% / 0.73%   0.97% / 0.89%   0.97% / 0.93%
 =============================  ==============  ==============  ==============  ==============
+
+With the merged testbench (commit fa7b161), the data partition's bench, mutant and coverage checks alone
+(``--only bench,mutants,coverage``, 68 minutes) passed: bench 7 of 7 items, lines and branches 100%, mutants
+93.3% of all and 95% of control, with the same survivors as its whole run (16, 24 and 100, in the fill buffer's
+beat flags). The same checks of ``slc_tag`` and ``slc_data_eco`` were started and stopped: the tag's was ended
+when memory ran short beside the top's run, and neither would have finished within the session.
+
+The project's own checks
+------------------------
+
+``make checks`` ran at commit 823c78e on the partitions' whole runs (the top's had not finished, so each partition
+was checked alone, which r22 did not do; r22 checked the top with both partitions inside)::
+
+    flat timing slc_data func SS: all paths, setup worst 10.2 ps total 0.0 ps, hold worst 21.4 ps total 0.0 ps
+    flat timing slc_data func FF: all paths, setup worst 69.3 ps total 0.0 ps, hold worst 10.9 ps total 0.0 ps
+    flat timing: PASS slc_data func SS, FF; PASS slc_tag func SS, FF
+    scan shift: PASS slc_data        8357 scan flops, 8357 in chains
+    scan shift: PASS slc_tag         7758 scan flops, 7758 in chains
+    clock tree slc_data SS: 0 flops with no clock edge
+    clock tree slc_data SS: slc_data pin 0.0 ps, 8367 sinks, inside 205.5 to 259.9 ps, skew 54.4 ps
+    clock tree check: miss, slc_data inside 259.9 ps at g_bank[1].u_bank.g_data[3].u_sram.u_macro/clk over 250
+    clock tree slc_tag SS: 0 flops with no clock edge
+    clock tree slc_tag SS: slc_tag pin 0.0 ps, 7767 sinks, inside 118.8 to 213.7 ps, skew 94.9 ps
+    clock tree check: miss, slc_tag skew 94.9 ps over 60
+    xcheck: PASS
+
+The clock tree check fails at both partitions on the memories' clock pins, which it counts among the sinks; the
+sign-off command's clocks check, which counts registers only, passes both (skew 22.7 ps and 20.1 ps). Whether the
+same sinks passed in r22, where the check ran at the top, was not looked into. The tag's clock tree shows no flop
+without a clock edge, where r22 counted 128.
