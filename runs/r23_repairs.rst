@@ -207,3 +207,17 @@ The clock tree check fails at both partitions on the memories' clock pins, which
 sign-off command's clocks check, which counts registers only, passes both (skew 22.7 ps and 20.1 ps). Whether the
 same sinks passed in r22, where the check ran at the top, was not looked into. The tag's clock tree shows no flop
 without a clock edge, where r22 counted 128.
+
+The ECO partition's bench, mutant and coverage checks alone with the merged testbench also passed (bench, lines
+and branches 100%, mutants 93.3% of all and 95% of control, the same survivors as the base).
+
+The top's whole run
+-------------------
+
+The top's whole run with ``--record`` started at commit fa7b161, after the testbench merge, at ``-j 6``. When this
+record was written (10:55 UTC, 148 minutes in) it had not finished: its DRC and mutant checks were still running.
+Every check that had reported passed: lock, size, placement, structure, design, grid, crossings, lvs, equiv, rtl,
+parasitics, electrical, slack, corners, bench, coverage, macros, routing, power, constrained, exceptions, clocks,
+sdc, gatesim and ir. Its IR check read 1.57% on VDD and 1.28% on VSS against 1.8% (``ir/VDD.log``,
+``ir/VSS.log``). The run was ended with the session, so it wrote no report and recorded no figures. The ECO top's
+whole run was not started.
