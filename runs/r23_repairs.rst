@@ -10,8 +10,9 @@ threshold-share check that saw only the placed layout:
 - A PROBE of a line whose write-back was offered but not yet accepted was answered at once, with ``ack_hit`` 0,
   while memory still held the old data. The tag partition's wait at L3 applied the write-back match only to a
   request that allocates. Commit 50e1abd holds every request whose line matches a write-back still in a buffer,
-  READ, WRITE or PROBE, hit or miss. ``test=victim_wait`` (d90d8d7) sends a PROBE, READ or WRITE of the victim 0
-  to 11 cycles after ``mem_wb_valid`` rises and fails on the old RTL.
+  READ, WRITE or PROBE, hit or miss. ``test=victim_wait`` (d90d8d7) sends a PROBE, READ or WRITE of the victim at
+  each edge from 12 before to 11 after ``mem_wb_valid`` rises; on the old RTL the PROBE failed at all 24
+  positions.
 - A word that a merge or a fill stores poisoned, and that also takes a double data injection, read back as
   corrected at 34 of the 72 bit positions: the poison syndrome ``0x7F`` with two more flips equals a column of the
   code. Commit 4a2ef02 applies no injection to a word that is stored poisoned, in the merge and in the fill, for
@@ -111,8 +112,9 @@ Each new run, built on the RTL of commit bf4cf58, failed with its first message:
 
 The data partition's ``seed=2,fills=any`` run, which since 1f44560 also lets random merges and fills inject into
 uncorrectable words, failed on the old RTL with 8 errors. On the repaired RTL (commit d0aabbf of the testbench,
-merged as fa7b161), ``make bench`` passed all 26 runs, ``make bench-data`` and ``make bench-data-eco`` their 4
-runs each, and the sign-off command's bench check alone passed at the tag (15 of 15 items) and the top (16 of
+merged as fa7b161), ``make bench`` and ``make bench-eco`` passed all 26 runs each, ``make bench-data`` and
+``make bench-data-eco`` their 4 runs each, ``make bench-data-crossed`` still caught every crossed run on
+``ret_req`` alone, and the sign-off command's bench check alone passed at the tag (15 of 15 items) and the top (16 of
 16). The new top-level runs join the bundled reissue run of the tag's and both tops' sign-off benches, and
 ``test=poison`` the data partition's benches of both revisions.
 
