@@ -422,13 +422,13 @@ figures before and after.
      - 5,230 um2
    * - r23
      - slc_top
-     - slack check
+     - sign-off, recorded
      - +7.2
      - 0
      - +2.3
      - 1
-     - -
-     - -
+     - 0
+     - 8,228 um2
    * - r23
      - slc_data_eco
      - sign-off, recorded
