@@ -70,7 +70,7 @@ endef
 # the layout's inputs by the stage that first reads them; every other file of flow/ counts for the floorplan
 FLOW_FILES = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/$(1)/*))
 PLACE_INPUTS = $(ROOT)/flow/pins_by_placement.tcl $(ROOT)/flow/scan_stitch.tcl
-CTS_INPUTS = $(ROOT)/flow/cts_pre.tcl $(ROOT)/flow/cts_post.tcl $(wildcard $(ROOT)/flow/$(1)/clock_pre.tcl \
+CTS_INPUTS = $(ROOT)/flow/cts_pre.tcl $(ROOT)/flow/cts_post.tcl $(ROOT)/tools/cts_balance.tcl $(wildcard $(ROOT)/flow/$(1)/clock_pre.tcl \
   $(ROOT)/flow/$(1)/clock_trunk.tcl)
 # global_route.tcl is read by the floorplan step, as FASTROUTE_TCL, and its layer settings travel in the database to
 # placement and global routing, so it counts for the floorplan; global routing alone never rereads it
@@ -98,6 +98,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(ROOT)/tool
   DONT_USE_CELLS='$(DONT_USE)' \
   BLOCK_VIEWS='$(sort $(foreach part,$(PARTITIONS),$(call TOP_VIEWS,$(part))))' \
   SYNTH_NETLIST_FILES=$(call WORK,$(1))/synth.v \
+  CTS_BALANCE_HOOK=$(ROOT)/tools/cts_balance.tcl \
   -o check-klayout -o $(call RESULTS,$(1))/1_1_yosys_canonicalize.rtlil $(foreach file,$(call FLOW_FILES,$(1)),-o $(file))
 
 define LEVEL_RULES
