@@ -21,9 +21,23 @@ proc branch_head {net} {
   }
 }
 
+# a leaf that drives registers. Near the root the tree also has leaves that drive clock gates alone, one buffer
+# below the root: four memories hung beside those were clocked 70 to 95 ps ahead of the registers (run r23).
+proc drives_registers {leaf} {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $leaf && [$iterm isInputSignal]
+        && ![string match BUF* [[$load getMaster] getName]] && ![string match ICG* [[$load getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE" && [string match clkbuf_leaf_* [$inst getName]]} {
+  if {[[$inst getMaster] getType] eq "CORE" && [string match clkbuf_leaf_* [$inst getName]]
+      && [drives_registers $inst]} {
     dict lappend leaves [branch_head [[$inst findITerm A] getNet]] $inst
   }
 }
@@ -99,10 +113,14 @@ foreach pin $::memory_clock_pins {
 # the tree's buffers and every cell added since the grid need their supply pins
 global_connect
 
-# the memories' branches came 30 ps after the registers' mean, so the tree is evened out with them on it
+# the memories' branches came 30 ps after the registers' mean, so the tree is evened out with them on it, by the
+# router's own balancing step, which CTS_BALANCE_HOOK names
 if {[llength $::memory_clock_pins]} {
+  if {![info exists ::env(CTS_BALANCE_HOOK)] || ![file exists $::env(CTS_BALANCE_HOOK)]} {
+    utl::error FLW 912 "clock: CTS_BALANCE_HOOK names no file"
+  }
   estimate_parasitics -placement
-  repair_clock_tree -no_timing
+  source $::env(CTS_BALANCE_HOOK)
 }
 
 # port budgets against the built tree, then repair. The SDC makes its clocks anew, so they are propagated
