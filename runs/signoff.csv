@@ -65,18 +65,18 @@ slc_tag,bench_second_miss_ww_reference_fill_requests_while_first_outstanding,0
 slc_tag,bench_second_miss_ww_write_first_fill_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_second_miss_ww_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_tag,bench_workload_window_cycles,4000
-slc_tag,cell_area_um2,5230.2
+slc_tag,cell_area_um2,5264.31
 slc_tag,core_area_um2,12633.3
 slc_tag,die_area_um2,13124.2
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,0.010116
+slc_tag,hold_slack_ns,0.009484
 slc_tag,period_ns,0.689
-slc_tag,power_mw,57.5339
-slc_tag,setup_slack_ns,0.006122
+slc_tag,power_mw,57.5326
+slc_tag,setup_slack_ns,0.007841
 slc_tag,synth_cells,27348
 slc_tag,timed_endpoints,33152
-slc_tag,wire_length_um,257397
+slc_tag,wire_length_um,258565
 slc_top,bench_beats_per_kcycle,1000
 slc_top,bench_cycles,8271
 slc_top,bench_lookups_per_kcycle,1000
@@ -152,16 +152,16 @@ slc_top_eco,bench_second_miss_ww_reference_fill_requests_while_first_outstanding
 slc_top_eco,bench_second_miss_ww_write_first_fill_first_fill_requests_while_first_outstanding,0
 slc_top_eco,bench_second_miss_ww_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_top_eco,bench_workload_window_cycles,4000
-slc_top_eco,cell_area_um2,8050.06
+slc_top_eco,cell_area_um2,8203.44
 slc_top_eco,core_area_um2,178155
 slc_top_eco,die_area_um2,180013
 slc_top_eco,excepted_endpoints,556
 slc_top_eco,exceptions,11
-slc_top_eco,hold_slack_ns,0.00215
+slc_top_eco,hold_slack_ns,0.006033
 slc_top_eco,max_delays_ns,13.189
 slc_top_eco,period_ns,0.689
-slc_top_eco,power_mw,369.674
-slc_top_eco,setup_slack_ns,0.005394
-slc_top_eco,synth_cells,23756
+slc_top_eco,power_mw,370.481
+slc_top_eco,setup_slack_ns,0.004427
+slc_top_eco,synth_cells,23795
 slc_top_eco,timed_endpoints,56640
-slc_top_eco,wire_length_um,988030
+slc_top_eco,wire_length_um,995342
