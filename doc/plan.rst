@@ -649,7 +649,8 @@ Every level builds its register tree from SLVT buffers (``BUFx16f`` at the root,
 40 ps skew bound. SLVT is about a tenth faster than LVT, which keeps the partitions within their share. Memory
 clock pins are taken off the net while the tree is built, so that they do not get a tree of their own that runs
 ahead of the flops. Each then gets its own ``BUFx16f`` buffer, driven from the same net as the nearest leaf
-buffer of the register tree. On a shared leaf a memory clock pin's 25 fF gave a 184 ps slew (r05). The buffer
+buffer of the register tree that drives registers; a leaf that drives clock gates alone sits one buffer below the
+root, and a memory hung beside it would be clocked about 80 ps ahead of the registers. On a shared leaf a memory clock pin's 25 fF gave a 184 ps slew (r05). The buffer
 stands in the channel that the clock pin faces, a quarter of the way from the pin to that leaf, which keeps the
 heavy pin load on a short wire. The data partitions' memory clock pins lie at the bottom of the 84 um band, so
 their wires are long, and the clock reaches the memories 35 to 50 ps after the registers' mean at the fast corner
