@@ -447,6 +447,33 @@ figures before and after.
      - 1
      - -
      - -
+   * - r24
+     - slc_tag
+     - sign-off, recorded
+     - +7.8
+     - 0
+     - +9.5
+     - 4
+     - 0
+     - 5,264 um2
+   * - r24
+     - slc_top
+     - slack check
+     - +4.4
+     - 0
+     - +6.0
+     - 1
+     - -
+     - -
+   * - r24
+     - slc_top_eco
+     - checks recorded
+     - +4.4
+     - 0
+     - +6.0
+     - 1
+     - -
+     - 8,203 um2
 
 Records
 -------
@@ -474,3 +501,4 @@ Records
 - r21: the top's routed repair on the sign-off extraction, the tag and both tops recorded, four tests for surviving mutants
 - r22: release 1.0, one make signoff RELEASE=1 from a clean checkout, the hand-off views, and tests for the tag's survivors
 - r23: three functional repairs, dead flops removed, every level laid out and signed off again
+- r24: the tag partition's memory clocks on register leaves, the tag and both tops laid out and signed off again
