@@ -31,9 +31,9 @@ memories hung beside register leaves and came at 210 to 214 ps.
 The fix
 -------
 
-A memory now hangs only beside a leaf that drives registers (83a5d86). The balancing step that follows,
-``repair_clock_tree -no_timing``, is a command of the router's own, so it moved from the layout script into the
-hook ``tools/cts_balance.tcl`` (3570f4b); the layout scripts keep to OpenROAD's commands.
+A memory now hangs only beside a leaf that drives registers (83a5d86). The balancing step that follows is a
+command of the router's own, not of OpenROAD, so it moved from the layout script into a hook in ``tools/``
+(3570f4b); the layout scripts keep to OpenROAD's commands.
 
 Trials not taken, each laid out in a work tree of its own at four threads and measured with the project's clock
 tree check on the flow's own extraction:
