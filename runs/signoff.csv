@@ -108,19 +108,19 @@ slc_top,bench_second_miss_ww_reference_fill_requests_while_first_outstanding,0
 slc_top,bench_second_miss_ww_write_first_fill_first_fill_requests_while_first_outstanding,0
 slc_top,bench_second_miss_ww_write_later_fills_first_fill_requests_while_first_outstanding,0
 slc_top,bench_workload_window_cycles,4000
-slc_top,cell_area_um2,8227.52
+slc_top,cell_area_um2,8203.44
 slc_top,core_area_um2,178155
 slc_top,die_area_um2,180013
 slc_top,excepted_endpoints,556
 slc_top,exceptions,11
-slc_top,hold_slack_ns,0.002271
+slc_top,hold_slack_ns,0.006033
 slc_top,max_delays_ns,13.189
 slc_top,period_ns,0.689
-slc_top,power_mw,370.061
-slc_top,setup_slack_ns,0.007157
-slc_top,synth_cells,23669
+slc_top,power_mw,370.443
+slc_top,setup_slack_ns,0.004427
+slc_top,synth_cells,23795
 slc_top,timed_endpoints,56640
-slc_top,wire_length_um,991689
+slc_top,wire_length_um,995342
 slc_top_eco,bench_beats_per_kcycle,1000
 slc_top_eco,bench_cycles,8271
 slc_top_eco,bench_lookups_per_kcycle,1000
