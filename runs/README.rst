@@ -458,13 +458,13 @@ figures before and after.
      - 5,264 um2
    * - r24
      - slc_top
-     - slack check
+     - sign-off, recorded
      - +4.4
      - 0
      - +6.0
      - 1
-     - -
-     - -
+     - 0
+     - 8,203 um2
    * - r24
      - slc_top_eco
      - checks recorded

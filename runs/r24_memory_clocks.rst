@@ -93,12 +93,10 @@ Sign-off
 Whole runs with ``--record`` in the project's checkout, on the layouts above::
 
     SIGNOFF PASS slc_tag: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record    102 min
+    SIGNOFF PASS slc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record             136 min
 
-The top's whole run (``-j 10``, from 20:12 UTC) had passed 25 checks when this record was written (lock, size,
-structure, placement, design, crossings, equiv, parasitics, electrical, slack, corners, grid, rtl, clocks,
-exceptions, constrained, sdc, lvs, power, macros, coverage, bench, ir, gatesim, routing); DRC (120 of 368
-windows after 100 minutes) and mutants were still running. Its slack check alone (``--only slack,electrical``)
-had passed on the same layout: setup +4.4 ps, hold +6.0 ps (r23: +7.2 and +2.3).
+The top's run (``-j 10``, from 20:12 UTC) ran alone but for the ECO top's power check; DRC, in 368 windows, took
+most of it. Its slack check alone had given the same figures (setup +4.4 ps, hold +6.0 ps; r23: +7.2 and +2.3).
 
 The tag's run (``-j 8``, commit 83a5d86) ran beside the ECO top's checks and the second build; its bench,
 mutant and coverage checks ran the testbench of the repairs as merged. The data partition's and the ECO
@@ -121,6 +119,13 @@ partition's layouts are those of r23, whose whole runs and records stand.
      - 57.5 mW
      - 90.0% / 95%
      - 99.3% / 99.2%
+   * - slc_top
+     - +4.4
+     - +6.0
+     - 1.430% / 1.464%
+     - 370.4 mW
+     - 100% / 95%
+     - 99.7% / 99.2%
 
 The tag's clocks check (registers alone): latency 176 ps at SS, skew 19.4 ps, port registers within 7.4 ps of
 their mean. Its mutant survivors are those of r23 (2, 20, 29 and 105).
@@ -149,7 +154,7 @@ On the tag partition alone, on the snapshot of its finished sign-off run::
     threshold share: slc_data_eco SLVT 10.6%  LVT 14.3%  RVT 75.0% of 36898 logic cells  PASS
     threshold share: slc_top_eco  SLVT 16.8%  LVT  7.9%  RVT 75.3% of 55404 logic cells  PASS
 
-``make checks`` at the top reads the top's finished sign-off run, and was not run on r24. ``make handoff`` ran in
+``make checks`` at the top reads the top's finished sign-off run; it was started at 22:30 UTC, once that run had ended, and had not finished when this record was written. ``make handoff`` ran in
 the second work tree and wrote every level's GDS, LEF, Liberty at three corners, netlist, SPEF and SDC for both
 revisions; its GDS files have the checksums above.
 
