@@ -154,7 +154,25 @@ On the tag partition alone, on the snapshot of its finished sign-off run::
     threshold share: slc_data_eco SLVT 10.6%  LVT 14.3%  RVT 75.0% of 36898 logic cells  PASS
     threshold share: slc_top_eco  SLVT 16.8%  LVT  7.9%  RVT 75.3% of 55404 logic cells  PASS
 
-``make checks`` at the top reads the top's finished sign-off run; it was started at 22:30 UTC, once that run had ended, and had not finished when this record was written. ``make handoff`` ran in
+``make checks`` at the top, on the snapshot of the top's finished sign-off run (started 22:30 UTC, 55 minutes),
+passed every check::
+
+    flat timing slc_top func SS: all paths, setup worst 4.4 ps total 0.0 ps, hold worst 19.5 ps total 0.0 ps
+    flat timing slc_top func FF: all paths, setup worst 133.0 ps total 0.0 ps, hold worst 6.0 ps total 0.0 ps
+    flat timing: PASS slc_top func SS
+    flat timing: PASS slc_top func FF
+    scan shift: PASS slc_data
+    scan shift: PASS slc_tag
+    scan shift: PASS slc_top
+    clock tree slc_top SS: 53550 sinks, insertion 418.2 to 513.3 ps
+    clock tree slc_top SS: skew across the hierarchy 95.1 ps
+    clock tree slc_top SS: u_data0 pin 261.9 ps, 8367 sinks, inside 173.9 to 228.3 ps, skew 54.4 ps
+    clock tree slc_top SS: u_tag pin 321.9 ps, 7767 sinks, inside 161.9 to 191.4 ps, skew 29.5 ps
+    clock tree slc_top SS: top registers 12315, 480.7 to 507.8 ps
+    clock tree check: PASS slc_top SS
+    xcheck: PASS
+
+The other three data copies read as ``u_data0`` inside (skew 54.4 ps). ``make handoff`` ran in
 the second work tree and wrote every level's GDS, LEF, Liberty at three corners, netlist, SPEF and SDC for both
 revisions; its GDS files have the checksums above.
 
