@@ -544,7 +544,7 @@ Revisions
 
 The timing of each bit against a line's allocation and release is in the Abbeyleix-SLC interface specification,
 section Revisions. The ECO revision is the base layout of the data partition with the changed cones brought in:
-42 cells added, 2 removed and 14 resized in place, no cell moved and no flop added (run r18). The pins, their
+35 cells added, 2 removed, 9 resized in place and one moved, and no flop added (run r25). The pins, their
 order, the outline, the macros, the power grid and the clock tree are those of the base, and so are the top's
 netlist, placement, clock tree and routing. At the pins the two revisions differ only in when ``ret_req`` rises,
 and the same port budgets and timing models apply to both within the slacks given in the README. A chip that
