@@ -474,6 +474,42 @@ figures before and after.
      - 1
      - -
      - 8,203 um2
+   * - r25
+     - slc_data
+     - sign-off, release (make signoff)
+     - +10.2
+     - 0
+     - +10.9
+     - 139
+     - 0
+     - 6,016 um2
+   * - r25
+     - slc_tag
+     - sign-off, release (make signoff)
+     - +7.8
+     - 0
+     - +9.5
+     - 4
+     - 0
+     - 5,264 um2
+   * - r25
+     - slc_top
+     - sign-off, release (make signoff)
+     - +4.4
+     - 0
+     - +6.0
+     - 1
+     - 0
+     - 8,203 um2
+   * - r25
+     - slc_data_eco
+     - sign-off, release (make signoff)
+     - +10.6
+     - 0
+     - +10.9
+     - 139
+     - 0
+     - 6,020 um2
 
 Records
 -------
@@ -502,3 +538,4 @@ Records
 - r22: release 1.0, one make signoff RELEASE=1 from a clean checkout, the hand-off views, and tests for the tag's survivors
 - r23: three functional repairs, dead flops removed, every level laid out and signed off again
 - r24: the tag partition's memory clocks on register leaves, the tag and both tops laid out and signed off again
+- r25: release 1.0.1, one make signoff RELEASE=1 from a clean checkout, and the surviving mutants judged
