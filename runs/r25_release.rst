@@ -88,8 +88,38 @@ The project's own checks
 ------------------------
 
 ``make slvt`` and ``make check`` ran by hand in the release clone, on the same build, while the top's sign-off
-ran. ``make checks`` started by hand once the top's report was written, beside the ECO top's run, and was still
-running at this commit.
+ran, and ``make checks`` once the top's report was written, beside the ECO top's run (48 minutes). Each passed,
+and none rebuilt a layout stage::
+
+    threshold share: slc_data     SLVT 10.6%  LVT 14.3%  RVT 75.1% of 36865 logic cells  PASS
+    threshold share: slc_tag      SLVT  9.9%  LVT 10.9%  RVT 79.2% of 32624 logic cells  PASS
+    threshold share: slc_top      SLVT 16.8%  LVT  7.9%  RVT 75.3% of 55404 logic cells  PASS
+    threshold share: slc_data_eco SLVT 10.6%  LVT 14.3%  RVT 75.0% of 36898 logic cells  PASS
+    threshold share: slc_top_eco  SLVT 16.8%  LVT  7.9%  RVT 75.3% of 55404 logic cells  PASS
+    slc_data: PASS (0 faults)        gate +5.3 ps, overflow 139
+    slc_tag: PASS (0 faults)         gate +9.2 ps, overflow 4
+    slc_top: PASS (0 faults)         gate +3.1 ps, overflow 1
+    flat timing slc_top func SS: all paths, setup worst 4.4 ps total 0.0 ps, hold worst 19.5 ps total 0.0 ps
+    flat timing slc_top func FF: all paths, setup worst 133.0 ps total 0.0 ps, hold worst 6.0 ps total 0.0 ps
+    flat timing: PASS slc_top func SS
+    flat timing: PASS slc_top func FF
+    scan shift: PASS slc_data        8357 scan flops, 8357 in chains
+    scan shift: PASS slc_tag         7758 scan flops, 7758 in chains
+    scan shift: PASS slc_top         53668 scan flops, 53668 in chains
+    clock tree slc_top SS: 0 flops with no clock edge
+    clock tree slc_top SS: 53550 sinks, insertion 418.2 to 513.3 ps
+    clock tree slc_top SS: skew across the hierarchy 95.1 ps
+    clock tree slc_top SS: u_data0 pin 261.9 ps, 8367 sinks, inside 173.9 to 228.3 ps, skew 54.4 ps
+    clock tree slc_top SS: u_data1 pin 244.1 ps, 8367 sinks, inside 174.1 to 228.5 ps, skew 54.4 ps
+    clock tree slc_top SS: u_data2 pin 261.2 ps, 8367 sinks, inside 173.8 to 228.2 ps, skew 54.4 ps
+    clock tree slc_top SS: u_data3 pin 265.7 ps, 8367 sinks, inside 173.9 to 228.4 ps, skew 54.4 ps
+    clock tree slc_top SS: u_tag pin 321.9 ps, 7767 sinks, inside 161.9 to 191.4 ps, skew 29.5 ps
+    clock tree slc_top SS: top registers 12315, 480.7 to 507.8 ps
+    clock tree check: PASS slc_top SS
+    xcheck: PASS
+
+The gate and overflow figures are from each level's ``gate.json``, which ``make check`` reads. The four-state run
+again reported ``exit 0 in 0 s``.
 
 The clone stood in a folder with no locked limits beside it, so each run's ``lock`` check found nothing to
 compare and was not applicable. The same five configurations, with the same limits files, passed ``signoff run
