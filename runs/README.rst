@@ -510,6 +510,15 @@ figures before and after.
      - 139
      - 0
      - 6,020 um2
+   * - r25
+     - slc_top_eco
+     - sign-off, release (make signoff)
+     - +4.4
+     - 0
+     - +6.0
+     - 1
+     - 0
+     - 8,203 um2
 
 Records
 -------

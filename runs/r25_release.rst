@@ -5,7 +5,7 @@ The run
 -------
 
 ``make signoff RELEASE=1`` ran once on a fresh clone of commit 4aef837, with ``build`` linked to an empty folder,
-from 01:49 UTC on 2026-12-25 (still running when this record was written). It built every level from the RTL at four threads, ran the ECO stage, then
+from 01:49 UTC on 2026-12-25 (to 09:15 UTC, 446 minutes, when it was stopped in its last step). It built every level from the RTL at four threads, ran the ECO stage, then
 the sign-off runs of ``slc_data``, ``slc_tag`` and ``slc_data_eco`` side by side at ``-j 5`` each, then
 ``slc_top`` and ``slc_top_eco`` alone at ``-j 8``, then ``make slvt``, ``make check`` and ``make checks``. Every
 sign-off run took ``--release``, which holds its figures to ``runs/signoff.csv``. Commit 4aef837 holds the RTL
@@ -37,9 +37,10 @@ Verdicts
     SIGNOFF PASS slc_tag: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS slc_data_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
     SIGNOFF PASS slc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS slc_top_eco: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The layouts and the ECO stage took 19 minutes. The sign-off runs took 20 minutes (slc_data), 19 (slc_data_eco)
-and 135 (slc_tag) side by side, then 147 for slc_top, whose DRC check ended last. The largest sum of resident
+and 135 (slc_tag) side by side, then 147 for slc_top and 144 for slc_top_eco, in each of which the DRC check ended last. The largest sum of resident
 memory, sampled every 30 s, was 31.9 GB, while ``make checks`` ran beside the ECO top's run.
 
 .. list-table::
@@ -73,6 +74,13 @@ memory, sampled every 30 s, was 31.9 GB, while ``make checks`` ran beside the EC
      - 370.4 mW
      - 100% / 95%
      - 99.7% / 99.2%
+   * - slc_top_eco
+     - +4.4
+     - +6.0
+     - 1.464%
+     - 370.5 mW
+     - 100.0% / 95%
+     - 99.7% / 99.4%
    * - slc_data_eco
      - +10.6
      - +10.9
@@ -88,8 +96,8 @@ The project's own checks
 ------------------------
 
 ``make slvt`` and ``make check`` ran by hand in the release clone, on the same build, while the top's sign-off
-ran, and ``make checks`` once the top's report was written, beside the ECO top's run (48 minutes). Each passed,
-and none rebuilt a layout stage::
+ran, and again in the script after the ECO top's run, with the same output. ``make checks`` ran by hand once the
+top's report was written, beside the ECO top's run (48 minutes). Each passed, and none rebuilt a layout stage::
 
     threshold share: slc_data     SLVT 10.6%  LVT 14.3%  RVT 75.1% of 36865 logic cells  PASS
     threshold share: slc_tag      SLVT  9.9%  LVT 10.9%  RVT 79.2% of 32624 logic cells  PASS
@@ -158,7 +166,7 @@ added for them in this run.
    * - tag 29
      - bit 2 of the uncorrectable way's index is lost for one way
      - A READ that meets an uncorrectable tag and misses is answered with error beats through the data partition of that way. With the bit lost, another partition sends them, and they carry no data of the line, so only their cycle changes. A change of order against an older READ of the same line still in the other partition was not ruled out.
-   * - top 111
+   * - top and ECO top 111
      - the tag partition's acknowledge credit check counts an empty first stage as a WRITE or PROBE when its stale operation is one
      - A WRITE or PROBE at the ingress head, or a reissue, then waits for two acknowledge credits where one would do, so it can issue later. The credits return as the acknowledges drain, so no request waits for good.
 
@@ -166,4 +174,7 @@ added for them in this run.
 Not run
 -------
 
-The ECO top's run had not ended when this record was written.
+``make handoff`` was not run on the release build: the hand-off views of r24 were written from the same
+layouts. The release script's own ``make checks`` was stopped as it began, at 09:15, since it had passed by hand on
+the same build (above). No release run was made with tests for the surviving mutants, and none of their
+judgements was checked by a proof.
